@@ -1,0 +1,22 @@
+// ----------------------------------------------------------------------------
+// icg_cell.sv : behavioural clock gate for simulation outside sign-off
+// ----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK)
+      enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
