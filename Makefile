@@ -50,7 +50,7 @@ $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 	$(run_floorplan)
 	cp $< $@
 
-$(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl \
+$(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl tools/flow.mk \
   flow/report_place.tcl,$(STAMPS)/floorplan))
 $(STAMPS)/place: $(STAMPS)/place.hash
 	$(run_place)

@@ -15,7 +15,7 @@ receive direction it checks the cells arriving on the five planes, aligns them
 by group sequence, restores a single erased cell and returns the cells to the
 mapper in per-flow queues.
 
-The top module is ``fairmont_sar``. Its parameter ``NUM_FLOWS`` is 40 in this
+The top module is ``fairmont_sar``. Its parameter ``NUM_FLOWS`` is 32 in this
 design and may be set from 32 to 48. Flows are numbered 0 to NUM_FLOWS-1.
 Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
@@ -111,7 +111,9 @@ Flow Pause
 ``cout_pause[f]`` holds flow f without holding the other flows. The input is
 registered at the port. If cycle p is the first cycle in which ``cout_pause[f]``
 is high, ``cout_valid`` can rise with a cell of flow f up to cycle p + 4 and
-not later while the bit stays high. A cell already offered stays on the port
+not later while the bit stays high. Only cycles with ``cout_ready`` high count
+towards the 4, since the cells concerned are already in the egress registers or
+the read stage and wait there while ``cout_ready`` is low. A cell already offered stays on the port
 until it is taken. Delivery of flow f resumes after the bit falls.
 
 A paused flow keeps filling its queue in the reassembly buffer, where it owns
@@ -130,9 +132,9 @@ pause holds flow f alone, with the other flows at full rate, for at least
 
     T_pause = (2E - 5) x NUM_FLOWS cycles
 
-provided the queue of flow f is empty when the pause begins. At NUM_FLOWS = 40,
-E is 6 and T_pause is 280 cycles (255 ns). The 12 entries of the flow would
-fill after 2E x NUM_FLOWS = 480 cycles, of which the reserve for a further
+provided the queue of flow f is empty when the pause begins. At NUM_FLOWS = 32,
+E is 8 and T_pause is 352 cycles (320 ns). The 16 entries of the flow would
+fill after 2E x NUM_FLOWS = 512 cycles, of which the reserve for a further
 group takes 4 x NUM_FLOWS. A longer pause holds all flows back until the bit
 falls, without loss.
 
@@ -373,10 +375,10 @@ aligner is synchronized.
 While synchronized, if at least 3 live planes hold far heads with the same
 sequence, E is set to that sequence. This follows a restart of the far end,
 whose sequence begins again at 0, without dropping its groups as stale. A far
-head on fewer than 3 planes stays until E comes within 64 groups of it.
-Meanwhile the slots of that plane fill and its credits stop, which holds the
-far transmitter. Setting the bit of the plane in RX_MASK discards its cells and
-releases the link.
+head on fewer than 3 planes is held only while fewer than 3 planes are present
+for E. When a group is released with at least 3 planes present, the far heads
+of the other planes are dropped with it, so that a plane out of step can't keep
+its slots and hold the far transmitter.
 
 Release, Timeout and Down Marks
 -------------------------------
@@ -388,14 +390,17 @@ erased for the group in these cases:
 * its head is ahead or far,
 * it is masked or its link is down,
 * the alignment timeout expired while it had no head,
-* it is marked down, has no head and the group has no other erasure.
+* it is marked down, has no head, and no other plane's cell in the group is
+  ahead, far or failed its check.
 
 The timeout counter starts when the first plane is present or ahead for E.
 Once it has run for ALIGN_TIMEOUT cycles, the planes without a head are erased
 at the next decision and marked down. A plane that is marked down counts as
-erased at once when the group has no other erasure. When the group has another
-erasure, the aligner waits for a head on that plane or for the timeout, to
-avoid turning one bad cell into a loss. A head arriving on the plane clears the
+erased at once, unless another plane's cell in the group is ahead, far or
+failed its check. In that case the aligner waits for a head on the marked plane
+or for the timeout, to avoid turning one bad cell into a loss. A masked plane
+or a plane whose link is down doesn't make it wait, since every group would
+then wait a full timeout. A head arriving on the plane clears the
 mark. A plane whose link is down is marked as well, until its first head
 arrives after the link comes up. STATUS bits 14:10 show the marks.
 
@@ -496,7 +501,7 @@ registers to their reset values.
 Address           Name             Access  Reset        Content
 ================  ===============  ======  ===========  ==========================================
 0x0000            ID               RO      0x5341_5201  Block identifier and revision
-0x0004            CONFIG           RO      0x0000_0628  Flow parameters, at NUM_FLOWS = 40
+0x0004            CONFIG           RO      0x0000_0820  Flow parameters, at NUM_FLOWS = 32
 0x0008            TX_MASK          RW      0            Transmit plane mask
 0x000C            RX_MASK          RW      0            Receive plane mask
 0x0010            ALIGN_TIMEOUT    RW      192          Alignment timeout
@@ -523,8 +528,8 @@ CONFIG gives the flow parameters of the build.
 =====  =========  ======  ======  =============================================
 Bits   Field      Access  Reset   Description
 =====  =========  ======  ======  =============================================
-7:0    NUM_FLOWS  RO      40      Number of flows
-15:8   ENTRIES    RO      6       Entries per flow in each reassembly bank,
+7:0    NUM_FLOWS  RO      32      Number of flows
+15:8   ENTRIES    RO      8       Entries per flow in each reassembly bank,
                                   floor(256 / NUM_FLOWS)
 =====  =========  ======  ======  =============================================
 

@@ -78,7 +78,8 @@ Total                                                                           
 ==================================  ==========================================================  ================  ============  ========
 
 NUM_FLOWS moves the size most, through the flow contexts in ``sar_reasm``. The
-figures are for 40 flows.
+figures are for 40 flows. The design is built with 32 flows, the value that
+comes nearest the cell estimate (section on sizes).
 
 Pipeline and Latency
 ====================
@@ -122,8 +123,8 @@ cycles. This is the full bandwidth of the macro, which leaves no spare cycle.
 
 The reassembly SRAMs form two banks of four macros, and each bank entry holds
 one 512-bit cell. Each cycle one bank is written and the other may be read. A
-flow owns floor(256 / NUM_FLOWS) entries in each bank, which is 6 at 40 flows
-and uses 240 of the 256 entries.
+flow owns floor(256 / NUM_FLOWS) entries in each bank, which is 8 at 32 flows
+and uses all 256 entries.
 
 The wrappers hold the read data until the next read, gate ``ce_in`` low in
 scan mode and give the testbench its model. The read is synchronous, with data
@@ -363,11 +364,11 @@ Core outline               (19,000 + 10,300) / 0.48, 4:1              490 x 123 
 Cut-line load              1,600 nets / 2,400 tracks                  67%              3% to the 70% goal
 Full-rate skew             S + R + 12 <= 128 cycles                   116 - R cycles   See section 13
 Alignment timeout          192 > 28 + S                               S <= 163 cycles  36 cycles at 116 ns
-Pause holding one flow     (2E - 5) x NUM_FLOWS, E = 6                280 cycles
+Pause holding one flow     (2E - 5) x NUM_FLOWS, E = 8                352 cycles
 Core reset length          2 x 48 + 4 + 3 + 2 = 105 cycles            128 cycles       23 cycles
 Register reset length      2 + 2 + 2 = 6 cycles                       8 cycles         2 cycles
 Egress latency             Section 4                                  9 cycles         2 cycles
-Reassembly entries         40 flows x 6 per bank                      240 of 256       16 per bank
+Reassembly entries         32 flows x 8 per bank                      256 of 256       0 per bank     
 =========================  =========================================  ===============  ===================
 
 Targets
