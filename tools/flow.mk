@@ -64,9 +64,9 @@ endef
 
 define run_place
 	@mkdir -p $(PLACE_DIR)
-	$(ORFS) $(ORFS_MADE) do-place
+	$(ORFS) $(ORFS_MADE) do-place do-3_6_place_repair_timing
 	DB_IN=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_OUT=$(PLACE_DIR)/$(TOP).global.def $(EXPORT)
-	cp $(ORFS_RESULTS)/3_place.odb $(PLACE_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(PLACE_DIR)/$(TOP).odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
 	DB_IN=$(PLACE_DIR)/$(TOP).odb DEF_OUT=$(PLACE_DIR)/$(TOP).def \
 	  VERILOG_OUT=$(PLACE_DIR)/$(TOP).v $(EXPORT)
