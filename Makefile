@@ -72,7 +72,7 @@ equivalence: $(STAMPS)/place
 
 # Constraints and taps before routing, on the placed DEF
 early: $(STAMPS)/place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
 
 # Floorplan, pins, scan and layer settings of the placed block
 floorplan-check: $(STAMPS)/place
@@ -102,3 +102,21 @@ picture: $(STAMPS)/place
 	LEF_FILES="$(layout_lefs)" DEF_IN=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=runs PICTURE_NAME=$(TOP)_place \
 	  DENSITY_TABLE=$(PLACE_DIR)/density.csv \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
+
+# ==========================================================================
+# Function and continuous integration
+# ==========================================================================
+
+FUNCTION_CHECKS ?= lock,design,bench
+
+# Sign-off's function checks on the RTL and the testbench
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+
+# What every landing runs: the function checks, the flow through global
+# placement, equivalence of its netlist, the early sign-off on its DEF and
+# the floorplan check with its self-test.
+ci: function-check place equivalence early floorplan-check floorplan-check-selftest
+	@echo "ci: every step passed"
+
+.PHONY: function-check ci

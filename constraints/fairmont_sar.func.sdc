@@ -94,9 +94,13 @@ set_output_delay {*}$reg_outside -min 0    $register_outputs
 
 # rst_core_n and rst_reg_n are asynchronous, and each is caught by a
 # two-stage synchroniser in its own domain. The wire to the first stage is
-# held under one core period.
+# held under one core period. The zero input delays only tie each pin to its
+# domain, so that no endpoint is left unconstrained; the bound is the
+# maximum delay.
+set_input_delay 0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0 -clock clk_reg  [get_ports rst_reg_n]
 set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
-# An input without a clock has no hold relation to the synchroniser.
+# An asynchronous pin has no hold relation to the synchroniser.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # ==========================================================================

@@ -21,3 +21,15 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 # Every failing setup endpoint, for a count by unit
 report_checks -corner slow -path_delay max -group_path_count 100000 -format end -slack_max 0 \
   > $::env(PLACE_TIMING_REPORT).failing
+
+
+# ==========================================================================
+# Gates of the placed block
+# ==========================================================================
+
+# The build greps these lines: an unconstrained endpoint, an illegal
+# instance or a floating supply stops it.
+check_setup -verbose -unconstrained_endpoints
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
