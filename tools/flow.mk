@@ -74,6 +74,7 @@ define run_place
 	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/report_place.tcl) \
 	  PLACE_TIMING_REPORT=$(abspath $(PLACE_DIR))/timing.rpt > $(PLACE_DIR)/report_place.log 2>&1
 	@head -8 $(PLACE_DIR)/timing.rpt
+	@! grep -E "unconstrained endpoint|Error|ERROR" $(PLACE_DIR)/report_place.log
 endef
 
 # A first global route of the placed block, for congestion only
