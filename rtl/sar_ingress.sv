@@ -82,11 +82,11 @@ module sar_ingress
   logic             start_ok_next;
   logic             leaves_next;
 
+  // The wait counts only cycles in which cin_ready is high, so a cell 0
+  // that waits for credits never closes its group with idle cells.
   assign group_open  = (pos != 2'd0) | in_valid;
   assign expire      = group_open & ~closing & ~accept & (quiet_cycles == QUIET_LAST);
 
-  // The wait runs from the last accepted cell, also while cell 0 waits for
-  // credits. A group that expires then is closed right after its cell 0.
   assign launch_cell = in_valid & run_ok & ((pos != 2'd0) ? ~closing : start_ok);
   assign launch_idle = closing & run_ok & (pos != 2'd0);
   assign launch      = launch_cell | launch_idle;
@@ -122,7 +122,7 @@ module sar_ingress
       closing      <= closing_next;
       if (accept)
         quiet_cycles <= 3'd0;
-      else if (quiet_cycles != QUIET_LAST)
+      else if (cin_ready && quiet_cycles != QUIET_LAST)
         quiet_cycles <= quiet_cycles + 3'd1;
     end
   end
