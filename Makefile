@@ -18,6 +18,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/flow.mk
+include tools/sim.mk
 
 .PHONY: synth floorplan place congestion equivalence early floorplan-check floorplan-check-selftest \
         picture FORCE
@@ -107,7 +108,10 @@ picture: $(STAMPS)/place
 # Function and continuous integration
 # ==========================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+# The testbench's runs in the simulator that sign-off uses
+test: bench
 
 # Sign-off's function checks on the RTL and the testbench
 function-check:
@@ -119,4 +123,4 @@ function-check:
 ci: function-check place equivalence early floorplan-check floorplan-check-selftest
 	@echo "ci: every step passed"
 
-.PHONY: function-check ci
+.PHONY: test function-check ci

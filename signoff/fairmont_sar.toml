@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------------
+# fairmont_sar.toml : sign-off configuration of the flat block
+# ----------------------------------------------------------------------------
+
+include = "signoff/fairmont_sar.limits.toml"
+design  = "design.json"
+patience = 3
+
+[files]
+synth = "build/flow/synth/fairmont_sar.v"
+def   = "build/flow/place/fairmont_sar.def"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/fairmont_sar.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/fairmont_sar.shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_reg_n"]
+modes  = ["func"]
+reason = "outside pins, each synchronised by two flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_bridge.request", "u_reg_bridge.acknowledge", "u_reg_bridge.core_ready"]
+reason = "four-phase request and acknowledge levels, and the core-ready flag"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_bridge.request_write", "u_reg_bridge.request_addr", "u_reg_bridge.request_wdata", "u_reg_bridge.hold_data"]
+reason = "held steady while the synchronised request or acknowledge that enables their capture is high"
