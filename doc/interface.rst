@@ -336,11 +336,13 @@ Failed Cells
 Each receive plane keeps a queue of 32 headers (sequence, flow and an erased
 flag), one per slot in arrival order. The oldest entry is the head of the
 plane. A cell that fails its check can't be trusted for its sequence. It is
-stored with the previous stored sequence of the plane plus 1 and marked
-erased. It is discarded instead, with its slot returned, while the plane is
-marked down or has no valid previous sequence. A plane has a valid previous
-sequence once it has stored a good cell since the last core reset, since its
-link last came up and since its mask was last cleared.
+marked erased and stored with the sequence after the newest entry of the
+queue, or with the aligner's expected sequence E when the queue is empty. It
+is discarded instead, with its slot returned, while the plane is marked down,
+or while its queue is empty and the aligner is unsynchronized. A sequence kept
+from the plane's last stored cell is not used for an empty queue, because
+traffic on the plane may have stopped for a long time since (a transmit mask
+at the far end), and the label would then lie far behind E.
 
 Sequence Windows
 ----------------

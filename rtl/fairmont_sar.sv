@@ -280,6 +280,7 @@ module fairmont_sar
   // ==========================================================================
 
   logic                          phase;
+  logic [SEQ_W-1:0]              expected_seq;
   logic [PLANES-1:0]             head_valid;
   logic [PLANES-1:0][SEQ_W-1:0]  head_seq;
   logic [PLANES-1:0][FLOW_W-1:0] head_flow;
@@ -307,6 +308,8 @@ module fairmont_sar
       .phase        (phase),
       .plane_mask   (rx_mask[k]),
       .plane_down   (rx_down[k]),
+      .expected_seq (expected_seq),
+      .expected_valid (align_synced),
       .link_valid   (prx_valid[k]),
       .link_first   (prx_first[k]),
       .link_data    (prx_data[k]),
@@ -353,6 +356,7 @@ module fairmont_sar
     .group_keep   (group_keep),
     .group_flow   (group_flow),
     .synced       (align_synced),
+    .expected     (expected_seq),
     .erased_count (ev_erased),
     .rebuilt      (ev_rebuilt),
     .lost         (ev_lost)

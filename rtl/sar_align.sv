@@ -33,6 +33,7 @@ module sar_align
   output logic [3:0][FLOW_W-1:0]        group_flow,
 
   output logic                          synced,
+  output logic [SEQ_W-1:0]              expected,
   output logic [PLANES-1:0]             erased_count,
   output logic                          rebuilt,
   output logic [2:0]                    lost
@@ -77,7 +78,6 @@ module sar_align
   // Head classification
   // ==========================================================================
 
-  logic [SEQ_W-1:0]             expected;
   logic [PLANES-1:0]            live;
   logic [PLANES-1:0]            has_head;
   logic [PLANES-1:0]            empty;

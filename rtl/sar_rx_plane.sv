@@ -14,6 +14,8 @@ module sar_rx_plane
   input  logic              phase,
   input  logic              plane_mask,
   input  logic              plane_down,
+  input  logic [SEQ_W-1:0]  expected_seq,
+  input  logic              expected_valid,
 
   input  logic              link_valid,
   input  logic              link_first,
@@ -248,7 +250,8 @@ module sar_rx_plane
   logic [SLOT_W-1:0]  after_slot;
   logic [COUNT_W-1:0] fill;
   logic [SEQ_W-1:0]   last_seq;
-  logic               last_seq_valid;
+  logic [SEQ_W-1:0]   bad_seq;
+  logic               bad_seq_valid;
   logic               cell_kept;
   logic               cell_good;
   logic               cell_bad;
@@ -257,13 +260,19 @@ module sar_rx_plane
   logic               take_read;
   logic               empty_next;
 
-  // a failed cell follows the previous sequence, since its own header is suspect
+  // A failed cell can't be trusted for its own sequence. It follows the
+  // newest entry, or takes the aligner's expected group when the buffer is
+  // empty, since a sequence register kept across a gap in the plane's
+  // traffic can lie far behind (found by the protocol model).
+  assign bad_seq       = (fill != '0) ? last_seq + 1'b1 : expected_seq;
+  assign bad_seq_valid = (fill != '0) | expected_valid;
+
   assign cell_kept  = cell_done & ~mask & ~fill[SLOT_W];
   assign cell_good  = cell_kept & crc_ok;
-  assign cell_bad   = cell_kept & ~crc_ok & last_seq_valid & ~plane_down;
+  assign cell_bad   = cell_kept & ~crc_ok & bad_seq_valid & ~plane_down;
   assign push       = cell_good | cell_bad;
   assign push_entry = cell_good ? {rx_hdr[31:22], rx_hdr[21:16], 1'b0}
-                                : {last_seq + 1'b1, rx_hdr[21:16], 1'b1};
+                                : {bad_seq, rx_hdr[21:16], 1'b1};
 
   // A masked plane drains its own entries. The aligner sees the mask with
   // the same one-cycle delay, so it never pops an entry that is drained.
@@ -306,13 +315,6 @@ module sar_rx_plane
       {head_seq, head_flow, head_erased} <= push_entry;
     else if (take_head)
       {head_seq, head_flow, head_erased} <= next_entry;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_q || !plane_up || mask)
-      last_seq_valid <= 1'b0;
-    else if (cell_good)
-      last_seq_valid <= 1'b1;
   end
 
   always_ff @(posedge clk)
