@@ -10,122 +10,190 @@ Findings
 The architecture was checked against concrete failing cases before the RTL was
 written. The DR findings come from the review of the floorplan, budgets and
 protocol hazards, and the SR findings from a second review of the link,
-alignment and reset protocol. Each finding is listed below with its failing
-case, its severity, the fix now in the design and the test or run that covers
-it. Tests are named as the top-level testbench selects them (``+test=NAME``).
+alignment and reset protocol. Tests are named as the top-level testbench
+selects them (``+test=NAME``). The status gives the result at commit 2b34728,
+where all twelve testbench runs passed, or the run that judged the finding.
 
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| ID    | Failing case                             | Severity | Fix in the design                      | Covered by             | Status    |
-+=======+==========================================+==========+========================================+========================+===========+
-| DR-1  | A cell of group 100 on plane 2 arrives   | Serious  | A cell that fails its check is stored  | check_errors           | planned   |
-|       | with header bit 30 flipped and fails its |          | with the previous sequence of its      |                        |           |
-|       | check, but its sequence reads 356, so    |          | plane plus 1 and marked erased.        |                        |           |
-|       | the aligner holds it as ahead and later  |          |                                        |                        |           |
-|       | drops good cells as stale.               |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-2  | Plane 3 falls silent and each group      | Serious  | A plane that times out is marked down  | silent_plane           | planned   |
-|       | waits a full timeout before plane 3 is   |          | and counts as erased at once until a   |                        |           |
-|       | erased, which cuts throughput to about   |          | head arrives on it.                    |                        |           |
-|       | 3%.                                      |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-3  | A flow of one cell per 56 cycles leaves  | Serious  | A started group waits at most 8 cycles | sparse                 | planned   |
-|       | cell 3 and the parity cell 168 cycles    |          | for its next cell and is then closed   |                        |           |
-|       | behind cell 0, the timeout erases both   |          | with idle cells (flow 63), which the   |                        |           |
-|       | and one cell in four is lost. A mapper   |          | receiver discards. The timeout must    |                        |           |
-|       | that stops in mid-group leaves cells     |          | exceed 28 cycles plus the skew.        |                        |           |
-|       | stuck.                                   |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-4  | A core reset of one side clears the      | Serious  | Each link end drives _up, credits are  | resets, and the        | planned   |
-|       | transmit credits while the far receiver  |          | held at 0 and buffers emptied while    | protocol model         |           |
-|       | has granted all its slots, the receiver  |          | either end is down, the receiver       |                        |           |
-|       | grants 32 fresh slots to a peer that     |          | grants its 32 slots once both are up,  |                        |           |
-|       | still holds some, and the expected       |          | and the aligner resynchronizes from    |                        |           |
-|       | sequence restarts at 0 against a far end |          | the first heads that agree.            |                        |           |
-|       | at 700.                                  |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-5  | The bank of a cell was fixed by its      | Serious  | A bank toggle per flow chooses the     | pause                  | planned   |
-|       | position, so a paused flow filled its 6  |          | write bank, a flow counts as full      |                        |           |
-|       | entries in one bank in about 240 cycles  |          | before the cells in flight can overrun |                        |           |
-|       | and stopped all flows, cells past the    |          | it, the bypass checks the pause, and   |                        |           |
-|       | aligner overran its queue, and the       |          | the specification states how long a    |                        |           |
-|       | bypass delivered cells of a paused flow. |          | pause holds one flow alone.            |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-6  | Plane 4 holds the parity cell for 12     | Serious  | Plane 4 has a parity accumulator       | workload, throughput   | planned   |
-|       | cycles after cell 3, so with two         |          | besides its check and send registers.  | of 1,000 cells per     |           |
-|       | registers it starts a cell every 6       |          |                                        | 1,000 cycles each way  |           |
-|       | cycles and the input runs at 67%.        |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-7  | At x = 210 um over reassembly bank 0,    | Serious  | The eight reassembly SRAMs form one    | First placement and    | not yet   |
-|       | about 2,550 nets met about 2,470 tracks  |          | central block in quarter pairs with    | global route,          | run       |
-|       | after the power straps (103%).           |          | their logic below and the client pins  | congestion map with    |           |
-|       |                                          |          | above, so SRAM data runs across the    | each cut under 70%     |           |
-|       |                                          |          | strip.                                 |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-8  | The center column could not hold deskew  | Serious  | Deskew SRAM 2 stands beside the        | First placement,       | not yet   |
-|       | SRAM 2 and its channel (43 um in 40 um), |          | reassembly block, and the center logic | density map with the   | run       |
-|       | had no rows for the clock root, and its  |          | uses the 7,500 um2 of rows below the   | rows below the block   |           |
-|       | logic came to 111% of the rows.          |          | block.                                 | under about 70%        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-9  | A slot on the leading plane is held for  | Minor    | The specification states the skew held | skew                   | planned   |
-|       | the skew plus about 12 cycles of credit  |          | at full rate and that skew up to 116   |                        |           |
-|       | loop, so 32 slots hold about 105 ns of   |          | ns is absorbed at a lower rate without |                        |           |
-|       | skew at full rate, not 116 ns.           |          | loss.                                  |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-10 | A core reset cleared the acknowledge of  | Minor    | The clk_reg side holds reg_ack and     | resets (core reset in  | planned   |
-|       | the bridge in mid-access, reg_ack fell   |          | reg_rdata itself, and the core side    | each phase of an       |           |
-|       | before reg_req, and a request still held |          | carries out only a fresh request, so   | access), registers     |           |
-|       | was carried out twice.                   |          | each access is done once.              |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| DR-11 | A 50 ps SRAM clock advance built from    | Minor    | The advance is stated at both corners, | Hold-buffer breakdown  | planned,  |
-|       | buffers shrinks to about 27 ps at FF,    |          | and the SRAM input hold buffers are    | by cause at FF         | not yet   |
-|       | below the 50 ps SRAM hold plus derate,   |          | budgeted as a cause of their own.      |                        | run       |
-|       | so the SRAM inputs still need hold       |          |                                        |                        |           |
-|       | buffers (1.4% to 2.8% of cell area).     |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-1  | The fabric end of plane 2 resets and     | Serious  | A transmit plane that is masked or     | tx_planes              | planned   |
-|       | ptx2_peer_up falls. Its credits are held |          | whose peer is down accepts its cells   |                        |           |
-|       | at 0, its cell register fills, cin_ready |          | and discards them without a credit,    |                        |           |
-|       | falls and the four healthy planes stand  |          | and rejoins at a group start.          |                        |           |
-|       | idle.                                    |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-2  | A plane marked down counts as erased at  | Serious  | A down plane counts as erased at once  | erasures               | planned   |
-|       | once, so a single bad cell on another    |          | only when the group has no other       |                        |           |
-|       | plane makes two erasures and the data    |          | erasure. Otherwise the aligner waits   |                        |           |
-|       | cell is lost.                            |          | for its head or the timeout.           |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-3  | The transmitter waits for credits in the | Serious  | A group starts only when each active   | tx_planes              | planned   |
-|       | middle of a group, its late cells exceed |          | plane has a credit, and one credit is  |                        |           |
-|       | the timeout at the far end and are       |          | reserved on each active plane at that  |                        |           |
-|       | discarded.                               |          | moment.                                |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-4  | After an outage the first cell of a      | Serious  | A failed cell is discarded while its   | erasures               | planned   |
-|       | plane fails its check and is stored as   |          | plane is marked down or has no valid   |                        |           |
-|       | the old previous sequence plus 1, which  |          | previous sequence.                     |                        |           |
-|       | lies 424 groups from the expected        |          |                                        |                        |           |
-|       | sequence and blocks the plane.           |          |                                        |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-5  | The far block resets and restarts its    | Serious  | Heads more than 64 groups from the     | resync                 | planned   |
-|       | sequence at 0, and the receiver drops    |          | expected sequence are held as far, and |                        |           |
-|       | hundreds of good groups as stale.        |          | when at least 3 planes agree on such a |                        |           |
-|       |                                          |          | sequence it is adopted.                |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
-| SR-6  | No minimum reset length was given, and a | Serious  | Each reset has a minimum length. The   | resets (at the minimum | planned   |
-|       | short reset lets the far end keep        |          | core reset lasts 128 cycles, beyond    | length, alone and      |           |
-|       | credits from before while the receiver   |          | the worst link round trip plus one     | together, from a       |           |
-|       | grants its slots again, which overruns   |          | cell and the synchronizer and tree     | random state and in    |           |
-|       | the credit buffers.                      |          | delays (105 cycles), the register      | each cycle of a        |           |
-|       |                                          |          | reset 8 clk_reg cycles, and the far    | crossing transfer)     |           |
-|       |                                          |          | ends follow the same rule.             |                        |           |
-+-------+------------------------------------------+----------+----------------------------------------+------------------------+-----------+
+The table below lists each finding with its failing case, severity, fix and
+cover.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
 
-Coverage
-========
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - Status
+   * - DR-1
+     - A cell of group 100 on plane 2 fails its check with header bit 30
+       flipped. Its sequence reads 356, so the aligner holds it as ahead and
+       later drops good cells as stale.
+     - Serious
+     - A failed cell is stored as an erasure with the sequence after the
+       plane's newest entry, or with the expected sequence when the plane's
+       queue is empty.
+     - check_errors
+     - passes
+   * - DR-2
+     - Plane 3 falls silent and each group waits a full timeout, which cuts
+       throughput to about 3%.
+     - Serious
+     - A plane that times out is marked down and counts as erased at once
+       until a head arrives on it.
+     - silent_plane
+     - passes, 1000 cells per kcycle after one timeout
+   * - DR-3
+     - A flow of one cell per 56 cycles leaves cell 3 and the parity cell 168
+       cycles behind cell 0, and the timeout erases both.
+     - Serious
+     - A started group is closed with idle cells after 8 cycles without a
+       cell. The timeout must exceed 28 cycles plus the skew.
+     - sparse
+     - passes, worst transit 71 cycles
+   * - DR-4
+     - A core reset of one side clears its credits while the far receiver has
+       granted all its slots, and the receiver grants 32 fresh slots to a peer
+       that still holds some.
+     - Serious
+     - Each end drives ``_up``. Credits are held at 0 and buffers emptied while
+       either end is down, and the aligner resynchronizes from agreeing heads.
+     - resets, and the protocol model
+     - passes
+   * - DR-5
+     - Cell k of every group has a fixed bank, so a paused flow fills its
+       entries in one bank and stops every flow, and the bypass delivered a
+       paused flow's cell.
+     - Serious
+     - A bank toggle per flow, a full rule that covers the cells in flight,
+       and a bypass that checks the pause.
+     - pause
+     - passes, one flow held alone for 352 cycles
+   * - DR-6
+     - Plane 4 holds the parity cell for 12 cycles and starts a cell every 6
+       cycles, so the input runs at 67%.
+     - Serious
+     - Plane 4 has a parity accumulator besides its check and send registers.
+     - workload
+     - passes, 1000 cells per kcycle each way
+   * - DR-7
+     - At x = 210 um over reassembly bank 0 about 2,550 nets met 2,470 tracks.
+     - Serious
+     - The eight reassembly SRAMs form one block in four pairs with their
+       logic below them, and the client pins sit above it.
+     - First global route (run P1)
+     - met, worst cut 60% at x = 330 um
+   * - DR-8
+     - The centre column could not hold deskew SRAM 2, the clock root and the
+       logic above it.
+     - Serious
+     - Deskew SRAM 2 stands beside the reassembly block, and the centre logic
+       uses the rows below the block.
+     - First placement (run P1)
+     - met, 39% of the rows below the block
+   * - DR-9
+     - 32 slots hold about 105 ns of skew at full rate, not 116 ns.
+     - Minor
+     - The specification states the full-rate skew, and larger skew up to
+       116 ns is absorbed at a lower rate without loss.
+     - skew
+     - passes, full rate at 111 cycles, 888 per kcycle at 116 ns
+   * - DR-10
+     - A core reset cleared ``reg_ack`` in mid-access, and a request still held
+       was carried out twice.
+     - Minor
+     - The clk_reg side holds ``reg_ack`` and ``reg_rdata``, and each access is
+       acknowledged once.
+     - resets
+     - passes
+   * - DR-11
+     - A 50 ps SRAM clock advance built from buffers shrinks to about 27 ps at
+       the fast corner, so SRAM inputs still need hold buffers.
+     - Minor
+     - The advance is planned at both corners, and SRAM input buffers are a
+       cause of their own in the hold account.
+     - Hold-buffer breakdown at FF
+     - see runs
+   * - SR-1
+     - The fabric end of plane 2 resets, its credits stay at 0, its cell
+       register fills and ``cin_ready`` falls, so the four healthy planes idle.
+     - Serious
+     - A transmit plane that is masked or whose peer is down accepts and
+       discards its cells, and resumes at a group boundary.
+     - tx_planes
+     - passes, 1000 cells per kcycle with a peer down
+   * - SR-2
+     - A slow plane marked down after one lost cell counts as erased at once
+       while another plane's cell failed its check, so a rebuildable cell is
+       lost.
+     - Serious
+     - The aligner waits for a down plane when another plane's cell in the
+       group is ahead, far or failed its check.
+     - erasures
+     - passes
+   * - SR-3
+     - Credits withheld on planes 2 and 3 let cells 0, 1 and parity leave while
+       cells 2 and 3 wait past the far timeout.
+     - Serious
+     - A group starts only when every active plane has a credit, which is
+       reserved for it.
+     - tx_planes
+     - passes
+   * - SR-4
+     - Plane 2 returns after an outage, its first cell fails its check and is
+       labelled 424 groups ahead, and the plane stalls.
+     - Serious
+     - A failed cell on an empty queue takes the expected sequence, and is
+       discarded while the plane is marked down.
+     - erasures
+     - passes
+   * - SR-5
+     - The far block alone resets and restarts at sequence 0, and the receiver
+       drops hundreds of good groups as stale.
+     - Serious
+     - Heads more than 64 groups from the expected sequence are held, and three
+       planes that agree on one move the aligner to it.
+     - resync
+     - passes
+   * - SR-6
+     - No minimum reset length, so a short core reset lets a cell in flight and
+       a full grant of 32 credits overrun the buffer.
+     - Serious
+     - Minimum lengths of 128 clk_core and 8 clk_reg cycles, and the same rule
+       for the fabric interface's reset.
+     - resets (minimum lengths)
+     - passes
 
-The testbench tests listed above are planned. None of them has run at this
-revision, and no finding has a result yet. The runs for DR-7 and DR-8
-come with the first placement and global route of the block, and the run for
-DR-11 with the first routed database analyzed at the fast corner. Besides the
-findings, the tests ``workload`` and ``latency`` measure the throughput and
-latency targets, and ``registers`` covers the register map and the counter
-rules.
+Further Cases
+=============
+
+Two cases were found while the design was built, and are listed below in the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - Status
+   * - DB-1
+     - A single far head held on one plane keeps its slots, and the far
+       segmenter, which needs a credit on every active plane, stops.
+     - Serious
+     - When a group is released with three planes present, the far heads of the
+       other planes are dropped.
+     - erasures
+     - passes
+   * - DB-2
+     - A plane whose far end masks it for a long time keeps an old sequence, so
+       its first failed cell afterwards is labelled far behind.
+     - Serious
+     - A failed cell on an empty queue takes the expected sequence.
+     - protocol model
+     - see the protocol model
