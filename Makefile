@@ -52,10 +52,70 @@ $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 	cp $< $@
 
 $(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl tools/flow.mk \
-  flow/report_place.tcl,$(STAMPS)/floorplan))
+  flow/port_regions.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
 $(STAMPS)/place: $(STAMPS)/place.hash
 	$(run_place)
 	cp $< $@
+
+# ==========================================================================
+# Clock tree, routing and final views
+# ==========================================================================
+
+CTS_DIR    := $(BUILD)/cts
+GRT_DIR    := $(BUILD)/global_route
+ROUTED_DIR := $(BUILD)/route
+ECO_DIR    := $(BUILD)/eco
+FINAL_DIR  := $(BUILD)/final
+
+.PHONY: cts global-route route eco final route-pictures signoff-layout
+
+cts: $(STAMPS)/cts
+global-route: $(STAMPS)/global_route
+route: $(STAMPS)/route
+eco: $(STAMPS)/eco
+final: $(STAMPS)/final
+
+$(eval $(call input_hash,cts,$(STAMPS)/place flow/config.mk $(SDC_FUNC) flow/cts_setup.tcl \
+  flow/cts_repair.tcl flow/sram_clocks.tcl flow/report_stage.tcl,$(STAMPS)/place))
+$(STAMPS)/cts: $(STAMPS)/cts.hash
+	$(run_cts)
+	cp $< $@
+
+$(eval $(call input_hash,global_route,$(STAMPS)/cts flow/config.mk,$(STAMPS)/cts))
+$(STAMPS)/global_route: $(STAMPS)/global_route.hash
+	$(run_global_route)
+	cp $< $@
+
+$(eval $(call input_hash,route,$(STAMPS)/global_route flow/config.mk,$(STAMPS)/global_route))
+$(STAMPS)/route: $(STAMPS)/route.hash
+	$(run_route)
+	cp $< $@
+
+$(eval $(call input_hash,eco,$(STAMPS)/route flow/config.mk flow/extract.tcl flow/eco.tcl \
+  flow/clock_arrivals.tcl,$(STAMPS)/route))
+$(STAMPS)/eco: $(STAMPS)/eco.hash
+	$(run_eco)
+	cp $< $@
+
+$(eval $(call input_hash,final,$(STAMPS)/eco flow/config.mk flow/layer_rc.tcl flow/export.tcl \
+  flow/report_stage.tcl flow/skew_schedule.tcl,$(STAMPS)/eco))
+$(STAMPS)/final: $(STAMPS)/final.hash
+	$(run_final)
+	cp $< $@
+
+# Routed layout with its clock nets, and the first global route's congested
+# gcells on the placed cells
+route-pictures: $(STAMPS)/final
+	@mkdir -p runs
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(FINAL_DIR)/$(TOP).def LAYOUT_PICTURE=runs/$(TOP)_route_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/route_pictures.tcl
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(GRT_DIR)/$(TOP).def CONGESTION_REPORT=$(GRT_DIR)/congestion.rpt \
+	  CONGESTION_PICTURE=runs/$(TOP)_congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/route_pictures.tcl
+
+# The whole sign-off of the routed block, on CPUs of its own
+signoff-layout: $(STAMPS)/final
+	taskset -c 8-13 signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
 
 # ==========================================================================
 # Checks
@@ -124,3 +184,158 @@ ci: function-check place equivalence early floorplan-check floorplan-check-selft
 	@echo "ci: every step passed"
 
 .PHONY: test function-check ci
+
+# ==========================================================================
+# Project checks of the routed block
+# ==========================================================================
+
+# Targets that sign-off does not measure, each judged by a script of the
+# project. Every check prints one PASS or FAIL line with its figure, and a
+# check that cannot run fails. They read what the final stage leaves and
+# never start the layout themselves.
+CHECK_DIR      := build/checks
+CHECK_CPUS     ?= 8-11
+CHECK_PIN      := taskset -c $(CHECK_CPUS)
+CHECK_SETTINGS := $(CHECK_DIR)/flow_settings.txt
+
+FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
+SCAN_RECORD    := $(PLACE_DIR)/$(TOP).scan_chains.txt
+SKEW_SCHEDULE  := runs/$(TOP)_skew_schedule.rst
+HOLD_TABLE     := runs/$(TOP)_hold_buffers.rst
+
+include tools/checks.mk
+
+SCRIPT_CHECKS    := clock-tree-check hold-buffer-check cell-mix-check reset-x-check scan-shift-check
+SCRIPT_SELFTESTS := $(SCRIPT_CHECKS:-check=-selftest)
+
+.PHONY: signoff-scripts signoff-scripts-selftest $(SCRIPT_CHECKS) $(SCRIPT_SELFTESTS)
+
+# Every check and self-test runs even after one has failed.
+signoff-scripts:
+	@failed=""; \
+	for target in $(SCRIPT_CHECKS) $(SCRIPT_SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts: every check and self-test passed"
+
+signoff-scripts-selftest:
+	@failed=""; \
+	for target in $(SCRIPT_SELFTESTS); do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts-selftest: failed:$$failed"; exit 1; fi
+
+# Libraries, LEFs and extraction rules as the layout used them
+$(CHECK_SETTINGS): flow/config.mk
+	@mkdir -p $(@D)
+	@$(CHECK_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	  WORK_HOME=$(abspath $(CHECK_DIR))/orfs print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF \
+	  print-SC_LEF print-ADDITIONAL_LEFS print-RCX_RULES > $@.new
+	@mv $@.new $@
+
+setting     = $$(sed -n 's/^$(1): //p' $(CHECK_SETTINGS))
+layout_lef  = $(call setting,TECH_LEF) $(call setting,SC_LEF) $(call setting,ADDITIONAL_LEFS)
+
+# $(1) check, $(2) log, $(3) command, $(4) filter of the lines to show.
+# No verdict line, a time-out or a crash is a failure.
+judged = ( start=$$(date +%s); $(3) > $(2) 2>&1; status=$$?; ( $(4) ) < $(2); \
+  if ! grep -qE '^(PASS|FAIL) ' $(2); then \
+    echo "FAIL $(1): cannot run (exit $$status), see $(2)"; false; \
+  elif [ $$status -ne 0 ] && grep -qE '^PASS ' $(2); then \
+    echo "FAIL $(1): exit $$status after its PASS line, see $(2)"; false; \
+  else \
+    echo "$(1): $$(( $$(date +%s) - start )) s, log $(2)"; grep -qE '^PASS ' $(2); \
+  fi )
+
+# $(1) check, $(2) log, $(3) command, $(4) pattern of the expected failure
+expect_failure = ( $(3) > $(2) 2>&1; status=$$?; \
+  if [ $$status -eq 0 ]; then \
+    echo "$(1) self-test: the check passed its bad case, see $(2)"; false; \
+  elif grep -qE '$(4)' $(2); then \
+    grep -E '^FAIL ' $(2); echo "$(1) self-test: the bad case fails as it must"; \
+  else \
+    tail -5 $(2); echo "$(1) self-test: the bad case failed for another reason, see $(2)"; false; \
+  fi )
+
+show_all    = cat
+show_layout = grep -vE '^\[(WARNING|INFO) |^(OpenROAD|Features|This program|Components) '
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# $(1) skew schedule, $(2) parasitics to read instead of extracting them
+clock_tree = LAYOUT_DEF=$(FINAL_DEF) LAYOUT_LEFS="$(layout_lef)" \
+  SLOW_LIBS="$(call setting,SLOW_LIB_FILES)" FAST_LIBS="$(call setting,FAST_LIB_FILES)" \
+  RCX_RULES=$(call setting,RCX_RULES) FUNC_SDC=$(SDC_FUNC) CHECK_DIR=$(CHECK_DIR) \
+  SKEW_SCHEDULE=$(1) LAYOUT_SPEF=$(2) \
+  timeout 1800 $(CHECK_PIN) openroad -exit -no_init -threads 4 scripts/clock_tree.tcl
+
+clock-tree-check: $(CHECK_SETTINGS)
+	@$(call judged,clock tree,$(CHECK_DIR)/clock_tree.log,$(call clock_tree,$(SKEW_SCHEDULE),),$(show_layout))
+
+# The bad case plans every SRAM clock 90 ps early. The check's own
+# extraction is read again when it is newer than the layout.
+clock-tree-selftest: $(CHECK_SETTINGS)
+	@spef=$(CHECK_DIR)/clock_tree.spef; [ $$spef -nt $(FINAL_DEF) ] || spef=""; \
+	$(call expect_failure,clock tree,$(CHECK_DIR)/clock_tree_selftest.log,$(call \
+	  clock_tree,tests/cases/skew_schedule_wrong_plan.rst,$$spef),ps from plan)
+
+# ==========================================================================
+# Hold buffers and cell mix
+# ==========================================================================
+
+hold-buffer-check: $(CHECK_SETTINGS)
+	@$(call judged,hold buffers,$(CHECK_DIR)/hold_buffers.log,python3 scripts/hold_buffers.py \
+	  --def $(FINAL_DEF) --lef $(layout_lef) --logs $(ORFS_LOGS) --table $(HOLD_TABLE),$(show_all))
+
+# The bad case has four hold buffers beside three cells.
+hold-buffer-selftest: $(CHECK_SETTINGS)
+	@$(call expect_failure,hold buffers,$(CHECK_DIR)/hold_buffers_selftest.log,python3 \
+	  scripts/hold_buffers.py --def tests/cases/hold_buffers_over_limit.def --lef $(layout_lef),^FAIL hold buffers: .* of cell area)
+
+cell-mix-check: $(CHECK_SETTINGS)
+	@$(call judged,cell mix,$(CHECK_DIR)/cell_mix.log,python3 scripts/cell_mix.py \
+	  --def $(FINAL_DEF) --lef $(layout_lef),$(show_all))
+
+# The bad case has two SLVT cells among four.
+cell-mix-selftest: $(CHECK_SETTINGS)
+	@$(call expect_failure,cell mix,$(CHECK_DIR)/cell_mix_selftest.log,python3 scripts/cell_mix.py \
+	  --def tests/cases/cell_mix_slvt_heavy.def --lef $(layout_lef),^FAIL SLVT share: 50.00%)
+
+# ==========================================================================
+# Simulations
+# ==========================================================================
+
+# Both the RTL and the final netlist run, and a missing netlist fails.
+reset-x-check: $(CELL_COPIES)/copied
+	@mkdir -p $(CHECK_DIR)
+	@echo "read: the RTL, and $(FINAL_NETLIST)"; status=0; \
+	$(call judged,reset X on the RTL,$(CHECK_DIR)/reset_x_rtl.log,$(call \
+	  simulate,$(RTL) $(RTL_MODELS) tests/reset_x_tb.sv,reset_x_tb,+view=RTL),$(show_simulation)) || status=1; \
+	$(call judged,reset X on the netlist,$(CHECK_DIR)/reset_x_netlist.log,$(call \
+	  simulate_netlist,$(FINAL_NETLIST) tests/reset_x_tb.sv,reset_x_tb,+view=netlist),$(show_simulation)) || status=1; \
+	exit $$status
+
+# The bad case is a top whose prx3_credit flop has no reset.
+reset-x-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@$(call expect_failure,reset X,$(CHECK_DIR)/reset_x_selftest.log,$(call \
+	  simulate,tests/cases/reset_x_credit_unreset.sv tests/reset_x_tb.sv,reset_x_tb,+view=case),prx3_credit is x)
+
+scan-shift-check: $(CELL_COPIES)/copied
+	@mkdir -p $(CHECK_DIR)
+	@echo "read: $(FINAL_NETLIST)"
+	@$(call judged,scan shift,$(CHECK_DIR)/scan_shift.log,$(call \
+	  simulate_netlist,$(FINAL_NETLIST) tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_RECORD)),$(show_simulation))
+
+# The bad case is a copy of the final netlist with the scan inputs of two
+# flops of chain 3 swapped, made afresh at every run.
+scan-shift-selftest: $(CELL_COPIES)/copied
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/swap_scan_inputs.py --netlist $(FINAL_NETLIST) --chains $(SCAN_RECORD) \
+	  --chain 3 --positions 10 20 --out $(CHECK_DIR)/scan_swapped.v
+	@$(call expect_failure,scan shift,$(CHECK_DIR)/scan_shift_selftest.log,$(call \
+	  simulate_netlist,$(CHECK_DIR)/scan_swapped.v tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_RECORD)),^FAIL scan shift: 1 of 16 chains wrong)

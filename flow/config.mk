@@ -28,14 +28,34 @@ export CORNERS      = slow fast
 export SRAM_MACROS     = fakeram7_64x256 fakeram_256x128
 export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
-export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The large SLVT buffers build the clock tree, which misses its insertion
+# target with LVT ones. Only their library of buffers and inverters is read.
+export SLVT_BUFFER_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export SLVT_BUFFER_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+export SLVT_BUFFER_SS  = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
+export SLVT_BUFFER_FF  = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS += $(SLVT_BUFFER_LEF)
+export ADDITIONAL_GDS   = $(SLVT_BUFFER_GDS)
+
+# Gaps beside SLVT buffers need SLVT fill to keep the implant whole. The
+# platform adds the RVT fill to this list.
+export FILL_CELLS = $(foreach flavour,L SL,FILLERxp5_ASAP7_75t_$(flavour) FILLER_ASAP7_75t_$(flavour) \
+                      DECAPx1_ASAP7_75t_$(flavour) DECAPx2_ASAP7_75t_$(flavour) DECAPx4_ASAP7_75t_$(flavour) \
+                      DECAPx6_ASAP7_75t_$(flavour) DECAPx10_ASAP7_75t_$(flavour))
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(SLVT_BUFFER_SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLVT_BUFFER_FF) $(ADDITIONAL_LIBS)
 
 # Every flop must have a scan twin (SDFH), so DFFHQx4 and the falling-edge,
-# asynchronous and latch cells are barred. The platform rewrites this list
-# after the design's settings, hence the override.
+# asynchronous and latch cells are barred, and of the SLVT cells only the
+# buffers from x6 up stay. The platform rewrites this list after the
+# design's settings, hence the override.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
-                                 DFFL* DFFASRHQN* DHL* DLL* SDFL*
+                                 DFFL* DFFASRHQN* DHL* DLL* SDFL* \
+                                 INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL \
+                                 BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL \
+                                 BUFx4*_ASAP7_75t_SL BUFx5_ASAP7_75t_SL
 
 # ==========================================================================
 # Floorplan
@@ -77,12 +97,67 @@ export IO_PLACER_V          = M5
 # Global placement density
 export PLACE_DENSITY = 0.55
 
+# Plane port registers fenced near their pins, and scan chains stitched on
+# the first full placement
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_regions.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SCAN_OUT_BUFFER       = BUFx4_ASAP7_75t_L
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# The tree is built with the SRAM clock pins taken off, which are then hung
+# on the register tree with the planned advance. Timing is repaired after
+# the constraints are read again against the built tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_setup.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE           = $(SDC_FILE)
+
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -buf_list "BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                             BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+
+# The scan clock line to the root, the delay buffers that bring the clk_reg
+# tree level with clk_core for shift mode, and the extra hold uncertainty
+# of the registers behind input ports, in ps
+export SCAN_CLOCK_BUFFER  = BUFx12f_ASAP7_75t_SL
+export CLOCK_DELAY_BUFFER = BUFx6f_ASAP7_75t_SL
+export PORT_HOLD_MARGIN   = 15
+
+# Trunk wires go on M5 and above, and are estimated as M5.
+export MIN_CLK_ROUTING_LAYER = M5
+export CLOCK_WIRE_LAYER      = M5
+
+# SRAM clocks run early by 50 ps at the slow corner, which the plan puts
+# at about 27 ps at the fast one. Each SRAM has a small buffer at its tap
+# and a large one at its pin.
+export SRAM_CLOCK_ADVANCE_SS = 50
+export SRAM_CLOCK_ADVANCE_FF = 27
+export SRAM_CLOCK_TOLERANCE  = 15
+export SRAM_TAP_BUFFER       = BUFx6f_ASAP7_75t_SL
+export SRAM_PIN_BUFFERS      = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+                               BUFx24_ASAP7_75t_SL
+
 # ==========================================================================
 # Repair
 # ==========================================================================
 
-# Hold margin in ps, for the two corners' repairs
-export HOLD_SLACK_MARGIN = 20
+# Hold margin in ps, for the two corners' repairs, and a tenth of each slew
+# limit kept in hand, since a net just under it at global route came out
+# over it once extracted
+export HOLD_SLACK_MARGIN = 10
+export SLEW_MARGIN       = 10
+
+# ==========================================================================
+# ECO on the routed block
+# ==========================================================================
+
+# Hold margin in ps of the repair on extracted wires. The repair pads every
+# end under the margin, so a small one keeps the edits, and the wires they
+# break, few.
+export ECO_HOLD_MARGIN = 2
 
 # ==========================================================================
 # Reports

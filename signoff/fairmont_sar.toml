@@ -8,7 +8,8 @@ patience = 3
 
 [files]
 synth = "build/flow/synth/fairmont_sar.v"
-def   = "build/flow/place/fairmont_sar.def"
+def   = "build/flow/final/fairmont_sar.def"
+gds   = "build/flow/final/fairmont_sar.gds"
 
 # ============================================================================
 # Macros

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# clock_arrivals.tcl : clock arrivals and SRAM clock chains
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising edge at a pin, midway between early and late, or
+# empty where the clock does not reach it
+proc rising_arrival {pin clock corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc is_macro_pin {pin} {
+  [[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock
+}
+
+# Mean arrival at the clock pins of a clock's registers, SRAMs aside
+proc mean_register_arrival {clock corner} {
+  set sum   0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![is_macro_pin $pin]} {
+      set arrival [rising_arrival $pin $clock $corner]
+      if {$arrival ne ""} {
+        set sum [expr {$sum + $arrival}]
+        incr count
+      }
+    }
+  }
+  expr {$sum / $count}
+}
+
+proc iterm_centre {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Buffers of an SRAM's own clock chain, from its pin back to the tap
+proc sram_clock_chain {sram} {
+  set chain {}
+  set net   [[$sram findITerm clk] getNet]
+  while {[$net isDoNotTouch]} {
+    set buffer [net_driver $net]
+    lappend chain $buffer
+    set net [[$buffer findITerm A] getNet]
+  }
+  return $chain
+}

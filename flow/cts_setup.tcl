@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# cts_setup.tcl : clock roots and SRAM pins before the tree
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# ==========================================================================
+# Wires
+# ==========================================================================
+
+# The platform prices clock wires at the M2 to M7 average. The trunk runs on
+# M5 and above, so the tree is built against M5.
+set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
+
+# ==========================================================================
+# Clock mux at the clock root
+# ==========================================================================
+
+# The clk_core mux also takes clk_scan and scan_mode from the west edge, and
+# placement leaves it there. It moves beside the clk_core pin, so that the
+# tree starts at mid-south. The clk_reg mux stays west with its pins and
+# registers.
+set dbu      [$block getDbUnitsPerMicron]
+set root_pin [[$block findBTerm clk_core] getBBox]
+set root_x   [$root_pin xMin]
+set root_y   [[$block getCoreArea] yMin]
+
+set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getInst]
+$core_mux setLocation $root_x $root_y
+$core_mux setPlacementStatus PLACED
+
+# Each clock port drives a buffer of its own ahead of the mux logic.
+foreach clock_port {clk_core clk_reg} {
+  set bterm [$block findBTerm $clock_port]
+  set box   [$bterm getBBox]
+  set x     [expr {max([[$block getCoreArea] xMin], [$box xMin]) / double($dbu)}]
+  set y     [expr {max([[$block getCoreArea] yMin], [$box yMin]) / double($dbu)}]
+  insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -net [[$bterm getNet] getName] \
+    -location [list $x $y] -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_*_port_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# ==========================================================================
+# Scan clock line
+# ==========================================================================
+
+# clk_scan is held at 0 in the flow's mode, so no tree is built for it. Its
+# run from the west edge to the clk_core mux gets evenly spaced strong
+# buffers, kept through later repair. Each new buffer goes in next to the
+# mux, so they are laid from the pin end on.
+set scan_pin  [[$block findBTerm clk_scan] getBBox]
+set scan_pins {}
+foreach iterm [$core_mux getITerms] {
+  if {[$iterm getNet] eq [[$block findBTerm clk_scan] getNet]} {
+    lappend scan_pins [sta::db_to_sta_pin $iterm]
+  }
+}
+
+set spacing  60.0
+set distance [expr {(abs($root_x - [$scan_pin xMin]) + abs($root_y - [$scan_pin yMin])) / double($dbu)}]
+set stages   [expr {max(1, int(ceil($distance / $spacing)))}]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set share [expr {double($stage) / ($stages + 1)}]
+  set x [expr {([$scan_pin xMin] + $share * ($root_x - [$scan_pin xMin])) / double($dbu)}]
+  set y [expr {([$scan_pin yMin] + $share * ($root_y - [$scan_pin yMin])) / double($dbu)}]
+  insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins $scan_pins -location [list $x $y] \
+    -buffer_name scan_clock_buffer -net_name scan_clock
+}
+
+foreach inst [$block getInsts] {
+  if {[string match scan_clock_buffer* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    [[$inst findITerm Y] getNet] setDoNotTouch 1
+  }
+}
+puts "Scan clock line: $stages buffers over [format %.0f $distance] um"
+
+detailed_placement
+
+# ==========================================================================
+# SRAM clock pins
+# ==========================================================================
+
+# The tree builder would give the SRAMs a tree of their own, clocked well
+# before the flops. Their pins come off the clock now and are hung on the
+# register tree once it stands.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "SRAM clock pins taken off the tree: [llength $::sram_clock_pins]"

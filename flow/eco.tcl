@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# eco.tcl : last hold misses and SRAM clock trims on the routed block
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+# Extracted wires at both corners. Nets that the edits make or change fall
+# back to estimates.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==========================================================================
+# Layout before the edits
+# ==========================================================================
+
+# Pins of each signal net and place of each cell, to find the wires that the
+# edits leave behind
+proc layout_state {} {
+  set pins   {}
+  set places {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set pins $net [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places $inst [$inst getLocation]
+  }
+  list $pins $places
+}
+
+# Cells as they stand, so that only new and resized ones move later
+proc masters {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set found $inst [[$inst getMaster] getName]
+  }
+  return $found
+}
+
+report_worst_slack -min -digits 1
+remove_fillers
+lassign [layout_state] pins_before places_before
+set masters_before [masters]
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ==========================================================================
+# SRAM clock trims
+# ==========================================================================
+
+# An SRAM more than a third of the tolerance off its planned advance gets a
+# delay buffer more or less ahead of its pin buffer, or a larger pin buffer.
+set target [expr {[mean_register_arrival clk_core slow] - $::env(SRAM_CLOCK_ADVANCE_SS)}]
+set near   [expr {$::env(SRAM_CLOCK_TOLERANCE) / 3.0}]
+set delay  [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+
+proc sram_miss {sram target} {
+  expr {[rising_arrival [sta::db_to_sta_pin [$sram findITerm clk]] clk_core slow] - $target}
+}
+
+proc unlock {chain} {
+  foreach buffer $chain {
+    $buffer setDoNotTouch 0
+    [[$buffer findITerm Y] getNet] setDoNotTouch 0
+  }
+}
+
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend srams $inst
+  }
+}
+
+foreach sram $srams {
+  set miss  [sram_miss $sram $target]
+  set start $miss
+  set chain [sram_clock_chain $sram]
+  unlock $chain
+
+  for {set step 0} {$step < 6 && $miss < -$near} {incr step} {
+    set pin_buffer [lindex $chain 0]
+    lassign [iterm_centre [$pin_buffer findITerm A]] x1 y1
+    lassign [iterm_centre [[lindex $chain 1] findITerm Y]] x0 y0
+    regsub -all {\W} [$sram getName] _ name
+    insert_buffer -buffer_cell [$delay getName] \
+      -load_pins [list [sta::db_to_sta_pin [$pin_buffer findITerm A]]] \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
+    set chain [linsert $chain 1 [net_driver [[$pin_buffer findITerm A] getNet]]]
+    set miss [sram_miss $sram $target]
+  }
+
+  # A late SRAM first loses the delay buffer next to its pin buffer. The
+  # chain is kept as a list here, since its unlocked nets no longer mark it.
+  set pin_buffer [lindex $chain 0]
+  while {$miss > $near && [llength $chain] > 2} {
+    set removed    [lindex $chain 1]
+    set input_net  [[$removed findITerm A] getNet]
+    set output_net [[$removed findITerm Y] getNet]
+    [$pin_buffer findITerm A] disconnect
+    odb::dbInst_destroy $removed
+    odb::dbNet_destroy $output_net
+    [$pin_buffer findITerm A] connect $input_net
+    set chain [lreplace $chain 1 1]
+    set miss  [sram_miss $sram $target]
+  }
+
+  if {$miss > $near} {
+    set sizes      {}
+    foreach master_name $::env(SRAM_PIN_BUFFERS) {
+      $pin_buffer swapMaster [[ord::get_db] findMaster $master_name]
+      lappend sizes [list [expr {abs([sram_miss $sram $target])}] $master_name]
+    }
+    $pin_buffer swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $sizes] 0 1]]
+    set miss [sram_miss $sram $target]
+  }
+
+  foreach buffer $chain {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  }
+  puts [format "SRAM clock trim %-40s %6.1f ps to %6.1f ps" [$sram getName] $start $miss]
+}
+
+# ==========================================================================
+# Hold
+# ==========================================================================
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Unchanged cells are locked while the new ones are legalised, so that the
+# clock tree and the wires around them stay as routed.
+set locked {}
+dict for {inst master} [masters] {
+  if {[dict exists $masters_before $inst] && [dict get $masters_before $inst] eq $master
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ==========================================================================
+# Routing of the edits
+# ==========================================================================
+
+# Nets that are new, lost or gained a pin, or touch a moved cell have their
+# wires taken off and are routed again.
+lassign [layout_state] pins_after places_after
+set stale {}
+dict for {net pins} $pins_after {
+  if {![dict exists $pins_before $net] || [dict get $pins_before $net] ne $pins} {
+    dict set stale $net 1
+  }
+}
+dict for {inst place} $places_after {
+  if {[dict exists $places_before $inst] && [dict get $places_before $inst] ne $place} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        dict set stale [$iterm getNet] 1
+      }
+    }
+  }
+}
+foreach net [dict keys $stale] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO nets routed again: [dict size $stale]"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+report_worst_slack -min -digits 1
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,191 @@
+# ----------------------------------------------------------------------------
+# scan_stitch.tcl : scan chains stitched by placement
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set core_chains   15
+set column_width  4.0
+set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+
+# ==========================================================================
+# Flops by clock domain
+# ==========================================================================
+
+proc centre_of {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc flops_of_clock {clock} {
+  set flops {}
+  foreach cell [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+      lappend flops [list $inst {*}[centre_of $inst]]
+    }
+  }
+  return $flops
+}
+
+set core_flops     [flops_of_clock clk_core]
+set register_flops [flops_of_clock clk_reg]
+
+set scan_flop_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+    incr scan_flop_count
+  }
+}
+if {$scan_flop_count != [llength $core_flops] + [llength $register_flops]} {
+  error "scan flops: $scan_flop_count, of which [llength $core_flops] on clk_core and\
+         [llength $register_flops] on clk_reg"
+}
+
+# ==========================================================================
+# Chain order
+# ==========================================================================
+
+# Columns of a few microns, read up and down in turn, keep every hop short.
+proc snake {flops column_width} {
+  set x_min [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]
+  set keyed {}
+  foreach flop $flops {
+    lassign $flop inst x y
+    set column [expr {int(($x - $x_min) / $column_width)}]
+    set key    [expr {$column % 2 ? -$y : $y}]
+    lappend keyed [list $column $key $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
+}
+
+# A chain that ends on a synchroniser's first stage would carry its
+# unsettled value straight to a port, and one that starts there would put
+# the scan input under the synchroniser's bound. Such flops move from either
+# end to the middle of the chain.
+proc first_stage {inst} {
+  string match {*sync.meta*} [$inst getName]
+}
+
+proc ends_clear {order} {
+  set moved {}
+  while {[first_stage [lindex $order end]]} {
+    lappend moved [lindex $order end]
+    set order [lrange $order 0 end-1]
+  }
+  while {[first_stage [lindex $order 0]]} {
+    lappend moved [lindex $order 0]
+    set order [lrange $order 1 end]
+  }
+  linsert $order [expr {[llength $order] / 2}] {*}$moved
+}
+
+# clk_core flops in strips of equal count from west to east, clk_reg flops
+# in the last chain
+set by_x  [lsort -real -index 1 $core_flops]
+set total [llength $by_x]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  set first [expr {$chain * $total / $core_chains}]
+  set last  [expr {($chain + 1) * $total / $core_chains - 1}]
+  lappend chains [ends_clear [snake [lrange $by_x $first $last] $column_width]]
+}
+lappend chains [ends_clear [snake $register_flops $column_width]]
+
+# ==========================================================================
+# Ties of the swap
+# ==========================================================================
+
+# The swap left SI on tie cells under dont_touch, which must go first.
+foreach inst [$block getInsts] {
+  if {[string match scan_tie_* [$inst getName]]} {
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    $inst setDoNotTouch 0
+    if {$net ne "NULL"} {
+      $net setDoNotTouch 0
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+
+# ==========================================================================
+# Stitching
+# ==========================================================================
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net   [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# The RTL ties every scan output low, so the tie goes and a buffer from the
+# last flop drives the port.
+proc drive_scan_out {port_name flop buffer_master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set net   [[$block findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {![string match TIELO* [[$driver getMaster] getName]]} {
+        error "$port_name is driven by [$driver getName], not by a tie cell"
+      }
+      odb::dbInst_destroy $driver
+    }
+  }
+  regsub -all {\W} $port_name _ name
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  [$buffer findITerm A] connect [output_net $flop]
+  [$buffer findITerm Y] connect $net
+  lassign [centre_of $flop] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Each flop gives out QN, so a bit flips at every flop it passes. The
+# record gives, for each chain, its ports, its length and whether scan_out
+# shows scan_in inverted, then each flop from scan_in on and whether it
+# holds the shifted bit inverted.
+set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $record "# chain NUMBER SCAN_IN SCAN_OUT LENGTH INVERTED"
+puts $record "# POSITION FLOP INVERTED"
+
+set chain 0
+foreach order $chains {
+  set scan_in  "scan_in\[$chain\]"
+  set scan_out "scan_out\[$chain\]"
+  set length   [llength $order]
+
+  set previous [[$block findBTerm $scan_in] getNet]
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [output_net $flop]
+  }
+  drive_scan_out $scan_out [lindex $order end] $buffer_master
+
+  puts $record "chain $chain $scan_in $scan_out $length [expr {$length % 2}]"
+  set position 0
+  foreach flop $order {
+    puts $record "$position [string map {\\ {}} [$flop getName]] [expr {$position % 2}]"
+    incr position
+  }
+  puts [format "Scan chain %2d: %5d flops, first %s, last %s" $chain $length \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr chain
+}
+close $record
+
+# New buffers join the supplies.
+global_connect
