@@ -17,6 +17,8 @@ PINNED       := taskset -c $(FLOW_CPUS)
 
 ORFS_WORK    := $(abspath $(BUILD))/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
+ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 
 # The stock flow runs with laypnr as its OpenROAD.
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -68,6 +70,7 @@ define run_place
 	DB_IN=$(ORFS_RESULTS)/3_3_place_gp.odb DEF_OUT=$(PLACE_DIR)/$(TOP).global.def $(EXPORT)
 	cp $(ORFS_RESULTS)/3_6_place_repair_timing.odb $(PLACE_DIR)/$(TOP).odb
 	cp $(ORFS_RESULTS)/3_place.sdc $(PLACE_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(PLACE_DIR)/$(TOP).scan_chains.txt
 	DB_IN=$(PLACE_DIR)/$(TOP).odb DEF_OUT=$(PLACE_DIR)/$(TOP).def \
 	  VERILOG_OUT=$(PLACE_DIR)/$(TOP).v $(EXPORT)
 	rm -f $(PLACE_DIR)/timing.rpt
@@ -86,20 +89,93 @@ define run_route_probe
 endef
 
 # ==========================================================================
+# Clock tree, routing and final views
+# ==========================================================================
+
+# Timing, clocks and cells of a saved stage, read in a session of its own
+STAGE_REPORT = $(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/report_stage.tcl)
+
+define run_cts
+	@mkdir -p $(CTS_DIR)
+	$(ORFS) $(ORFS_MADE) do-cts
+	cp $(ORFS_RESULTS)/4_cts.odb $(CTS_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/4_cts.sdc $(CTS_DIR)/$(TOP).sdc
+	$(STAGE_REPORT) STAGE_DB=4_cts.odb STAGE_REPORT_FILE=$(abspath $(CTS_DIR))/report.txt \
+	  > $(CTS_DIR)/report.log 2>&1
+	@cat $(CTS_DIR)/report.txt
+endef
+
+# Detailed routing starts only from a global route without overflow.
+define run_global_route
+	@mkdir -p $(GRT_DIR)
+	$(ORFS) $(ORFS_MADE) do-5_1_grt
+	cp $(ORFS_RESULTS)/5_1_grt.odb $(GRT_DIR)/$(TOP).odb
+	cp $(ORFS_REPORTS)/congestion.rpt $(GRT_DIR)/congestion.rpt
+	DB_IN=$(GRT_DIR)/$(TOP).odb DEF_OUT=$(GRT_DIR)/$(TOP).def $(EXPORT)
+	@grep -E "^(Total|M[0-9])" $(ORFS_LOGS)/5_1_grt.log | tail -9
+	@grep -E "^(tns|wns|worst slack)" $(ORFS_REPORTS)/5_global_route.rpt || true
+	@! grep -q "overflow" $(GRT_DIR)/congestion.rpt
+endef
+
+define run_route
+	@mkdir -p $(ROUTED_DIR)
+	$(ORFS) $(ORFS_MADE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_RESULTS)/5_route.odb $(ROUTED_DIR)/$(TOP).odb
+	cp $(ORFS_REPORTS)/5_route_drc.rpt $(ROUTED_DIR)/drc.rpt
+	cp $(ORFS_REPORTS)/drt_antennas.log $(ROUTED_DIR)/antennas.log
+	@grep -c violation $(ROUTED_DIR)/drc.rpt || true
+endef
+
+# The ECO starts from the routed database each time, with the parasitics
+# extracted from it in a session of its own.
+define run_eco
+	@mkdir -p $(ECO_DIR)
+	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
+	  SPEF_OUT=$(abspath $(ECO_DIR))/route.spef > $(ECO_DIR)/extract.log 2>&1
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
+	  ECO_SPEF=$(abspath $(ECO_DIR))/route.spef > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
+	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco.log
+	@grep "Number of violations" $(ECO_DIR)/eco.log | tail -1
+endef
+
+# The database and DEF are written before extraction, which drops the
+# router's patches from the session.
+define run_final
+	@mkdir -p $(FINAL_DIR)
+	$(ORFS) $(ORFS_MADE) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	DB_IN=$(FINAL_DIR)/$(TOP).odb DEF_OUT=$(FINAL_DIR)/$(TOP).def $(EXPORT)
+	$(STAGE_REPORT) STAGE_DB=6_final.odb STAGE_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
+	  SKEW_SCHEDULE_FILE=$(abspath runs)/$(TOP)_skew_schedule.rst > $(FINAL_DIR)/report.log 2>&1
+	@cat $(FINAL_DIR)/report.txt
+endef
+
+# ==========================================================================
 # Equivalence of the placed netlist with the RTL
 # ==========================================================================
 
 # The checker refuses paths through links and inputs in its own folder, so
-# it runs in the real build folder with its inputs one level down.
+# it runs in the real build folder with its inputs one level down. The scan
+# outputs, tied low in the RTL and stitched in the layout, are taken off
+# both sides, and scan_en is held low.
 EQUIV_DIR = $(realpath $(BUILD))/eqcheck
 
 define run_equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
-	cp $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/placed.v
+	perl -0pe 's/\bscan_out,\s*//; s/,\s*scan_out\)/)/; s/\boutput (\[\d+:0\] )?scan_out;/wire $$1scan_out;/' \
+	  $(PLACE_DIR)/$(TOP).v > $(EQUIV_DIR)/in/placed.v
 	cd $(EQUIV_DIR) && $(PINNED) $(SYNTH_TOOL) ref --top $(TOP) \
 	  $(foreach lib,$(shell sed -n 's/^SLOW_LIB_FILES: //p' $(SYNTH_DIR)/flow_settings.txt),--lib $(lib)) \
-	  --findings in/findings.txt -o in/ref.v $(abspath $(RTL)) > ref.log 2>&1
+	  --remove-port scan_out --findings in/findings.txt -o in/ref.v $(abspath $(RTL)) > ref.log 2>&1
 	@printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \

@@ -8,6 +8,7 @@ BENCH_DIR    ?= build/bench
 BENCH_PERIOD ?= 0.909
 BENCH_SEED   ?= 1
 BENCH_EXTRA  ?=
+BENCH_JOBS   ?= 4
 BENCH_TESTS  ?= workload latency check_errors silent_plane sparse resets \
                 pause skew erasures registers tx_planes resync
 
@@ -28,7 +29,7 @@ $(VERILATOR_SIM): $(BENCH_FILES) $(shell cat $(BENCH_FILES) 2>/dev/null) $(BENCH
 	mkdir -p $(VERILATOR_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -f $(BENCH_FILES) $(BENCH_EXTRA) \
-	  --Mdir $(VERILATOR_DIR) -o $(BENCH_TOP) -j 4 --build-jobs 4 \
+	  --Mdir $(VERILATOR_DIR) -o $(BENCH_TOP) -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
 	  > $(VERILATOR_DIR)/build.log 2>&1 || (tail -20 $(VERILATOR_DIR)/build.log; exit 1)
 
 bench-build: $(VERILATOR_SIM)
