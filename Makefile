@@ -339,3 +339,17 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 	  --chain 3 --positions 10 20 --out $(CHECK_DIR)/scan_swapped.v
 	@$(call expect_failure,scan shift,$(CHECK_DIR)/scan_shift_selftest.log,$(call \
 	  simulate_netlist,$(CHECK_DIR)/scan_swapped.v tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_RECORD)),^FAIL scan shift: 1 of 16 chains wrong)
+
+# ==========================================================================
+# Protocol models and the whole sign-off
+# ==========================================================================
+
+include model/model.mk
+
+# Every level from a clean checkout to GDS, the sign-off command, and the
+# project's own checks
+signoff: final
+	$(MAKE) signoff-layout
+	$(MAKE) signoff-scripts
+
+.PHONY: signoff
