@@ -56,7 +56,8 @@ $(MODEL_BUILD)/%.run: $(MODEL_BUILD)/%.c
 # A run that passes the time limit fails, and the model must be cut down.
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.run
 	@echo "model check $*"
-	@ulimit -v $(MODEL_MEMORY_KB); \
+	@rm -f $@; \
+	ulimit -v $(MODEL_MEMORY_KB); \
 	start=$$(date +%s); \
 	timeout $(MODEL_SECONDS) ./$< > $@.part 2>&1; status=$$?; \
 	echo "seconds: $$(( $$(date +%s) - start ))" >> $@.part; \
