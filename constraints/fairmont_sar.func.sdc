@@ -136,17 +136,25 @@ set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # The bridge's request, acknowledge and core-ready flags each enter a
 # two-stage synchroniser, whose first stage is bounded like a reset input.
-set bridge_sync_first [get_cells {u_reg_bridge.*_sync.meta*}]
-set_max_delay 800 -ignore_clock_latency -to $bridge_sync_first
+# Only paths from the far clock are covered, so the scan path into each
+# first stage keeps its hold check.
+set core_sync_first [get_cells {u_reg_bridge.u_request_sync.meta*}]
+set reg_sync_first  [get_cells {u_reg_bridge.u_acknowledge_sync.meta* u_reg_bridge.u_core_ready_sync.meta*}]
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_reg]  -to $core_sync_first
+set_max_delay 800 -ignore_clock_latency -from [get_clocks clk_core] -to $reg_sync_first
 # The two clocks are unrelated, so no hold relation exists.
-set_false_path -hold -to $bridge_sync_first
+set_false_path -hold -from [get_clocks clk_reg]  -to $core_sync_first
+set_false_path -hold -from [get_clocks clk_core] -to $reg_sync_first
 
 # The write flag, address and write data are loaded on clk_reg before the
 # request rises, and the read data on clk_core before the acknowledge rises.
 # Both stay put until the handshake ends, and the far side takes them two
 # synchroniser cycles after the flag, so 800 ps leaves them settled.
-set bridge_held_data [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_addr* \
-                                 u_reg_bridge.request_wdata* u_reg_bridge.hold_data*}]
-set_max_delay 800 -ignore_clock_latency -from $bridge_held_data
+set reg_held_data  [get_cells {u_reg_bridge.request_write* u_reg_bridge.request_addr* \
+                               u_reg_bridge.request_wdata*}]
+set core_held_data [get_cells {u_reg_bridge.hold_data*}]
+set_max_delay 800 -ignore_clock_latency -from $reg_held_data  -to [get_clocks clk_core]
+set_max_delay 800 -ignore_clock_latency -from $core_held_data -to [get_clocks clk_reg]
 # Held data has no hold relation to the far clock.
-set_false_path -hold -from $bridge_held_data
+set_false_path -hold -from $reg_held_data  -to [get_clocks clk_core]
+set_false_path -hold -from $core_held_data -to [get_clocks clk_reg]

@@ -46,6 +46,15 @@ stage  = "layout"
 reason = "scan flops are swapped after the floorplan and stitched after global placement"
 
 # ============================================================================
+# Netlist structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_addr[0]", "reg_addr[1]"]
+reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -64,3 +73,23 @@ reason = "four-phase request and acknowledge levels, and the core-ready flag"
 scheme = "qualified"
 from   = ["u_reg_bridge.request_write", "u_reg_bridge.request_addr", "u_reg_bridge.request_wdata", "u_reg_bridge.hold_data"]
 reason = "held steady while the synchronised request or acknowledge that enables their capture is high"
+
+# ============================================================================
+# Scan ports in functional mode
+# ============================================================================
+
+# The specification budgets the scan ports only for shift. In func the
+# chain ends still need a delay, or they are unconstrained endpoints: they
+# take the client budget on clk_core, and the clk_reg chain the register
+# port's budget.
+[[timing.port]]
+name      = ["scan_in[15]", "scan_out[15]"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.364]
+output_ns = [0.0, 0.364]
