@@ -404,7 +404,11 @@ or for the timeout, to avoid turning one bad cell into a loss. A masked plane
 or a plane whose link is down doesn't make it wait, since every group would
 then wait a full timeout. A head arriving on the plane clears the
 mark. A plane whose link is down is marked as well, until its first head
-arrives after the link comes up. STATUS bits 14:10 show the marks.
+arrives after the link comes up. When the aligner synchronizes, it clears the
+marks of the live planes, so that the first groups wait for every live plane
+and no cell still on its way is lost at start-up. A group whose cell is lost on
+one plane right after synchronization therefore leaves after one timeout.
+STATUS bits 14:10 show the marks.
 
 The timeout must exceed the group fill time plus the skew:
 

@@ -16,6 +16,9 @@ module fairmont_sar_tb;
   localparam int CORE_RESET_MIN = 128;
   localparam int REG_RESET_MIN  = 8;
   localparam longint RUN_LIMIT  = 120000;
+  localparam int GROUP_FILL     = 3 * CLOSE_WAIT + 4;
+  localparam int EGRESS_LIMIT   = 11;
+  localparam int RX_SLOTS       = 32;
 
   // ==========================================================================
   // Register map
@@ -375,6 +378,14 @@ module fairmont_sar_tb;
     end
   end
 
+  // Core outputs are clk_core flops and change only at its rising edge
+  always @(cin_ready or cout_valid or cout_data or cout_flow or ptx_valid or ptx_first or ptx_data
+           or ptx_hdr or ptx_up or prx_credit or prx_up) begin
+    if (sb != null && sb.cycle > 2 && clk_core !== 1'b1)
+      sb.fail($sformatf("a clk_core output changed at %0.3f ns, away from a rising edge of clk_core",
+                        $realtime));
+  end
+
   // ==========================================================================
   // Common tasks
   // ==========================================================================
@@ -435,6 +446,18 @@ module fairmont_sar_tb;
     u_cin.enabled       = 1;
   endtask
 
+  // A given number of cells of one flow, back to back
+  task automatic send_cells(int flow, int count);
+    u_cin.flow_order = u_cin.FLOW_FIXED;
+    u_cin.fixed_flow = flow;
+    u_cin.period     = 1;
+    u_cin.burst      = 0;
+    u_cin.budget     = count;
+    u_cin.enabled    = 1;
+    while (u_cin.budget != 0)
+      cycles(1);
+  endtask
+
   task automatic stop_traffic();
     int waited;
     u_cin.enabled = 0;
@@ -470,6 +493,11 @@ module fairmont_sar_tb;
     rst_core_n = 0;
     cycles(length);
     rst_core_n = 1;
+  endtask
+
+  task automatic restart_links(int length);
+    for (int k = 0; k < PLANES; k++)
+      u_link.restart_until[k] = sb.cycle + length;
   endtask
 
   task automatic reg_reset_pulse(int length);
@@ -669,13 +697,133 @@ module fairmont_sar_tb;
     check_counters("latency");
     if (sb.latency_samples < 100)
       sb.fail($sformatf("only %0d groups measured for latency", sb.latency_samples));
-    if (sb.worst_latency > 11)
-      sb.fail($sformatf("egress latency %0d cycles, at most 11 allowed", sb.worst_latency));
+    if (sb.worst_latency > EGRESS_LIMIT)
+      sb.fail($sformatf("egress latency %0d cycles, at most %0d allowed", sb.worst_latency, EGRESS_LIMIT));
+  endtask
+
+  // A cell that fails its check on a plane that is not marked down is stored
+  // as an erasure at once. A lone group with one broken cell then leaves as
+  // fast as a clean one, without waiting for the timeout.
+  task automatic lone_broken_groups();
+    int          plane;
+    int          bit_index;
+    fault_t      kind;
+    logic [31:0] status;
+
+    traffic(1);
+    cycles(200);
+    drain();
+    read_register(STATUS_ADDR, status);
+    if (status[14:10] !== 5'b0)
+      sb.fail($sformatf("STATUS %08h: a plane is marked down after clean traffic", status));
+
+    u_cout.worst_transit = 0;
+    for (int trial = 0; trial < 3 * PLANES; trial++) begin
+      plane = trial % PLANES;
+      case (trial / PLANES)
+        0:       begin kind = FAULT_DATA;   bit_index = $urandom_range(511);    end
+        1:       begin kind = FAULT_HEADER; bit_index = $urandom_range(31, 16); end
+        default: begin kind = FAULT_HEADER; bit_index = $urandom_range(15, 0);  end
+      endcase
+      sb.plan(sb.segmenter.group_count, plane, kind, bit_index);
+      send_groups(1);
+    end
+
+    // After a masked spell the queue is empty and the stored sequence of the
+    // plane is old, so a broken first cell takes the expected sequence
+    for (plane = 0; plane < PLANES; plane++) begin
+      write_register(RX_MASK_ADDR, 1 << plane);
+      traffic(1);
+      cycles(80);
+      drain();
+      write_register(RX_MASK_ADDR, 0);
+      sb.plan(sb.segmenter.group_count, plane, FAULT_DATA, $urandom_range(511));
+      send_groups(1);
+    end
+
+    figure("lone_broken_group_transit_cycles", u_cout.worst_transit);
+    check_transit("a lone group with one broken cell");
+    drain();
+    check_counters("lone groups with a broken cell");
+  endtask
+
+  // Groups of random flows, then a pause longer than the timeout
+  task automatic send_groups(int count, int gap = 0);
+    u_cin.flow_order    = 0;
+    u_cin.period        = 1;
+    u_cin.period_spread = 0;
+    u_cin.burst         = gap > 0 ? DATA_PLANES : 0;
+    u_cin.burst_gap     = gap;
+    u_cin.budget        = 4 * count;
+    u_cin.enabled       = 1;
+    cycles(TIMEOUT_RESET + 60);
+  endtask
+
+  // The last cell of a group follows the first by 3 cycles, and the link
+  // model and the delivery count add one cycle each.
+  task automatic check_transit(string what, int extra = 0);
+    int slowest;
+    int bound;
+    slowest = 0;
+    for (int k = 0; k < PLANES; k++)
+      if (u_link.forward_latency[k] > slowest)
+        slowest = u_link.forward_latency[k];
+    bound = GROUP_FILL + slowest + EGRESS_LIMIT + 3 + 2 + extra;
+    if (u_cout.worst_transit > bound)
+      sb.fail($sformatf("%s took %0d cycles from cin to cout, at most %0d allowed",
+                        what, u_cout.worst_transit, bound));
+    u_cout.worst_transit = 0;
+  endtask
+
+  // Broken cells on the earliest plane find earlier cells of that plane
+  // still queued, and take the sequence after the newest of them. In a lone
+  // pair of groups a wrong sequence holds the second group until the
+  // timeout.
+  task automatic early_plane_faults();
+    int     saved [PLANES];
+    longint first;
+
+    foreach (saved[k])
+      saved[k] = u_link.forward_latency[k];
+    traffic(1);
+    for (int plane = 0; plane < PLANES; plane++) begin
+      for (int k = 0; k < PLANES; k++)
+        u_link.forward_latency[k] = k == plane ? 2 : 30;
+      cycles(200);
+      first = sb.segmenter.group_count + 4;
+      for (int i = 0; i < 4; i++)
+        sb.plan(first + 5 * i, plane, FAULT_DATA, $urandom_range(511));
+      wait_group(first + 20);
+      drain();
+
+      // The second pair has its cells on the plane an odd number of cycles
+      // apart. The third follows a restart of every link, and its broken cell
+      // arrives before the aligner is synchronized.
+      u_cout.worst_transit = 0;
+      for (int pair = 0; pair < 3; pair++) begin
+        if (pair == 2) begin
+          restart_links(160);
+          cycles(400);
+        end
+        sb.plan(sb.segmenter.group_count + 1, plane, FAULT_DATA, $urandom_range(511));
+        send_groups(2, pair == 1);
+      end
+      check_transit($sformatf("a pair of groups with a broken cell on early plane %0d", plane));
+      traffic(1);
+    end
+    foreach (saved[k])
+      u_link.forward_latency[k] = saved[k];
+    drain();
+    check_counters("broken cells behind queued cells");
   endtask
 
   task automatic run_check_errors();
     longint last;
     int     planned;
+
+    lone_broken_groups();
+    early_plane_faults();
+
     traffic(1);
     cycles(600);
 
@@ -700,7 +848,7 @@ module fairmont_sar_tb;
         u_cout.ready_percent = 80;
       end
       if (planned > 200 && planned % 6 == 0)
-        u_link.stray_beats[$urandom_range(4)] = $urandom_range(3, 1);
+        u_link.stray_beats[(planned / 6) % PLANES] = $urandom_range(3, 1);
     end
     u_cout.ready_percent = 100;
     cycles(400);
@@ -710,6 +858,10 @@ module fairmont_sar_tb;
                    u_link.cells_broken[3] + u_link.cells_broken[4],
                    u_link.cells_lost[0] + u_link.cells_lost[1] + u_link.cells_lost[2] +
                    u_link.cells_lost[3] + u_link.cells_lost[4]));
+    for (int k = 0; k < PLANES; k++)
+      if (u_link.stray_beats[k] != 0 || u_link.strays_sent[k] == 0)
+        sb.fail($sformatf("plane %0d: %0d stray beats sent, %0d never found a gap", k,
+                          u_link.strays_sent[k], u_link.stray_beats[k]));
     check_counters("check_errors");
   endtask
 
@@ -768,6 +920,24 @@ module fairmont_sar_tb;
     end
     drain();
     check_counters("silent_plane");
+
+    // Longest timeout that the register holds, on a lone group
+    write_register(TIMEOUT_ADDR, 32'h0000_FFFF);
+    plane = $urandom_range(4);
+    sb.plan(sb.segmenter.group_count, plane, FAULT_DROP, 0);
+    rx_start = u_cout.taken;
+    first    = sb.cycle;
+    u_cin.budget  = 4;
+    u_cin.enabled = 1;
+    while (u_cout.taken == rx_start && sb.cycle - first < 2 * 65536)
+      cycles(16);
+    figure("silent_plane_wait_cycles_at_timeout_65535", sb.cycle - first);
+    if (sb.cycle - first < 65535 || sb.cycle - first > 65535 + 100)
+      sb.fail($sformatf("lone group with plane %0d silent delivered after %0d cycles, ALIGN_TIMEOUT 65535",
+                        plane, sb.cycle - first));
+    write_register(TIMEOUT_ADDR, TIMEOUT_RESET);
+    drain();
+    check_counters("longest timeout");
   endtask
 
   task automatic run_sparse();
@@ -803,7 +973,12 @@ module fairmont_sar_tb;
 
   task automatic run_resets();
     logic [31:0] value;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
     bit          acked;
+    bit [4:0]    masked;
+    int          plane;
+    longint      rx_start;
 
     traffic(1);
     cycles(1500);
@@ -860,13 +1035,82 @@ module fairmont_sar_tb;
 
     // Far end of every link restarts
     sb.unsettle(600);
-    for (int k = 0; k < PLANES; k++)
-      u_link.restart_until[k] = sb.cycle + 160;
+    restart_links(160);
     cycles(1400);
     expect_register(STATUS_ADDR, 32'h0000_83FF, "STATUS after the link restart");
     cycles(1000);
+
+    // Synchronising on two live planes, then on one. The mask is changed at
+    // rest, because the model settles a group when it is sealed.
+    for (int live = 2; live >= 1; live--) begin
+      plane  = $urandom_range(DATA_PLANES - 1);
+      masked = 5'h1F & ~(5'(1) << plane);
+      if (live == 2)
+        masked[(plane + 1 + $urandom_range(3)) % PLANES] = 1'b0;
+      note($sformatf("every link restarts with RX_MASK %02h", masked));
+      drain();
+      write_register(RX_MASK_ADDR, masked);
+      sb.unsettle(600);
+      restart_links(160);
+      traffic(1);
+      cycles(1000);
+      read_register(STATUS_ADDR, value);
+      if (value[15] !== 1'b1)
+        sb.fail($sformatf("STATUS %08h: not synchronized with RX_MASK %02h after every link restarted",
+                          value, masked));
+      rx_start = u_cout.taken;
+      cycles(400);
+      if (u_cout.taken == rx_start)
+        sb.fail($sformatf("no cell delivered from plane %0d with RX_MASK %02h", plane, masked));
+    end
+    // Planes masked through the restart stay marked down until their first
+    // head, so the first groups after the mask is cleared may lose cells.
+    drain();
+    write_register(RX_MASK_ADDR, 0);
+    sb.unsettle(400);
+    traffic(1);
+    cycles(400);
+
+    // Every link restarts and the transmit planes join one at a time. The
+    // first heads then differ, and the older ones must be dropped until the
+    // planes agree.
+    traffic(2);
+    plane  = $urandom_range(4);
+    masked = 5'h1F & ~(5'(1) << plane);
+    note($sformatf("every link restarts with TX_MASK %02h", masked));
+    sb.unsettle(3000);
+    write_register(TX_MASK_ADDR, masked);
+    restart_links(160);
+    cycles(2);
+    wait_links_up();
+    while (masked != 0) begin
+      do
+        plane = $urandom_range(4);
+      while (!masked[plane]);
+      masked[plane] = 1'b0;
+      write_register(TX_MASK_ADDR, masked);
+    end
+    cycles(1000);
+    expect_register(STATUS_ADDR, 32'h0000_83FF, "STATUS after the planes joined one at a time");
+    cycles(2000);
     drain();
     check_counters("resets in traffic", 0);
+
+    // Cells on a receive link that is down are discarded unchecked
+    plane = $urandom_range(4);
+    read_register(CHECK_ERR_ADDR + 16'(4 * plane), errors_before);
+    u_link.down_cells[plane] = 6;
+    u_link.restart_until[plane] = sb.cycle + 200;
+    cycles(400);
+    if (u_link.down_cells[plane] != 0)
+      sb.fail($sformatf("plane %0d: %0d cells could not be sent into the down link",
+                        plane, u_link.down_cells[plane]));
+    read_register(CHECK_ERR_ADDR + 16'(4 * plane), errors_after);
+    if (errors_after != errors_before)
+      sb.fail($sformatf("CHECK_ERR%0d rose by %0d for cells that arrived while its link was down",
+                        plane, errors_after - errors_before));
+    expect_register(STATUS_ADDR, 32'h0000_83FF | (32'h1 << (10 + plane)),
+                    "STATUS after cells arrived on a down link");
 
     // Core reset in each phase of a register access
     for (int offset = 0; offset <= 44; offset += 2) begin
@@ -912,6 +1156,19 @@ module fairmont_sar_tb;
     cycles(1500);
     drain();
     check_counters("resets", 0);
+
+    // Synchronisation clears the down marks of live planes, so that the
+    // first groups after every link restarts wait for each live plane. A
+    // lone group whose cell is lost on one plane leaves after one timeout.
+    restart_links(160);
+    cycles(400);
+    expect_register(STATUS_ADDR, 32'h0000_7FFF, "STATUS after every link restarted");
+    plane = $urandom_range(4);
+    sb.plan(sb.segmenter.group_count, plane, FAULT_DROP, 0);
+    u_cout.worst_transit = 0;
+    send_groups(1);
+    check_transit($sformatf("a lone group after every link restarted, with plane %0d silent,", plane),
+                  int'(TIMEOUT_RESET) + 1);
   endtask
 
   task automatic run_pause();
@@ -972,6 +1229,34 @@ module fairmont_sar_tb;
       cycles($urandom_range(40, 5));
     end
     drain();
+
+    // Every flow in turn filled to its 2E entries while paused. With 2E - 4
+    // cells the other flows still pass. One more group fills the flow, which
+    // stops the aligner for all flows until the pause ends.
+    for (flow = 0; flow < NUM_FLOWS; flow++) begin
+      int     other;
+      longint rx_start;
+      other = (flow + 1 + $urandom_range(NUM_FLOWS - 2)) % NUM_FLOWS;
+      cout_pause[flow] = 1;
+      cycles(8);
+      send_cells(flow, 2 * ENTRIES - 4);
+      rx_start = u_cout.taken;
+      send_cells(other, 8);
+      cycles(100);
+      if (u_cout.taken - rx_start != 8)
+        sb.fail($sformatf("flow %0d paused with %0d cells: %0d of 8 cells of flow %0d delivered",
+                          flow, 2 * ENTRIES - 4, u_cout.taken - rx_start, other));
+
+      send_cells(flow, 4);
+      rx_start = u_cout.taken;
+      send_cells(other, 8);
+      cycles(200);
+      if (u_cout.taken != rx_start)
+        sb.fail($sformatf("flow %0d paused with %0d cells: %0d cells of flow %0d delivered, none allowed",
+                          flow, 2 * ENTRIES, u_cout.taken - rx_start, other));
+      cout_pause[flow] = 0;
+      drain();
+    end
     check_counters("pause");
   endtask
 
@@ -1076,15 +1361,49 @@ module fairmont_sar_tb;
     drain();
     check_counters("far heads");
 
-    // A plane held past the timeout delivers stale cells
+    // A far head with two other planes erased is held for the next group
+    clear_counters();
+    traffic(1);
+    cycles(300);
+    for (int planned = 0; planned < 20; planned++) begin
+      longint index;
+      int     third;
+      plane = $urandom_range(4);
+      other = (plane + 1 + $urandom_range(3)) % PLANES;
+      do
+        third = $urandom_range(4);
+      while (third == plane || third == other);
+      index = sb.segmenter.group_count + 4 + $urandom_range(8);
+      sb.plan(index, plane, FAULT_FAR, 0);
+      sb.plan(index, other, FAULT_DROP, 0);
+      sb.plan(index, third, FAULT_DROP, 0);
+      sb.plan(index + 1, plane, FAULT_ERASED, 0);
+      wait_group(index + 3);
+    end
+    drain();
+    check_counters("far heads without a quorum");
+
+    // A plane held past the timeout delivers stale cells. Once they are
+    // dropped the plane takes part again, and a broken cell on another plane
+    // is rebuilt.
     clear_counters();
     write_register(TIMEOUT_ADDR, 100);
     traffic(3);
     cycles(500);
-    for (int trial = 0; trial < 3; trial++) begin
-      plane = $urandom_range(4);
+    for (plane = 0; plane < PLANES; plane++) begin
+      logic [31:0] erased_before;
+      logic [31:0] erased_after;
       u_link.stall_until[plane] = sb.cycle + 300;
       cycles(900);
+      read_register(ERASED_ADDR + 16'(4 * plane), erased_before);
+      cycles(400);
+      read_register(ERASED_ADDR + 16'(4 * plane), erased_after);
+      if (erased_after != erased_before)
+        sb.fail($sformatf("plane %0d erased in %0d more groups, 900 cycles after its stale cells",
+                          plane, erased_after - erased_before));
+      other = (plane + 1 + $urandom_range(3)) % PLANES;
+      sb.plan(sb.segmenter.group_count + 4, other, FAULT_DATA, $urandom_range(511));
+      cycles(200);
     end
     drain();
     expect_register(LOST_ADDR, 0, "LOST after stale cells");
@@ -1393,6 +1712,11 @@ module fairmont_sar_tb;
 
   task automatic run_resync();
     logic [31:0] status;
+    logic [9:0]  offsets [PLANES];
+    int          shift;
+    longint      groups_start;
+    longint      rx_start;
+    shift = $urandom_range(4);
     u_far.next_seq = 10'($urandom_range(900, 600));
     u_far.sending  = 1;
     traffic(4);
@@ -1413,6 +1737,40 @@ module fairmont_sar_tb;
     // Far end jumps far ahead without a link restart
     u_far.next_seq = u_far.next_seq + 10'd400;
     cycles(2000);
+    drain();
+
+    // No three planes agree after this restart of the far end. Every head is
+    // then dropped, and the far transmitter keeps getting credits.
+    sb.unsettle(CORE_RESET_MIN + 1000);
+    u_far.sending = 1;
+    u_far.powered = 0;
+    cycles(CORE_RESET_MIN + 20);
+    offsets = '{10'd0, 10'd0, 10'd100, 10'd100, 10'd200};
+    for (int k = 0; k < PLANES; k++)
+      u_far.plane_offset[k] = offsets[(k + shift) % PLANES];
+    u_far.powered = 1;
+    groups_start = u_far.group_count;
+    rx_start     = u_cout.taken;
+    cycles(800);
+    read_register(STATUS_ADDR, status);
+    if (status[15] !== 1'b0)
+      sb.fail($sformatf("STATUS %08h: synchronized although no three planes agree", status));
+    if (u_cout.taken != rx_start)
+      sb.fail($sformatf("%0d cells delivered before the aligner was synchronized", u_cout.taken - rx_start));
+    if (u_far.group_count - groups_start < 3 * RX_SLOTS)
+      sb.fail($sformatf("far end sent %0d groups in 800 cycles while no planes agreed, heads not dropped",
+                        u_far.group_count - groups_start));
+
+    sb.unsettle(CORE_RESET_MIN + 400);
+    u_far.powered = 0;
+    cycles(CORE_RESET_MIN + 20);
+    for (int k = 0; k < PLANES; k++)
+      u_far.plane_offset[k] = '0;
+    u_far.powered = 1;
+    cycles(2000);
+    read_register(STATUS_ADDR, status);
+    if (status !== 32'h0000_83FF)
+      sb.fail($sformatf("STATUS %08h after the far end restarted in step", status));
     drain();
 
     // Flows that the far end should not have sent

@@ -13,7 +13,8 @@ package sar_bench_pkg;
     FAULT_DROP   = 3,
     FAULT_CUT    = 4,
     FAULT_SPLICE = 5,
-    FAULT_FAR    = 6
+    FAULT_FAR    = 6,
+    FAULT_ERASED = 7     // sent intact, erased by the receiver
   } fault_t;
 
   class sar_scoreboard;
@@ -305,8 +306,8 @@ package sar_bench_pkg;
         fail($sformatf("flow %0d: cell %0d (group %0d, position %0d) delivered with wrong payload",
                        flow, id, data_cell.group_index, data_cell.position));
       if (data_cell.fate == LOST)
-        fail($sformatf("flow %0d: cell %0d (group %0d) delivered although its group lost it",
-                       flow, id, data_cell.group_index));
+        fail($sformatf("flow %0d: cell %0d (group %0d, position %0d) delivered although its group lost it",
+                       flow, id, data_cell.group_index, data_cell.position));
       if (!in_core_reset)
         delivered++;
       return data_cell;

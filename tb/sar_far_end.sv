@@ -39,6 +39,7 @@ module sar_far_end #(
   int          group_period  = 4;
   int          odd_flow_every = 0;
   logic [9:0]  next_seq      = '0;
+  logic [9:0]  plane_offset [PLANES] = '{default: '0};
   longint      group_count   = 0;
   int unsigned cells_made    = 0;
   int unsigned odd_flows     = 0;
@@ -141,7 +142,7 @@ module sar_far_end #(
         tx_valid[k] <= 1;
         tx_first[k] <= beat == 0;
         tx_data[k]  <= payload[128*beat +: 128];
-        tx_hdr[k]   <= beat == 0 ? group.plane_header(k) : '0;
+        tx_hdr[k]   <= beat == 0 ? make_header(group.seq + plane_offset[k], group.plane_flow(k), payload) : '0;
       end else begin
         tx_valid[k] <= 0;
         tx_first[k] <= 0;

@@ -45,6 +45,7 @@ module sar_link_model (
   longint stall_until     [PLANES] = '{default: -1};
   bit     corrupt_next    [PLANES] = '{default: 0};
   int     stray_beats     [PLANES] = '{default: 0};
+  int     down_cells      [PLANES] = '{default: 0};
   bit     check_credits = 1;
   bit     identify      = 1;
   int     source        = 0;
@@ -52,6 +53,7 @@ module sar_link_model (
   int unsigned cells_broken [PLANES] = '{default: 0};
   int unsigned cells_lost   [PLANES] = '{default: 0};
   int unsigned credits_seen [PLANES] = '{default: 0};
+  int unsigned strays_sent  [PLANES] = '{default: 0};
 
   // ==========================================================================
   // Plane state
@@ -82,6 +84,10 @@ module sar_link_model (
   bit           hurry     [PLANES];
   int           discard_pending [PLANES];
   logic [127:0] last_data [PLANES];
+  longint       restart_run [PLANES];
+  int           down_beat [PLANES];
+  logic [511:0] down_data [PLANES];
+  logic [31:0]  down_hdr  [PLANES];
 
   initial begin
     src_credit  = '0;
@@ -107,6 +113,8 @@ module sar_link_model (
       hurry[k]               = 0;
       discard_pending[k]     = 0;
       last_data[k]           = '0;
+      restart_run[k]         = 0;
+      down_beat[k]           = -1;
       ring_head[k]           = 0;
       starts[k]              = 0;
       ring_count[k]          = 0;
@@ -160,6 +168,7 @@ module sar_link_model (
       int           slot;
 
       restarting = cycle < restart_until[k];
+      restart_run[k] = restarting ? restart_run[k] + 1 : 0;
 
       // _up in both directions
       up_forward[k] = {up_forward[k][LINE-2:0], src_up[k]};
@@ -287,7 +296,7 @@ module sar_link_model (
             else if (out_fault[k] == FAULT_FAR && out_group[k] != null)
               drive_hdr = make_header(drive_hdr[31:22] + 10'd512, out_group[k].plane_flow(k),
                                       out_group[k].plane_data(k));
-            else if (out_fault[k] != FAULT_NONE) begin
+            else if (out_fault[k] != FAULT_NONE && out_fault[k] != FAULT_ERASED) begin
               cells_broken[k]++;
               sb.receive.check_errors[k]++;
             end
@@ -347,6 +356,30 @@ module sar_link_model (
         drive_valid = 1;
         drive_data  = {4{$urandom()}};
         stray_beats[k]--;
+        strays_sent[k]++;
+      end
+
+      // Cells sent into a link that is down, every other one with a bad check.
+      // They carry the next sequence and a valid flow, so a receiver that kept
+      // one would deliver a cell that was never sent.
+      if (restarting && down_beat[k] < 0 && down_cells[k] > 0 &&
+          restart_run[k] > 8 && restart_until[k] - cycle > 12 && cycle % 8 == 0) begin
+        for (int w = 0; w < 16; w++)
+          down_data[k][32*w +: 32] = $urandom();
+        down_hdr[k] = make_header(sb.segmenter.next_seq, 6'($urandom_range(sb.num_flows - 1)), down_data[k]);
+        if (down_cells[k] % 2 == 0)
+          down_hdr[k][0] = ~down_hdr[k][0];
+        down_beat[k] = 0;
+        down_cells[k]--;
+      end
+      if (restarting && down_beat[k] >= 0) begin
+        drive_valid = 1;
+        drive_first = down_beat[k] == 0;
+        drive_data  = down_data[k][128*down_beat[k] +: 128];
+        drive_hdr   = drive_first ? down_hdr[k] : '0;
+        down_beat[k] = down_beat[k] == 3 ? -1 : down_beat[k] + 1;
+      end else if (!restarting) begin
+        down_beat[k] = -1;
       end
 
       // Header beats 1 to 3 carry a pattern that the receiver must ignore

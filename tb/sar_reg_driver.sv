@@ -71,6 +71,13 @@ module sar_reg_driver (
     last_req = reg_req;
   end
 
+  // reg_ack and reg_rdata are clk_reg flops and change only at its rising edge
+  always @(reg_ack or reg_rdata) begin
+    if (reg_cycle > 2 && clk_reg !== 1'b1)
+      sb.fail($sformatf("reg_ack or reg_rdata changed at %0.3f ns, away from a rising edge of clk_reg",
+                        $realtime));
+  end
+
   // ==========================================================================
   // Accesses
   // ==========================================================================
