@@ -7,7 +7,8 @@ BUILD  := build/flow
 STAMPS := $(BUILD)/stamps
 
 RTL      := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_FUNC  := constraints/$(TOP).func.sdc
+SDC_SHIFT := constraints/$(TOP).shift.sdc
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -91,7 +92,7 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 	$(run_route)
 	cp $< $@
 
-$(eval $(call input_hash,eco,$(STAMPS)/route flow/config.mk flow/extract.tcl flow/eco.tcl \
+$(eval $(call input_hash,eco,$(STAMPS)/route flow/config.mk $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl \
   flow/clock_arrivals.tcl,$(STAMPS)/route))
 $(STAMPS)/eco: $(STAMPS)/eco.hash
 	$(run_eco)

@@ -89,33 +89,6 @@ set_output_delay {*}$reg_outside -max 2000 $register_outputs
 set_output_delay {*}$reg_outside -min 0    $register_outputs
 
 # ==========================================================================
-# Scan ports (west edge)
-# ==========================================================================
-
-# The chains shift only in mode shift. In this mode the tester holds scan_in
-# and ignores scan_out, and these delays only keep the stitched chain ends
-# from being unconstrained endpoints. Chains 0 to 14 hold clk_core flops and
-# chain 15 the clk_reg flops.
-set core_scan_inputs      [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] \
-                                      scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] \
-                                      scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_outputs     [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] \
-                                      scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] \
-                                      scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set register_scan_input   [get_ports {scan_in[15]}]
-set register_scan_output  [get_ports {scan_out[15]}]
-
-set_input_delay  {*}$core_outside -max 364  $core_scan_inputs
-set_input_delay  {*}$core_outside -min 0    $core_scan_inputs
-set_output_delay {*}$core_outside -max 364  $core_scan_outputs
-set_output_delay {*}$core_outside -min 0    $core_scan_outputs
-
-set_input_delay  {*}$reg_outside  -max 2000 $register_scan_input
-set_input_delay  {*}$reg_outside  -min 0    $register_scan_input
-set_output_delay {*}$reg_outside  -max 2000 $register_scan_output
-set_output_delay {*}$reg_outside  -min 0    $register_scan_output
-
-# ==========================================================================
 # Resets
 # ==========================================================================
 

@@ -58,3 +58,20 @@ proc sram_clock_chain {sram} {
   }
   return $chain
 }
+
+# The clock's mux, past the buffers at its port
+proc clock_mux {clock} {
+  set net [[[ord::get_db_block] findBTerm $clock] getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set inst [$iterm getInst]
+      }
+    }
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  error "no mux found behind $clock"
+}

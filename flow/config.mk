@@ -101,7 +101,8 @@ export PLACE_DENSITY = 0.55
 # the first full placement
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export SCAN_OUT_BUFFER       = BUFx4_ASAP7_75t_L
+export SCAN_PORT_GATE        = AND2x4_ASAP7_75t_L
+export SCAN_PORT_BUFFER      = BUFx4_ASAP7_75t_L
 
 # ==========================================================================
 # Clock tree

@@ -65,7 +65,10 @@ source [file join [file dirname [info script]] sram_clocks.tcl]
 # over the scan clock line and the clk_reg tree at once, so delay buffers
 # ahead of the clk_reg mux's scan inputs bring the clk_reg registers level.
 # A shift arrival is that of a probe clock on clk_scan at the mux plus the
-# functional tree below it.
+# functional tree below it. Delay buffers this light scale faster than the
+# tree between corners, and the shift round of the ECO repairs what that
+# leaves at the fast corner.
+
 # Mux inputs fed from a port through buffers alone
 proc inputs_from {mux port} {
   set found {}
@@ -178,7 +181,7 @@ proc port_registers {depth} {
 # Shift mode also clocks every register through the scan clock line, whose
 # derates widen the skew between a port delay's reference register and the
 # port registers. The flow holds the registers behind the inputs to that
-# much more hold uncertainty.
+# much more hold uncertainty than the constraints' 8 ps.
 set clock_pins [lmap inst [port_registers 3] {sta::db_to_sta_pin [$inst findITerm CLK]}]
 set_clock_uncertainty -hold [expr {8 + $::env(PORT_HOLD_MARGIN)}] $clock_pins
 puts "Registers behind input ports: [llength $clock_pins]"

@@ -30,17 +30,19 @@ set core_mux [[lindex [[[$block findBTerm clk_core] getNet] getITerms] 0] getIns
 $core_mux setLocation $root_x $root_y
 $core_mux setPlacementStatus PLACED
 
-# Each clock port drives a buffer of its own ahead of the mux logic.
-foreach clock_port {clk_core clk_reg} {
-  set bterm [$block findBTerm $clock_port]
+# Each clock port drives a buffer of its own ahead of the mux logic. So does
+# scan_mode, which the repairs leave unbuffered under its case analysis
+# although it runs the length of the strip.
+foreach port {clk_core clk_reg scan_mode} {
+  set bterm [$block findBTerm $port]
   set box   [$bterm getBBox]
   set x     [expr {max([[$block getCoreArea] xMin], [$box xMin]) / double($dbu)}]
   set y     [expr {max([[$block getCoreArea] yMin], [$box yMin]) / double($dbu)}]
   insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -net [[$bterm getNet] getName] \
-    -location [list $x $y] -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_port
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port
 }
 foreach inst [$block getInsts] {
-  if {[string match clk_*_port_buffer* [$inst getName]]} {
+  if {[regexp {^(clk_core|clk_reg|scan_mode)_port_buffer} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
@@ -72,13 +74,38 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
     -buffer_name scan_clock_buffer -net_name scan_clock
 }
 
+puts "Scan clock line: $stages buffers over [format %.0f $distance] um"
+
+# The mux's select inputs come from scan_mode at the west edge as well, and
+# under case analysis no repair drives their long wires. Each gets a strong
+# buffer beside its driver, and an inverter driving one of them, which also
+# feeds the SRAM enables along the strip, gets a strong size.
+foreach iterm [$core_mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL" || [regexp {^(scan_clock|clk_core)} [$net getName]]} {
+    continue
+  }
+  set driver $core_mux
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {[regsub {^INVx[0-9]+_} [[$driver getMaster] getName] INVx8_ strong]} {
+    $driver swapMaster [[ord::get_db] findMaster $strong]
+    $driver setDoNotTouch 1
+  }
+  set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+  insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins [list [sta::db_to_sta_pin $iterm]] \
+    -location $location -buffer_name scan_select_buffer -net_name scan_select
+}
+
 foreach inst [$block getInsts] {
-  if {[string match scan_clock_buffer* [$inst getName]]} {
+  if {[regexp {^scan_(clock|select)_buffer} [$inst getName]]} {
     $inst setDoNotTouch 1
     [[$inst findITerm Y] getNet] setDoNotTouch 1
   }
 }
-puts "Scan clock line: $stages buffers over [format %.0f $distance] um"
 
 detailed_placement
 

@@ -2,15 +2,33 @@
 # eco.tcl : last hold misses and SRAM clock trims on the routed block
 # ----------------------------------------------------------------------------
 
+# A round in mode func takes the flow's constraints and trims the SRAM
+# clocks too. A round in mode shift takes the shift constraints as signed
+# off, which time the paths between the two domains that func leaves out.
+set mode $::env(ECO_MODE)
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+if {$mode eq "func"} {
+  load_design 5_route.odb 5_route.sdc
+} else {
+  load_design 5_route.odb eco_empty.sdc
+}
 
 # Extracted wires at both corners. Nets that the edits make or change fall
 # back to estimates.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
+# Shift mode times clk_core and clk_reg as plain inputs, and the timer then
+# infers a gating check on them at each clock mux, which sign-off does not
+# time and no repair can meet. They are held at 0 here, as the mux shuts
+# them out anyway.
+if {$mode eq "shift"} {
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC_FILE)
+  set_case_analysis 0 [get_ports {clk_core clk_reg}]
+}
+set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 set block [ord::get_db_block]
@@ -57,12 +75,6 @@ global_route -start_incremental
 # SRAM clock trims
 # ==========================================================================
 
-# An SRAM more than a third of the tolerance off its planned advance gets a
-# delay buffer more or less ahead of its pin buffer, or a larger pin buffer.
-set target [expr {[mean_register_arrival clk_core slow] - $::env(SRAM_CLOCK_ADVANCE_SS)}]
-set near   [expr {$::env(SRAM_CLOCK_TOLERANCE) / 3.0}]
-set delay  [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
-
 proc sram_miss {sram target} {
   expr {[rising_arrival [sta::db_to_sta_pin [$sram findITerm clk]] clk_core slow] - $target}
 }
@@ -74,69 +86,81 @@ proc unlock {chain} {
   }
 }
 
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend srams $inst
-  }
-}
+# An SRAM more than a third of the tolerance off its planned advance gets a
+# delay buffer more or less ahead of its pin buffer, or a larger pin buffer.
+if {$mode eq "func"} {
+  set target [expr {[mean_register_arrival clk_core slow] - $::env(SRAM_CLOCK_ADVANCE_SS)}]
+  set near   [expr {$::env(SRAM_CLOCK_TOLERANCE) / 3.0}]
+  set delay  [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
-foreach sram $srams {
-  set miss  [sram_miss $sram $target]
-  set start $miss
-  set chain [sram_clock_chain $sram]
-  unlock $chain
-
-  for {set step 0} {$step < 6 && $miss < -$near} {incr step} {
-    set pin_buffer [lindex $chain 0]
-    lassign [iterm_centre [$pin_buffer findITerm A]] x1 y1
-    lassign [iterm_centre [[lindex $chain 1] findITerm Y]] x0 y0
-    regsub -all {\W} [$sram getName] _ name
-    insert_buffer -buffer_cell [$delay getName] \
-      -load_pins [list [sta::db_to_sta_pin [$pin_buffer findITerm A]]] \
-      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-      -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
-    set chain [linsert $chain 1 [net_driver [[$pin_buffer findITerm A] getNet]]]
-    set miss [sram_miss $sram $target]
-  }
-
-  # A late SRAM first loses the delay buffer next to its pin buffer. The
-  # chain is kept as a list here, since its unlocked nets no longer mark it.
-  set pin_buffer [lindex $chain 0]
-  while {$miss > $near && [llength $chain] > 2} {
-    set removed    [lindex $chain 1]
-    set input_net  [[$removed findITerm A] getNet]
-    set output_net [[$removed findITerm Y] getNet]
-    [$pin_buffer findITerm A] disconnect
-    odb::dbInst_destroy $removed
-    odb::dbNet_destroy $output_net
-    [$pin_buffer findITerm A] connect $input_net
-    set chain [lreplace $chain 1 1]
-    set miss  [sram_miss $sram $target]
-  }
-
-  if {$miss > $near} {
-    set sizes      {}
-    foreach master_name $::env(SRAM_PIN_BUFFERS) {
-      $pin_buffer swapMaster [[ord::get_db] findMaster $master_name]
-      lappend sizes [list [expr {abs([sram_miss $sram $target])}] $master_name]
+  set srams {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend srams $inst
     }
-    $pin_buffer swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $sizes] 0 1]]
-    set miss [sram_miss $sram $target]
   }
 
-  foreach buffer $chain {
-    $buffer setDoNotTouch 1
-    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+  foreach sram $srams {
+    set miss  [sram_miss $sram $target]
+    set start $miss
+    set chain [sram_clock_chain $sram]
+    unlock $chain
+
+    for {set step 0} {$step < 6 && $miss < -$near} {incr step} {
+      set pin_buffer [lindex $chain 0]
+      lassign [iterm_centre [$pin_buffer findITerm A]] x1 y1
+      lassign [iterm_centre [[lindex $chain 1] findITerm Y]] x0 y0
+      regsub -all {\W} [$sram getName] _ name
+      insert_buffer -buffer_cell [$delay getName] \
+        -load_pins [list [sta::db_to_sta_pin [$pin_buffer findITerm A]]] \
+        -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        -buffer_name ${name}_clock_trim -net_name ${name}_clock_trim
+      set chain [linsert $chain 1 [net_driver [[$pin_buffer findITerm A] getNet]]]
+      set miss [sram_miss $sram $target]
+    }
+
+    # A late SRAM first loses the delay buffer next to its pin buffer. The
+    # chain is kept as a list here, since its unlocked nets no longer mark it.
+    set pin_buffer [lindex $chain 0]
+    while {$miss > $near && [llength $chain] > 2} {
+      set removed    [lindex $chain 1]
+      set input_net  [[$removed findITerm A] getNet]
+      set output_net [[$removed findITerm Y] getNet]
+      [$pin_buffer findITerm A] disconnect
+      odb::dbInst_destroy $removed
+      odb::dbNet_destroy $output_net
+      [$pin_buffer findITerm A] connect $input_net
+      set chain [lreplace $chain 1 1]
+      set miss  [sram_miss $sram $target]
+    }
+
+    if {$miss > $near} {
+      set sizes      {}
+      foreach master_name $::env(SRAM_PIN_BUFFERS) {
+        $pin_buffer swapMaster [[ord::get_db] findMaster $master_name]
+        lappend sizes [list [expr {abs([sram_miss $sram $target])}] $master_name]
+      }
+      $pin_buffer swapMaster [[ord::get_db] findMaster [lindex [lsort -real -index 0 $sizes] 0 1]]
+      set miss [sram_miss $sram $target]
+    }
+
+    foreach buffer $chain {
+      $buffer setDoNotTouch 1
+      [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    }
+    puts [format "SRAM clock trim %-40s %6.1f ps to %6.1f ps" [$sram getName] $start $miss]
   }
-  puts [format "SRAM clock trim %-40s %6.1f ps to %6.1f ps" [$sram getName] $start $miss]
 }
 
 # ==========================================================================
-# Hold
+# Hold and slew
 # ==========================================================================
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Hold buffers on long wires can break the slew limit, which the extracted
+# wires show and the estimates did not.
+repair_design_helper
 
 # Unchanged cells are locked while the new ones are legalised, so that the
 # clock tree and the wires around them stay as routed.

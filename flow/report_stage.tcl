@@ -30,14 +30,19 @@ proc line {args} {
 # Slack
 # ==========================================================================
 
+# Worst slack of any end, and the sum over the ends that fail
 proc worst_and_total {corner side} {
-  set worst 0.0
+  set worst ""
+  foreach path [find_timing_paths -path_delay $side -scene $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
   set total 0.0
   foreach path [find_timing_paths -path_delay $side -scene $corner -group_path_count 100000 \
                   -endpoint_path_count 1 -slack_max 0] {
-    set slack [get_property $path slack]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
+    set total [expr {$total + [get_property $path slack]}]
   }
   list $worst $total
 }

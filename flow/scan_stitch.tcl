@@ -7,7 +7,8 @@ set db    [ord::get_db]
 
 set core_chains   15
 set column_width  4.0
-set buffer_master [$db findMaster $::env(SCAN_OUT_BUFFER)]
+set gate_master   [$db findMaster $::env(SCAN_PORT_GATE)]
+set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 
 # ==========================================================================
 # Flops by clock domain
@@ -130,9 +131,53 @@ proc output_net {inst} {
   return $net
 }
 
-# The RTL ties every scan output low, so the tie goes and a buffer from the
-# last flop drives the port.
-proc drive_scan_out {port_name flop buffer_master} {
+# A buffer beside a port, between it and the net that it had
+proc port_buffer {port_name buffer_master} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $port_name]
+  set net    [$bterm getNet]
+  set box    [$bterm getBBox]
+  set core   [$block getCoreArea]
+  regsub -all {\W} $port_name _ name
+  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
+  set inner  [odb::dbNet_create $block ${name}_inner]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  $buffer setLocation [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
+    [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
+  $buffer setPlacementStatus PLACED
+}
+
+# scan_in reaches the first flop through a gate that scan_mode opens, so
+# that in functional mode the port drives nothing that is timed.
+proc gated_scan_in {port_name flop gate_master} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  regsub -all {\W} $port_name _ name
+  set gate  [odb::dbInst_create $block $gate_master ${name}_gate]
+  set net   [odb::dbNet_create $block ${name}_gated]
+  [$gate findITerm A] connect [[$block findBTerm $port_name] getNet]
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $net
+  lassign [centre_of $flop] x y
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
+# The RTL ties every scan output low. The tie goes, and a gate drives the
+# port from the last flop while scan_mode is high, so that the port stays
+# low in functional mode as the RTL has it.
+proc drive_scan_out {port_name flop gate_master} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set net   [[$block findBTerm $port_name] getNet]
@@ -146,12 +191,13 @@ proc drive_scan_out {port_name flop buffer_master} {
     }
   }
   regsub -all {\W} $port_name _ name
-  set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-  [$buffer findITerm A] connect [output_net $flop]
-  [$buffer findITerm Y] connect $net
+  set gate [odb::dbInst_create $block $gate_master ${name}_gate]
+  [$gate findITerm A] connect [output_net $flop]
+  [$gate findITerm B] connect [[$block findBTerm scan_mode] getNet]
+  [$gate findITerm Y] connect $net
   lassign [centre_of $flop] x y
-  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-  $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
 }
 
 # Each flop gives out QN, so a bit flips at every flop it passes. The
@@ -168,12 +214,14 @@ foreach order $chains {
   set scan_out "scan_out\[$chain\]"
   set length   [llength $order]
 
-  set previous [[$block findBTerm $scan_in] getNet]
+  set previous [gated_scan_in $scan_in [lindex $order 0] $gate_master]
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
   }
-  drive_scan_out $scan_out [lindex $order end] $buffer_master
+  drive_scan_out $scan_out [lindex $order end] $gate_master
+  port_buffer $scan_in $buffer_master
+  port_buffer $scan_out $buffer_master
 
   puts $record "chain $chain $scan_in $scan_out $length [expr {$length % 2}]"
   set position 0
@@ -187,5 +235,5 @@ foreach order $chains {
 }
 close $record
 
-# New buffers join the supplies.
+# New cells join the supplies.
 global_connect

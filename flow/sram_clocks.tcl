@@ -48,23 +48,6 @@ proc tree_taps {root_net} {
   return $taps
 }
 
-# The clock's mux, past the buffers at its port
-proc clock_mux {clock} {
-  set net [[[ord::get_db_block] findBTerm $clock] getNet]
-  for {set depth 0} {$depth < 50} {incr depth} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set inst [$iterm getInst]
-      }
-    }
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm Y] getNet]
-  }
-  error "no mux found behind $clock"
-}
-
 # Taps start behind the mux, so that the SRAMs take clk_scan in shift mode.
 set root_net [[[clock_mux $clock] findITerm Y] getNet]
 set taps     [tree_taps $root_net]
