@@ -126,19 +126,26 @@ define run_route
 	@grep -c violation $(ROUTED_DIR)/drc.rpt || true
 endef
 
-# The ECO starts from the routed database each time, with the parasitics
-# extracted from it in a session of its own.
+# The ECO starts from the routed database each time. Each round, first in
+# mode func and then in mode shift, reads the parasitics extracted from the
+# database before it in a session of its own.
+define eco_round
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
+	  SPEF_OUT=$(abspath $(ECO_DIR))/$(1).spef > $(ECO_DIR)/extract_$(1).log 2>&1
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=$(1) \
+	  ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
+	  > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(1).log; exit 1; }
+	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco_$(1).log
+	@grep "Number of violations" $(ECO_DIR)/eco_$(1).log | tail -1
+endef
+
 define run_eco
 	@mkdir -p $(ECO_DIR)
 	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
-	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
-	  SPEF_OUT=$(abspath $(ECO_DIR))/route.spef > $(ECO_DIR)/extract.log 2>&1
-	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) \
-	  ECO_SPEF=$(abspath $(ECO_DIR))/route.spef > $(ECO_DIR)/eco.log 2>&1 \
-	  || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	: > $(ORFS_RESULTS)/eco_empty.sdc
+	$(call eco_round,func)
+	$(call eco_round,shift)
 	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
-	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco.log
-	@grep "Number of violations" $(ECO_DIR)/eco.log | tail -1
 endef
 
 # The database and DEF are written before extraction, which drops the
