@@ -26,9 +26,9 @@ Ports
 
 The ports are listed below in module order. K stands for the plane number 0 to
 4, and each plane has a set of link ports. All outputs other than
-``scan_out`` are driven directly from flops. Each ``scan_out`` bit follows the
-last flop of its scan chain through a buffer, so in func mode it toggles with
-that flop and carries no meaning (the RTL, which has no chains, ties it low).
+``scan_out`` are driven directly from flops. Each ``scan_out`` bit is the last
+flop of its scan chain gated by ``scan_mode``, so it is low in func mode, as
+the RTL, which has no chains, ties it.
 
 =================  ====  =========  ========  =============================================
 Name               Dir   Width      Clock     Description
@@ -41,7 +41,7 @@ rst_reg_n          in    1          async     Register port reset, active low
 scan_en            in    1                    Scan enable, low in functional mode
 scan_mode          in    1                    Scan mode, low in functional mode
 scan_in            in    16         clk_scan  Scan chain inputs
-scan_out           out   16         clk_scan  Scan chain outputs, not defined in func mode
+scan_out           out   16         clk_scan  Scan chain outputs, low in functional mode
 cin_valid          in    1          clk_core  Cell offered by the mapper
 cin_ready          out   1          clk_core  Cell taken when cin_valid is high
 cin_data           in    512        clk_core  One 64-byte cell

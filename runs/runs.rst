@@ -20,14 +20,15 @@ Run    Commit    Stage reached   WNS       TNS        Hold WNS  Overflow  DRC   
 P1     e8f49e7   placement       -117.5    -30,289    -10.6     0.2%      --     --
 P2     e8f49e7   placement       -76.7     -1,714     -10.5     --        --     32,382
 P3     0d87f87   placement       +45.6     0          met       --        --     32,224
-R1     fcef5cf   GDS             0 viol.   0          -5.3      --        --     14,092 (std)
-R2     2b34728   GDS             0 viol.   0          met       --        --     14,602 (std)
+R2     fcef5cf   GDS             0 viol.   0          -5.3      --        --     14,092 (std)
+R3     2b34728   GDS             0 viol.   0          met       --        --     14,602 (std)
 =====  ========  ==============  ========  =========  ========  ========  =====  ==========
 
-R1 and R2 are routed runs with propagated clocks and the flow's own
+R2 and R3 are routed runs with propagated clocks and the flow's own
 parasitics; their flow scripts were then in work and are committed in
-1f56e69. "0 viol." means no failing setup endpoint. Their DRC and overflow
-come from the whole sign-off run, which had not ended at this revision.
+1f56e69. "0 viol." means no failing setup endpoint. R2 to R6 carry the
+names of ``fairmont_sar_layout.rst``, which records every layout run after
+placement, with its DRC, overflow and sign-off excerpts.
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
 the rebuild. Overflow is the share of the die above 100% at a first global
 route. A dash means that the figure was not taken in that run.
@@ -75,7 +76,7 @@ TNS (ps)       -1,714      0
 Area (um2)     32,382      32,224
 =============  ==========  ==========
 
-2.4 R1, first routed block
+2.4 R2, first routed block
 --------------------------
 
 Scan chains were stitched after global placement, and the clock tree was
@@ -88,16 +89,16 @@ One SRAM (``u_reasm.u_bank1_q2``) was advanced by 69.2 ps against 50 planned,
 buffers took 3.6% of the cell area (1.8% on scan chains, 1.8% other, none at
 SRAM inputs), and SLVT cells were 1.8% of the cells.
 
-2.5 R2, routed block after the label change
+2.5 R3, routed block after the label change
 -------------------------------------------
 
 The RTL change of 2b34728 reran the flow from synthesis, with the clock
-scripts as changed after R1. Every SRAM advance came within 6 ps of plan at SS
+scripts as changed after R2. Every SRAM advance came within 6 ps of plan at SS
 and 10 ps at FF. Setup and hold met at both corners with the flow's
 parasitics.
 
 ===============================  =========  =========  ===========
-Figure                           R1         R2         Limit
+Figure                           R2         R3         Limit
 ===============================  =========  =========  ===========
 Hold WNS, fast corner (ps)       -5.3       met        0
 Insertion, SS, latest (ps)       316.6      322.6      350
@@ -108,10 +109,10 @@ SLVT share of cells              1.8%       1.5%       25%
 Clock pin slew, worst (ps)       --         41.5       60
 ===============================  =========  =========  ===========
 
-R2 has more than twice the hold buffers on the scan chains (9,280 buffers,
+R3 has more than twice the hold buffers on the scan chains (9,280 buffers,
 4.4% of the area); the cause has not been read yet. The project's own
-scripts (``make signoff-scripts``) all passed on R2: insertion 337.2 ps at SS
+scripts (``make signoff-scripts``) all passed on R3: insertion 337.2 ps at SS
 on their own extraction, skew 35.0 ps, the worst SRAM offset 7.5 ps from plan,
 hold buffers 7.51%, SLVT 1.50%, utilisation 51.1%, no unknown control output
-after reset, and all 16 chains shifted correctly. The whole sign-off run on R2
-had not ended at this revision.
+after reset, and all 16 chains shifted correctly. The whole sign-off run on R3
+is excerpted in ``signoff_r3.rst``.

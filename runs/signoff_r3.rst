@@ -1,13 +1,13 @@
 ..
    ----------------------------------------------------------------------------
-   signoff_r2.rst : first whole sign-off run, excerpt
+   signoff_r3.rst : first whole sign-off run, excerpt
    ----------------------------------------------------------------------------
 
 =====================================
-First whole sign-off run on run R2
+First whole sign-off run on run R3
 =====================================
 
-The run was made with ``make signoff-layout`` on the routed block R2 (RTL of
+The run was made with ``make signoff-layout`` on the routed block R3 (RTL of
 2b34728), with the configuration and constraints as they stood at 07:25 UTC.
 It ended in SIGNOFF FAIL after about 80 minutes. The checks below are listed
 with their status as report.json gives them.
@@ -46,3 +46,19 @@ Three causes were answered after the run and not yet re-run: the bench's
 reason (structure), and the scan ports got a functional budget (sdc, which the
 early run then passed). Hold in shift mode, one output hold in shift and five
 slew misses behind hold-buffer chains stand in ``signoff/pending``.
+
+Later whole run, R5
+===================
+
+A second whole run on R5 (``fairmont_sar_layout.rst``) passed every check but
+three. Electrical was open on four slew pins at the inverted scan_mode select
+of the scan port gates (worst 440.4 ps against 320 ps), record was open, and
+gatesim, power, ir and slack failed only on pending rows under which nothing
+failed any more. Its figures were::
+
+    setup_slack_ns=0.010062 hold_slack_ns=0.016139 power_mw=173.47
+    ir_drop_pct=2.664 clock_skew_ns=0.084785 clock_slew_ps=58.259
+
+R6 gave the select a strong inverter. Sign-off's electrical and slack checks on
+R6 failed only on the same stale rows, with setup at +30.1 ps and hold at
++14.3 ps. The other checks have not been run on R6.

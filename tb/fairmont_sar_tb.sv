@@ -364,6 +364,8 @@ module fairmont_sar_tb;
     if (core_high_run > 10) begin
       if ($isunknown({cin_ready, cout_valid, ptx_valid, ptx_up, prx_up, prx_credit}))
         sb.fail("control output unknown after the core reset");
+      if (scan_out !== '0)
+        sb.fail("scan_out not 0 in functional mode");
     end
 
     if (sb.cycle > RUN_LIMIT)
