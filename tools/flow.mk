@@ -166,6 +166,27 @@ define run_final
 endef
 
 # ==========================================================================
+# Hand-off views
+# ==========================================================================
+
+# Each corner's timing model is written in a session that loads that corner
+# alone. The abstract comes with the slow one.
+define view_session
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/views.tcl) CORNERS=$(1) \
+	  VIEW_SDC=$(abspath $(VIEWS_DIR))/$(TOP).view.sdc VIEW_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  VIEW_DIR=$(abspath $(VIEWS_DIR)) $(2) > $(VIEWS_DIR)/views_$(1).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
+endef
+
+define run_views
+	@mkdir -p $(VIEWS_DIR)
+	: > $(ORFS_RESULTS)/views_empty.sdc
+	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_DIR)/$(TOP).view.sdc
+	$(call view_session,slow,VIEW_LEF=$(abspath $(VIEWS_DIR))/$(TOP).lef)
+	$(call view_session,fast,)
+endef
+
+# ==========================================================================
 # Equivalence of the placed netlist with the RTL
 # ==========================================================================
 
