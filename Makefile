@@ -104,6 +104,22 @@ $(STAMPS)/final: $(STAMPS)/final.hash
 	$(run_final)
 	cp $< $@
 
+# Hand-off views of the routed block: GDS, abstract, a timing model for
+# each corner, netlist, parasitics and the constraints of both modes
+VIEWS_DIR := build/views
+
+.PHONY: views
+views: $(STAMPS)/views
+
+$(eval $(call input_hash,views,$(STAMPS)/final $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl,$(STAMPS)/final))
+$(STAMPS)/views: $(STAMPS)/views.hash
+	$(run_views)
+	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
+	cp $(SKEW_SCHEDULE) $(VIEWS_DIR)/
+	@ls $(VIEWS_DIR)
+	cp $< $@
+
 # Routed layout with its clock nets, and the first global route's congested
 # gcells on the placed cells
 route-pictures: $(STAMPS)/final
