@@ -185,7 +185,7 @@ picture: $(STAMPS)/place
 # Function and continuous integration
 # ==========================================================================
 
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 # The testbench's runs in the simulator that sign-off uses
 test: bench

@@ -55,6 +55,17 @@ names  = ["reg_addr[0]", "reg_addr[1]"]
 reason = "registers are 32-bit words at byte addresses, and the two low address bits are ignored"
 
 # ============================================================================
+# Coverage
+# ============================================================================
+
+# The functional testbench never selects the scan clock. The shift path is
+# exercised on the final netlist by the project's scan shift simulation.
+[[coverage.exclude]]
+module = "sar_clock_mux"
+text   = ["scan_mode ? clk_scan : clk_func"]
+reason = "the scan clock arm is used only in shift mode, which the scan shift simulation covers on the netlist"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 
@@ -93,12 +104,3 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.364]
 output_ns = [0.0, 0.364]
-
-# ============================================================================
-# Structure
-# ============================================================================
-
-[[allow]]
-what   = "unread_input"
-names  = ["reg_addr[0]", "reg_addr[1]"]
-reason = "registers are 32-bit words at byte addresses, so the two low address bits select nothing"
