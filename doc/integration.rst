@@ -7,8 +7,9 @@ Fairmont-SAR Integration Notes
 Block
 =====
 
-Fairmont-SAR is hardened flat as one level, ``fairmont_sar``, in a 4:1 strip of
-about 490 x 123 um. The outline is fixed at RTL freeze. The chip carries twelve
+Fairmont-SAR is hardened flat as one level, ``fairmont_sar``, in a 4:1 strip.
+The outline is fixed at RTL freeze at 524.07 x 131.76 um (69,051.46
+um\ :sup:`2`), with a core of 519.75 x 127.44 um. The chip carries twelve
 copies, each with the ODU mapper to the north and the fabric interface to the
 south. Because the block is flat, no timing across levels applies inside it,
 and the top times the block through its Liberty model at the ports. Its
@@ -120,8 +121,8 @@ The SRAMs are outside the chains. The tester raises ``scan_mode`` and
 Hand-off Views
 ==============
 
-The Makefile of the block builds the hand-off views below from the routed
-design.
+``make views`` builds the hand-off views below from the routed design into
+``build/views``.
 
 ==========  ============================================================
 View        Content
@@ -130,9 +131,18 @@ GDS         Merged layout of the block
 LEF         Abstract with pins, obstructions on M1 to M7 and power pins
 Liberty     Timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
 Netlist     Routed Verilog netlist
-SPEF        Extracted parasitics at each corner
+SPEF        Extracted parasitics, one set for both corners
 SDC         Constraints of the modes func and shift
+Schedule    Skew schedule of the SRAM clock pins
 ==========  ============================================================
+
+Each timing model is written in a session that loads its corner alone, from
+the functional constraints less the input driving cell, which would
+otherwise be counted into every arc. The clock tree's delay is part of each
+arc at the ports. The port budgets of the SDC are set against the mean clock
+arrival of the routed tree through a procedure that the sign-off
+installation provides (``at_mean_arrival``), so a top that reads the SDC
+needs that procedure or fixed reference pins in its place.
 
 The SRAM views are typical-only and derated by 10%, so the timing in the
 Liberty models is an estimate where it rests on SRAM paths. The static IR drop

@@ -57,25 +57,29 @@ muxes and synchronizers sit behind the wrappers ``sar_sram_deskew``,
 Units
 =====
 
-The units are listed below with the flops and cells planned for each. Measured
-figures are kept with the runs.
+The units are listed below with the flops and cells planned for each, and the
+flops measured in the synthesized netlist of run R6 (RTL of 2b34728, 32
+flows), counted by instance name. The flat netlist keeps no unit names on
+logic cells, so cells are measured only for the whole block: 68,109 in the
+same run. The measured total includes the six flops of the two reset
+synchronizers.
 
-==================================  ==========================================================  ================  ============  ========
-Unit                                Function                                                    Flops             Cells         Measured
-==================================  ==========================================================  ================  ============  ========
-``sar_ingress``                     Port register, segmenter, group sequence, group closing     600               1,000         see runs
-``sar_tx_plane`` x 5                Cell register, check in four steps, beat sender, credit     5 x 1,100 + 512   12,500        see runs
+==================================  ==========================================================  ================  ============  ==============
+Unit                                Function                                                    Flops             Cells         Flops measured
+==================================  ==========================================================  ================  ============  ==============
+``sar_ingress``                     Port register, segmenter, group sequence, group closing     600               1,000         1,071
+``sar_tx_plane`` x 5                Cell register, check in four steps, beat sender, credit     5 x 1,100 + 512   12,500        6,942
                                     count, parity accumulator on plane 4
-``sar_rx_plane`` x 5                Port register, check, word assembly, deskew SRAM wrapper,   5 x 1,300         19,500        see runs
+``sar_rx_plane`` x 5                Port register, check, word assembly, deskew SRAM wrapper,   5 x 1,300         19,500        5,290
                                     32-entry header queue, credit return
-``sar_align``                       Expected sequence, head compare, timeout, erasure decision  100               500           see runs
-``sar_rebuild``                     XOR rebuild of the read halves, group store, cell output    3,100             6,100         see runs
-``sar_reasm``                       Eight SRAM wrappers in two banks, flow contexts,            2,700             7,200         see runs
+``sar_align``                       Expected sequence, head compare, timeout, erasure decision  100               500           96
+``sar_rebuild``                     XOR rebuild of the read halves, group store, cell output    3,100             6,100         3,189
+``sar_reasm``                       Eight SRAM wrappers in two banks, flow contexts,            2,700             7,200         1,955
                                     scheduler, bypass
-``sar_egress``                      Egress port register and skid buffer                        560               1,200         see runs
-``sar_reg_bridge``, ``sar_regs``    Four-phase bridge, register file, counters                  500               2,000         see runs
-Total                                                                                           about 20,000      about 50,000  see runs
-==================================  ==========================================================  ================  ============  ========
+``sar_egress``                      Egress port register and skid buffer                        560               1,200         1,041
+``sar_reg_bridge``, ``sar_regs``    Four-phase bridge, register file, counters                  500               2,000         726
+Total                                                                                           about 20,000      about 50,000  20,316
+==================================  ==========================================================  ================  ============  ==============
 
 NUM_FLOWS moves the size most, through the flow contexts in ``sar_reasm``. The
 figures are for 40 flows. The design is built with 32 flows, the value that
@@ -226,7 +230,27 @@ um\ :sup:`2` of cells. At a starting utilization of 48% the core needs
     height = sqrt(61,000 / 4) = 123 um, width = 4 x 123 = 490 um
 
 which gives a core of about 490 x 123 um. The outline is fixed at RTL freeze
-from the measured cell area.
+from the measured area. After synthesis, the scan swap and the tap cells, the
+standard cells take 12,579 um\ :sup:`2` and the SRAMs 19,016
+um\ :sup:`2`, so that
+
+::
+
+    (19,016 + 12,579) / 0.48 = 65,823 um2
+    height = sqrt(65,823 / 4) = 128.3 um, width = 4 x 128.3 = 513 um
+
+The core edges then go to the 2.16 um grid that the rows (0.27 um) and the
+M4 tracks of the SRAM pins (0.048 um) share. The height is set at 127.44 um,
+which leaves 0.24 um above the reassembly block, and the width at 519.75 um,
+so the starting utilization is 47.7%. A ring of 2.16 um lies between core
+and die. The fixed outline is listed below.
+
+=========  ==================  ======================
+Outline    Size (um)           Area (um\ :sup:`2`)
+=========  ==================  ======================
+Core       519.75 x 127.44     66,236.94
+Die        524.07 x 131.76     69,051.46
+=========  ==================  ======================
 
 Regions
 -------
@@ -360,7 +384,7 @@ behind the link figures are in the interface specification.
 =========================  =========================================  ===============  ===================
 Quantity                   Derivation                                 Value            Margin
 =========================  =========================================  ===============  ===================
-Core outline               (19,000 + 10,300) / 0.48, 4:1              490 x 123 um     Fixed at RTL freeze
+Core outline               (19,016 + 12,579) / 0.48, 4:1              519.75 x 127.44  Fixed at RTL freeze
 Cut-line load              1,600 nets / 2,400 tracks                  67%              3% to the 70% goal
 Full-rate skew             S + R + 12 <= 128 cycles                   116 - R cycles   See section 13
 Alignment timeout          192 > 28 + S                               S <= 163 cycles  36 cycles at 116 ns
