@@ -26,7 +26,7 @@ R2   GDS            extraction     met        -8.0      308 / 339  0    14,338
 R3   GDS, sign-off  extraction     +38.1      met       301 / 323  0    14,602
 R4   GDS            extraction     +46.1      +12.6     307 / 324  0    14,734
 R5   GDS, sign-off  extraction     +1.0       +10.9     303 / 318  0    14,883
-R6   GDS            extraction     +26.6      +12.0     303 / 320  0    14,698
+R6   GDS, sign-off  extraction     +26.6      +12.0     303 / 320  0    14,698
 ===  =============  =============  =========  ========  =========  ===  ========
 
 C1 and C2 give the latest register's late arrival, derates included, and R1
@@ -175,6 +175,9 @@ clock-pin slew at the typical corner at 58.3 ps against 60 ps.
 
 That inverter now takes an x8 size in the clock-tree stage. Sign-off's
 electrical and slack checks on R6 failed only on the stale rows, with setup
-at +30.1 ps and hold at +14.3 ps. The other checks have not been run on R6,
-and its clock-pin slew at the typical corner is not measured; the flow puts
-the worst at the slow corner at 49.5 ps against 65.1 ps in R5.
+at +30.1 ps and hold at +14.3 ps. The flow puts the worst clock-pin slew at
+the slow corner at 49.5 ps against 65.1 ps in R5.
+
+The whole sign-off run on R6 then ended in SIGNOFF PASS, with the clock-pin
+slew at the typical corner at 40.4 ps against 60 ps and the drop at 2.41%
+(``signoff_r6.rst``). Its figures are recorded in ``signoff.csv``.
