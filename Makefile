@@ -363,9 +363,10 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 
 include model/model.mk
 
-# Every level from a clean checkout to GDS, the sign-off command, and the
-# project's own checks
+# Every level from a clean checkout to GDS and the hand-off views, the
+# sign-off command, and the project's own checks
 signoff: final
+	$(MAKE) views
 	$(MAKE) signoff-layout
 	$(MAKE) signoff-scripts
 
