@@ -3,7 +3,7 @@
    fairmont_sar_hold_buffers.rst : hold buffers of the routed block by cause
    ----------------------------------------------------------------------------
 
-   Written by scripts/hold_buffers.py from fairmont_sar.def of 2026-12-25 11:02 UTC.
+   Written by scripts/hold_buffers.py from fairmont_sar.def, SHA-256 495d75b6275c068b.
 
 The table below gives the hold buffers of the routed block by what they
 guard, as a share of the standard-cell area of 14698.1 um2.

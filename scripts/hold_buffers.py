@@ -5,10 +5,10 @@
 
 import argparse
 import glob
+import hashlib
 import os
 import re
 import sys
-import time
 
 from layout_files import LayoutError, read_def, read_lef
 
@@ -145,11 +145,15 @@ def main():
 
     if args.table:
         with open(args.table, "w") as table:
-            written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(os.path.getmtime(args.def_file)))
+            # the layout is named by its content, since build folders are restored with new dates
+            digest = hashlib.sha256()
+            with open(args.def_file, "rb") as layout:
+                for block in iter(lambda: layout.read(1 << 20), b""):
+                    digest.update(block)
             table.write("..\n   %s\n   %s : hold buffers of the routed block by cause\n   %s\n\n"
                         % ("-" * 76, os.path.basename(args.table), "-" * 76))
-            table.write("   Written by scripts/hold_buffers.py from %s of %s.\n\n"
-                        % (os.path.basename(args.def_file), written))
+            table.write("   Written by scripts/hold_buffers.py from %s, SHA-256 %s.\n\n"
+                        % (os.path.basename(args.def_file), digest.hexdigest()[:16]))
             table.write("The table below gives the hold buffers of the routed block by what they\n")
             table.write("guard, as a share of the standard-cell area of %.1f um2.\n\n" % cell_area)
             table.write("\n".join(lines) + "\n")
