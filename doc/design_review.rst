@@ -115,7 +115,8 @@ cover.
      - The advance is planned at both corners, and SRAM input buffers are a
        cause of their own in the hold account.
      - Hold-buffer breakdown at FF
-     - see runs
+     - met in run R6, advance 21.7 to 35.0 ps at FF and no hold buffer at
+       an SRAM input (7.31% in all)
    * - SR-1
      - The fabric end of plane 2 resets, its credits stay at 0, its cell
        register fills and ``cin_ready`` falls, so the four healthy planes idle.
