@@ -190,6 +190,19 @@ FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 # The testbench's runs in the simulator that sign-off uses
 test: bench
 
+# Each counterexample of the protocol models as a run of its own. Sign-off's
+# bench takes at most twelve runs, so these run here, in their own build.
+TRACE_TESTS := case_reset_minimum_length case_plane_outage case_partial_cell_loss \
+               case_failed_plane_transmits case_credit_wait_whole_group case_sparse_traffic \
+               case_back_to_back_groups case_link_down_during_read case_read_cycle_spacing \
+               case_credit_after_word1 case_down_plane_wait case_check_error_sequence_bits \
+               case_failed_first_cell case_failed_cell_after_mask_gap case_group_lost_on_all_planes \
+               case_stale_then_idle case_far_heads_after_skip case_resync_one_plane \
+               case_down_plane_beside_mask case_failed_late_cell
+
+traces:
+	$(MAKE) --no-print-directory bench BENCH_DIR=build/traces BENCH_TESTS="$(TRACE_TESTS)"
+
 # Sign-off's function checks on the RTL and the testbench
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
@@ -200,7 +213,7 @@ function-check:
 ci: function-check place equivalence early floorplan-check floorplan-check-selftest
 	@echo "ci: every step passed"
 
-.PHONY: test function-check ci
+.PHONY: test traces function-check ci
 
 # ==========================================================================
 # Project checks of the routed block
@@ -364,10 +377,11 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 include model/model.mk
 
 # Every level from a clean checkout to GDS and the hand-off views, the
-# sign-off command, and the project's own checks
+# sign-off command, the project's own checks and the protocol model traces
 signoff: final
 	$(MAKE) views
 	$(MAKE) signoff-layout
 	$(MAKE) signoff-scripts
+	$(MAKE) traces
 
 .PHONY: signoff

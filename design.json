@@ -61,7 +61,9 @@
       "tb/sar_reg_driver.sv",
       "tb/fairmont_sar_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -1787,6 +1787,13 @@ module fairmont_sar_tb;
       sb.fail($sformatf("STATUS %08h: aligner not synchronized at the end", status));
   endtask
 
+  // ==========================================================================
+  // Protocol model traces
+  // ==========================================================================
+
+  `include "fairmont_sar_link_cases.svh"
+  `include "fairmont_sar_align_cases.svh"
+
   // Link latencies are set before the links come up, because a change of
   // latency while the _up history is still filling makes _up glitch.
   task automatic configure_links(string test);
@@ -1798,7 +1805,14 @@ module fairmont_sar_tb;
       "check_errors": set_latencies(8, 20, 8, 20);
       "erasures":     set_latencies(8, 20, 8, 20);
       "skew":         skew_planes(128 - 12 - 5);
-      default:        set_latencies(8, 16, 8, 16);
+      default: begin
+        bit known;
+        link_case_setup(test, known);
+        if (!known)
+          align_case_setup(test, known);
+        if (!known)
+          set_latencies(8, 16, 8, 16);
+      end
     endcase
     for (int k = 0; k < PLANES; k++) begin
       u_out_link.forward_latency[k] = $urandom_range(16, 4);
@@ -1824,7 +1838,7 @@ module fairmont_sar_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     sb.trace = $test$plusargs("trace");
-    far_mode = test == "skew" || test == "resync";
+    far_mode = test == "skew" || test == "resync" || link_case_far(test) || align_case_far(test);
     sb.far_mode = far_mode;
     u_link.source       = far_mode;
     u_out_link.identify = 0;
@@ -1857,7 +1871,14 @@ module fairmont_sar_tb;
       "registers":    run_registers();
       "tx_planes":    run_tx_planes();
       "resync":       run_resync();
-      default:        sb.fail({"unknown test ", test});
+      default: begin
+        bit known;
+        run_link_case(test, known);
+        if (!known)
+          run_align_case(test, known);
+        if (!known)
+          sb.fail({"unknown test ", test});
+      end
     endcase
 
     cycles(10);

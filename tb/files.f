@@ -18,6 +18,7 @@ tb/models/fakeram7_64x256.sv
 tb/models/fakeram_256x128.sv
 tb/models/icg_cell.sv
 model/sar_model.sv
++incdir+tb
 tb/sar_bench_pkg.sv
 tb/sar_link_model.sv
 tb/sar_far_end.sv

@@ -40,6 +40,8 @@ module sar_far_end #(
   int          odd_flow_every = 0;
   logic [9:0]  next_seq      = '0;
   logic [9:0]  plane_offset [PLANES] = '{default: '0};
+  logic [4:0]  tx_mask       = '0;
+  bit          down_inactive = 0;
   longint      group_count   = 0;
   int unsigned cells_made    = 0;
   int unsigned odd_flows     = 0;
@@ -53,7 +55,8 @@ module sar_far_end #(
   bit           linked [PLANES];
   sar_group     group;
   int           beat = -1;
-  longint       starts = 0;
+  longint       starts [PLANES];
+  logic [4:0]   active = '1;
   int           since_start = 0;
 
   initial begin
@@ -68,8 +71,18 @@ module sar_far_end #(
       credits[k] = 0;
       owed[k]    = 0;
       linked[k]  = 0;
+      starts[k]  = 0;
     end
   end
+
+  // A masked plane, or with down_inactive a plane whose peer is down, takes
+  // part without a credit and sends nothing, as in the block's own segmenter.
+  function automatic logic [4:0] active_planes();
+    logic [4:0] planes;
+    for (int k = 0; k < PLANES; k++)
+      planes[k] = !tx_mask[k] && !(down_inactive && !tx_peer_up[k]);
+    return planes;
+  endfunction
 
   function automatic logic [5:0] pick_flow();
     if (odd_flow_every > 0 && $urandom_range(odd_flow_every - 1) == 0) begin
@@ -100,9 +113,11 @@ module sar_far_end #(
     end
     made.seal();
     sb.settle(made);
-    starts++;
     for (int k = 0; k < PLANES; k++)
-      sb.note_sent(1, k, starts, made);
+      if (active[k]) begin
+        starts[k]++;
+        sb.note_sent(1, k, starts[k], made);
+      end
     return made;
   endfunction
 
@@ -111,15 +126,17 @@ module sar_far_end #(
   // ==========================================================================
 
   always @(posedge clk) begin
-    bit all_ready;
+    bit         all_ready;
+    logic [4:0] usable;
 
     all_ready = 1;
+    usable    = active_planes();
     for (int k = 0; k < PLANES; k++) begin
       if (!powered || !tx_peer_up[k])
         credits[k] = 0;
       else
         credits[k] += tx_credit[k];
-      if (credits[k] == 0)
+      if (credits[k] == 0 && usable[k])
         all_ready = 0;
     end
     since_start++;
@@ -128,15 +145,17 @@ module sar_far_end #(
       beat = -1;
       group = null;
     end else if (beat < 0 && sending && all_ready && since_start >= group_period) begin
-      group = make_group();
+      active = usable;
+      group  = make_group();
       for (int k = 0; k < PLANES; k++)
-        credits[k]--;
+        if (active[k])
+          credits[k]--;
       beat = 0;
       since_start = 0;
     end
 
     for (int k = 0; k < PLANES; k++) begin
-      if (beat >= 0) begin
+      if (beat >= 0 && active[k]) begin
         logic [511:0] payload;
         payload = group.plane_data(k);
         tx_valid[k] <= 1;

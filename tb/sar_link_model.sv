@@ -47,6 +47,7 @@ module sar_link_model (
   int     stray_beats     [PLANES] = '{default: 0};
   int     down_cells      [PLANES] = '{default: 0};
   bit     check_credits = 1;
+  bit     check_overrun = 0;
   bit     identify      = 1;
   int     source        = 0;
 
@@ -54,6 +55,9 @@ module sar_link_model (
   int unsigned cells_lost   [PLANES] = '{default: 0};
   int unsigned credits_seen [PLANES] = '{default: 0};
   int unsigned strays_sent  [PLANES] = '{default: 0};
+  int unsigned down_arrivals [PLANES] = '{default: 0};
+  longint      last_down_arrival [PLANES] = '{default: -1};
+  longint      came_up_at [PLANES] = '{default: -1};
 
   // ==========================================================================
   // Plane state
@@ -183,8 +187,11 @@ module sar_link_model (
       // Receiver grants, checked against its 32 slots
       if (!dst_up[k] || !dst_peer_up[k])
         peer_down_run[k]++;
-      else
+      else begin
+        if (peer_down_run[k] > 0)
+          came_up_at[k] = cycle;
         peer_down_run[k] = 0;
+      end
       if (dst_credit[k] && peer_down_run[k] > 4 && check_credits)
         sb.fail($sformatf("%s plane %0d: prx_credit pulse while the link is down", name, k));
       if (dst_credit[k])
@@ -346,8 +353,18 @@ module sar_link_model (
             end
           end
 
-          if (drive_valid && drive_first)
+          // A cell that reaches a receiver which is up must use a slot
+          // granted since the receiver last came up
+          if (drive_valid && drive_first) begin
+            if (dst_up[k] && peer_forward && !restarting) begin
+              if (receiver_granted[k] <= 0 && check_overrun)
+                sb.fail($sformatf("%s plane %0d: cell arrived beyond the slots the receiver granted", name, k));
+            end else begin
+              down_arrivals[k]++;
+              last_down_arrival[k] = cycle;
+            end
             receiver_granted[k]--;
+          end
         end
       end
 
