@@ -373,8 +373,11 @@ unmasked and its link is up. The aligner takes E from the first heads that
 agree, which are at least 3 live planes with equal head sequences, or all live
 planes when fewer than 3 are live. Until then it drops a head that lies 1 to
 64 groups behind the head of another plane, and when each live plane holds a
-head and none of them agree, it drops them all. STATUS bit 15 shows that the
-aligner is synchronized.
+head and none of them agree, it drops them all. When the alignment timeout
+expires without agreement, the aligner takes E from the oldest head, the one
+that every other head lies at most 64 groups in front of. A plane that is
+masked only at the far end stays live but delivers nothing, so agreement alone
+could then never come. STATUS bit 15 shows that the aligner is synchronized.
 
 While synchronized, if at least 3 live planes hold far heads with the same
 sequence, E is set to that sequence. This follows a restart of the far end,
@@ -397,9 +400,12 @@ erased for the group in these cases:
 * it is marked down, has no head, and no other plane's cell in the group is
   ahead, far or failed its check.
 
-The timeout counter starts when the first plane is present or ahead for E.
-Once it has run for ALIGN_TIMEOUT cycles, the planes without a head are erased
-at the next decision and marked down. A plane that is marked down counts as
+The timeout counter runs while any live plane holds a head. Once it has run
+for ALIGN_TIMEOUT cycles, the planes without a head are erased at the next
+decision and marked down. If at that point no plane is present or ahead for E
+and only far heads are held, the far heads are dropped and the aligner becomes
+unsynchronized, so that a skip of the far end's sequence can't hold every
+buffer. A plane that is marked down counts as
 erased at once, unless another plane's cell in the group is ahead, far or
 failed its check. In that case the aligner waits for a head on the marked plane
 or for the timeout, to avoid turning one bad cell into a loss. A masked plane

@@ -115,8 +115,10 @@ module sar_align
   logic [PLANES-1:0]       behind;
   logic [PLANES-1:0]       leads;
   logic [PLANES-1:0]       lowest;
+  logic [PLANES-1:0]       oldest;
   logic [SEQ_W-1:0]        agreed_seq;
   logic [SEQ_W-1:0]        jump_seq;
+  logic [SEQ_W-1:0]        oldest_seq;
   logic [SEQ_W-1:0]        pair_distance;
 
   // with fewer than three live planes every live plane has to agree
@@ -157,14 +159,27 @@ module sar_align
     lowest = behind & ~leads;
   end
 
+  // the head that every other head is at most the ahead window in front of
+  always_comb begin
+    for (int k = 0; k < PLANES; k++) begin
+      oldest[k] = has_head[k];
+      for (int j = 0; j < PLANES; j++)
+        if (j != k && has_head[j] && SEQ_W'(head_seq[j] - head_seq[k]) > AHEAD_MAX)
+          oldest[k] = 1'b0;
+    end
+  end
+
   always_comb begin
     agreed_seq = '0;
     jump_seq   = '0;
+    oldest_seq = '0;
     for (int k = PLANES - 1; k >= 0; k--) begin
       if (agree[k])
         agreed_seq = head_seq[k];
       if (agree[k] && far[k])
         jump_seq = head_seq[k];
+      if (oldest[k])
+        oldest_seq = head_seq[k];
     end
   end
 
@@ -187,6 +202,8 @@ module sar_align
   logic              found;
   logic              all_heads;
   logic              release_group;
+  logic              give_up;
+  logic              take_oldest;
   logic              set_expected;
   logic [PLANES-1:0] drop;
 
@@ -217,7 +234,13 @@ module sar_align
   assign release_group = compare & synced & ~|stale & ~jump & ready & evidence
                        & ~stop & ~high_due;
 
-  assign set_expected = compare & (synced ? ~|stale & jump : found);
+  // When the timeout finds only far heads, they are dropped and the
+  // sequence is given up, or the far end's skip would hold every buffer.
+  // Without agreement by the timeout, the oldest head is taken, since a
+  // plane masked only at the far end keeps the quorum out of reach.
+  assign give_up      = compare & synced & timed_out & ~evidence & ~|stale & ~jump;
+  assign take_oldest  = compare & ~synced & ~found & timed_out & |oldest;
+  assign set_expected = compare & (synced ? ~|stale & jump : found | take_oldest);
 
   // Without agreement the search waits for a head on every live plane, or
   // for the timeout, before it drops heads, so that a plane that missed the
@@ -226,8 +249,8 @@ module sar_align
     drop = '0;
     if (compare) begin
       if (synced)
-        drop = stale;
-      else if (!found && (all_heads || timed_out))
+        drop = give_up ? far : stale;
+      else if (!found && !take_oldest && (all_heads || timed_out))
         drop = |lowest ? lowest : has_head;
     end
   end
@@ -236,7 +259,7 @@ module sar_align
   // Expected sequence, timeout and down marks
   // ==========================================================================
 
-  assign running = synced ? evidence : |has_head;
+  assign running = |has_head;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -246,9 +269,9 @@ module sar_align
       if (release_group)
         expected <= expected + 1'b1;
       else if (set_expected)
-        expected <= synced ? jump_seq : agreed_seq;
+        expected <= synced ? jump_seq : (found ? agreed_seq : oldest_seq);
 
-      if (plane_up == '0)
+      if (plane_up == '0 || give_up)
         synced <= 1'b0;
       else if (set_expected)
         synced <= 1'b1;
@@ -256,7 +279,7 @@ module sar_align
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q || !running || release_group || set_expected) begin
+    if (rst_q || !running || release_group || set_expected || give_up) begin
       waited    <= '0;
       timed_out <= 1'b0;
     end else begin
