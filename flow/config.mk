@@ -160,6 +160,10 @@ export SLEW_MARGIN       = 10
 # break, few.
 export ECO_HOLD_MARGIN = 2
 
+# Setup margin in ps of the repair on extracted wires, a little over the
+# difference seen between the flow's extraction and sign-off's
+export ECO_SETUP_MARGIN = 5
+
 # ==========================================================================
 # Reports
 # ==========================================================================

@@ -153,8 +153,15 @@ if {$mode eq "func"} {
 }
 
 # ==========================================================================
-# Hold and slew
+# Setup, hold and slew
 # ==========================================================================
+
+# Setup misses that only the extracted wires show, mostly long SRAM output
+# wires to the rebuild. They are repaired before hold, so that no hold
+# buffer lands on a path that the setup repair then changes.
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
