@@ -239,7 +239,8 @@ Counterexamples and Bench Tests
 
 Each counterexample is kept as a rule variant of its model. The table below
 gives the variant, the property that broke, a short trace in words, and the
-bench test that the trace becomes.
+testbench run that the trace becomes (``+test=NAME``). ``make traces`` runs
+all twenty, since sign-off's bench takes no more than twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -352,6 +353,31 @@ bench test that the trace becomes.
        word-1 read.
      - ``case_credit_after_word1``
 
+Each run drives its trace at the ports of the full-size block and checks
+that no cell is lost beyond what the specification allows, delivered twice or
+out of order, that the credits add up, and that traffic returns to full rate
+and drains once the faults end. Where the model's window is a cycle or two
+wide and can't be aimed at from the ports, the run sweeps the fault over 16
+cycle offsets from a clean state. The runs differ from the model's traces as
+follows:
+
+* ``case_partial_cell_loss`` loses part of a cell, which rule 3 makes safe,
+  not the whole cell of ``SILENT_LOSS``.
+* ``case_plane_outage`` holds each outage to 16 cycles, the shortest that rule
+  2 allows in the testbench's link, and checks that no cell lands in slots
+  granted after the outage.
+* ``case_credit_after_word1``, ``case_back_to_back_groups`` and
+  ``case_read_cycle_spacing`` reach the read and compare windows only through
+  fast arrivals and ``cout`` stops, since the pop and word-1 read are internal.
+  The fastest credit-to-cell loop at the ports is 3 cycles.
+* ``case_failed_cell_after_mask_gap`` masks the plane at the transmitter for up
+  to 500 groups, the reach of the transmit checker, so a label 960 or more
+  groups behind is not produced.
+* ``case_resync_one_plane`` masks two planes at the far end, since agreement
+  needs three planes in the design.
+* ``case_far_heads_after_skip`` makes the heads disagree by losing one group on
+  two planes in the fabric.
+
 One finding of the first model version has no variant. Counting link-down
 planes in the agreement left an aligner with one working plane unsynchronised,
 and the resynchronisation timeout of rule 12 now clears it as well. The bench
@@ -394,25 +420,34 @@ log of the run.
 Differences from the RTL
 ========================
 
-The RTL at this revision was written alongside the models and does not follow
-every rule of section 3. The differences are listed below. They are open,
-each a weakness of the design until the RTL takes the rule or a test shows the
-case harmless.
+The RTL follows the rules of section 3 except those listed below. The runs
+of ``make traces`` on the RTL of this revision give the result of each trace.
+Seventeen runs pass. Two rules were taken into the RTL after their runs
+deadlocked on the RTL of 2b34728: the timer now runs on any live head and, at
+a timeout with only far heads, drops them and gives up the sequence (rules 10
+and 11, ``case_far_heads_after_skip``), and resynchronisation takes the oldest
+head at the timeout (rule 12, ``case_resync_one_plane``).
+
+The differences that remain are open, each a weakness of the design, and their
+runs fail:
 
 * A failed cell that finds its queue empty takes the expected sequence E in the
-  RTL, where the model discards it. The RTL's choice avoids a full alignment
-  timeout after each broken cell on the latest plane. Its cost is the
-  counterexample ``FAILED_TAKES_EXPECTED``: a late failed cell just after a
-  receive unmask erases its plane for group E, and a cell is lost when another
-  plane is erased in the same group.
+  RTL, where rule 6 discards it. The RTL's choice avoids a full alignment
+  timeout after each broken cell on the latest plane (the ``check_errors``
+  run measures that transit). ``case_failed_late_cell`` fails: a late failed
+  cell just after a receive unmask erases its plane for group E, and a cell is
+  lost when another plane is erased in the same group.
 * A down-marked plane counts as erased at once beside a masked or link-down
-  plane in the RTL (``DOWN_BESIDE_MASKED``), which trades a cell still in
-  flight for throughput.
-* The RTL's timer runs only on a present or ahead head, and it has no give-up
-  rule when every head is far (``TIMER_KEEPS_SEQUENCE``, a deadlock that needs
-  several faults).
-* The RTL resynchronises by agreement, and without agreement it drops the
-  oldest heads rather than taking them (``AGREEMENT_ONLY``).
-* A flush on link-down or mask does not wait for a pending pop and read of the
-  plane (``FLUSH_AT_ONCE``), so a link that falls within a few cycles of a
-  release can feed stale read data into the rebuild.
+  plane, and beside a second down-marked plane, where rule 9 makes it wait.
+  ``case_down_plane_beside_mask`` and ``case_down_plane_wait`` fail: cells
+  still in flight on the down-marked planes are lost. Rule 9 was tried in the
+  RTL. ``case_down_plane_beside_mask`` then passed, and
+  ``case_down_plane_wait`` failed on its erasure counters instead of a lost
+  cell, but a plane masked only at the far end cost a full timeout on every
+  group (``case_resync_one_plane`` delivered 5 cells in 1,000 cycles), so the
+  change was not kept.
+
+The RTL flushes a plane at once on link-down or mask, where rule 17 waits for a
+pending pop and read. ``case_link_down_during_read`` passes over 80 attempts
+with the link falling 0 to 15 cycles after a group's last beat, so the stale
+read that the pipeline model shows was not seen at the ports.

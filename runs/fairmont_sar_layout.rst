@@ -27,6 +27,7 @@ R3   GDS, sign-off  extraction     +38.1      met       301 / 323  0    14,602
 R4   GDS            extraction     +46.1      +12.6     307 / 324  0    14,734
 R5   GDS, sign-off  extraction     +1.0       +10.9     303 / 318  0    14,883
 R6   GDS, sign-off  extraction     +26.6      +12.0     303 / 320  0    14,698
+R7   GDS, sign-off  extraction     +3.5       +11.7     309 / 322  0    14,805
 ===  =============  =============  =========  ========  =========  ===  ========
 
 C1 and C2 give the latest register's late arrival, derates included, and R1
@@ -181,3 +182,36 @@ the slow corner at 49.5 ps against 65.1 ps in R5.
 The whole sign-off run on R6 then ended in SIGNOFF PASS, with the clock-pin
 slew at the typical corner at 40.4 ps against 60 ps and the drop at 2.41%
 (``signoff_r6.rst``). Its figures are recorded in ``signoff.csv``.
+
+2.8 R7, aligner rules and setup repair in the ECO
+-------------------------------------------------
+
+R7 carries the aligner change of 2b7a6e3 (timer on any live head, give-up on
+far heads, oldest head at the timeout), whose reason is two protocol-trace
+runs that deadlocked. With the flow of R6 the routed block missed setup by
+10.2 ps on the read path from deskew SRAM 1 to the rebuild::
+
+    Startpoint: g_rx[1].u_rx_plane.u_sram.u_ram
+    Endpoint:   u_rebuild.g_half[1].g_bank[1].low_part[484]$_DFF_P_
+    rd_out[228]  239.80 ps clock to output, 410.96 ps of wire to _088746_/B
+    slack       -10.18 (VIOLATED)
+
+The path is the one the plan names as the first risk, and small moves of the
+placement shift it by tens of picoseconds (R5 +1.0, R6 +26.6). The ECO's
+func round now repairs setup on the extracted wires with a 5 ps margin
+before the hold repair. One resize met it. The figures of the flow's final
+report are listed below.
+
+=================================  ==============  ==============
+Figure                             R7 before ECO   R7
+=================================  ==============  ==============
+Setup WNS, slow corner             -10.2 ps        +3.5 ps
+Setup TNS, slow corner             -43.2 ps        0
+Hold WNS, fast corner              +11.8 ps        +11.7 ps
+Hold buffers (own count)           7.95%           7.95%
+Router markers after the ECO       0               0
+=================================  ==============  ==============
+
+The 3.5 ps left at the flow's extraction is thin. Sign-off's extraction gave
+3.5 ps more than the flow's on R6.
+
