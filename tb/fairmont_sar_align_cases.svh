@@ -500,7 +500,8 @@ endtask
 
 // Far end restarts with the given planes down and masked at its transmitter.
 // The receiver must synchronise on the planes that deliver.
-task automatic align_restart_far(bit [4:0] down, bit [4:0] masked, int plane, string what);
+task automatic align_restart_far(bit [4:0] down, bit [4:0] masked, int plane, string what,
+                                 int start = -1);
   longint      first;
   longint      groups_start;
   longint      rx_start;
@@ -515,7 +516,7 @@ task automatic align_restart_far(bit [4:0] down, bit [4:0] masked, int plane, st
       u_link.restart_until[k] = sb.cycle + 1000000;
   cycles(CORE_RESET_MIN + 20);
   u_far.tx_mask  = masked;
-  u_far.next_seq = 10'($urandom_range(1023));
+  u_far.next_seq = start < 0 ? 10'($urandom_range(1023)) : 10'(start);
   first = sb.far_groups;
   align_plan_erased(first, span, down | masked);
   u_far.powered = 1;
@@ -564,6 +565,11 @@ task automatic align_resync_one_plane();
   // Plane 0 down and planes 1 and 3 masked at the far end leave four live
   // planes, of which only 2 and 4 deliver.
   align_restart_far(5'b00001, 5'b01010, 2, "plane 0 down, planes 1 and 3 masked at the far end");
+
+  // Plane 2 live but silent, its last cell half the sequence space away from
+  // the new ones, so the oldest-head search must pass over it
+  align_restart_far(5'b00001, 5'b00110, 3, "plane 0 down, planes 1 and 2 masked at the far end",
+                    (int'(u_far.next_seq) + 512) % 1024);
 
   expect_register(STATUS_ADDR, 32'h0000_83FF, "STATUS after every plane came back");
   align_full_rate("after one-plane synchronisation");

@@ -1785,6 +1785,13 @@ module fairmont_sar_tb;
     read_register(STATUS_ADDR, status);
     if (status[15] !== 1'b1)
       sb.fail($sformatf("STATUS %08h: aligner not synchronized at the end", status));
+
+    // The two resynchronisation traces of the protocol models, so that the
+    // sign-off bench reaches the oldest-head and give-up rules too
+    u_far.odd_flow_every = 0;
+    clear_counters();
+    align_resync_one_plane();
+    align_far_heads_after_skip();
   endtask
 
   // ==========================================================================
