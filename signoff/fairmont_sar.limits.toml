@@ -75,3 +75,9 @@ min    = 1000
 [[goal]]
 figure = "bench_egress_latency_cycles"
 max    = 11
+
+# Outline fixed at RTL freeze: the 4:1 strip at 48% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min    = 69051
+max    = 69052
