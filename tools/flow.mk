@@ -24,7 +24,8 @@ ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
        OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
-       SYNTH_NETLIST_FILES=$(abspath $(NETLIST))
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+       READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl)
 
 # A layout database goes out as DEF and Verilog, which every other tool reads.
 EXPORT = $(PINNED) $(LAYOUT_TOOL) -exit -no_init flow/export.tcl
@@ -100,6 +101,7 @@ define run_cts
 	$(ORFS) $(ORFS_MADE) do-cts
 	cp $(ORFS_RESULTS)/4_cts.odb $(CTS_DIR)/$(TOP).odb
 	cp $(ORFS_RESULTS)/4_cts.sdc $(CTS_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/scan_chains.txt $(CTS_DIR)/$(TOP).scan_chains.txt
 	$(STAGE_REPORT) STAGE_DB=4_cts.odb STAGE_REPORT_FILE=$(abspath $(CTS_DIR))/report.txt \
 	  > $(CTS_DIR)/report.log 2>&1
 	@cat $(CTS_DIR)/report.txt
@@ -163,6 +165,21 @@ define run_final
 	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
 	  SKEW_SCHEDULE_FILE=$(abspath runs)/$(TOP)_skew_schedule.rst > $(FINAL_DIR)/report.log 2>&1
 	@cat $(FINAL_DIR)/report.txt
+endef
+
+# SRAM read paths and the alignment loop on the routed block, with the
+# parasitics that the ECO's first round extracted before its edits
+define run_read_paths
+	@mkdir -p $(READ_PATHS_DIR)
+	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/read_paths.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(ORFS_RESULTS)/read_paths.sdc
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/read_paths.tcl) STAGE_DB=read_paths.odb \
+	  STAGE_SPEF=$(abspath $(ECO_DIR))/func.spef READ_PATHS_COUNT=20 \
+	  READ_PATHS_REPORT=$(abspath $(READ_PATHS_DIR))/read_paths.txt \
+	  READ_PATHS_NETS=$(abspath $(READ_PATHS_DIR))/read_path_nets.txt > $(READ_PATHS_DIR)/read_paths.log 2>&1 \
+	  || { tail -20 $(READ_PATHS_DIR)/read_paths.log; exit 1; }
+	DB_IN=$(ROUTED_DIR)/$(TOP).odb DEF_OUT=$(READ_PATHS_DIR)/$(TOP).def $(EXPORT)
+	@grep -A3 "^Read paths of g_rx" $(READ_PATHS_DIR)/read_paths.txt | grep -E "^Read|^ +-?[0-9]" | head -20
 endef
 
 # ==========================================================================
