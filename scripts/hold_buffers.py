@@ -19,7 +19,7 @@ from layout_files import LayoutError, read_def, read_lef
 HOLD_NAME = re.compile(r"^hold\d+$")
 HOLD_REPORT = re.compile(r"Inserted (\d+) hold buffers")
 
-CAUSES = ["SRAM inputs", "scan chains", "other"]
+CAUSES = ["SRAM inputs", "scan chains", "ports", "other"]
 
 
 def repair_counts(log_dir):
@@ -73,9 +73,38 @@ def main():
             else:
                 loads.setdefault(net, []).append((component, pin))
 
+    # Nets that an input port drives, directly or through one buffer, and the
+    # net into each component
+    input_of = {}
+    port_nets = set()
+    for net, connections in layout.nets.items():
+        for component, pin in connections:
+            if component == "PIN":
+                port_nets.add(net)
+            elif masters[layout.components[component]].pins.get(pin) == "INPUT" and pin == "A":
+                input_of[component] = net
+    for component, net in driven.items():
+        if input_of.get(component) in port_nets and layout.components[component].startswith("BUF"):
+            port_nets.add(net)
+
+    # A string of hold buffers that starts on a port net guards a port path.
+    def from_port(component, seen):
+        net = input_of.get(component)
+        while net is not None:
+            if net in port_nets:
+                return True
+            driver = drivers.get(net)
+            if driver is None or not HOLD_NAME.match(driver) or driver in seen:
+                return False
+            seen.add(driver)
+            net = input_of.get(driver)
+        return False
+
+    drivers = {net: component for component, net in driven.items()}
+
     # A hold buffer that drives another one takes the cause of the loads at
     # the end of its string. An SRAM input wins over a scan input or output,
-    # and these over anything else.
+    # and these over a port path and anything else.
     def cause_of(component, seen):
         causes = set()
         for load, pin in loads.get(driven.get(component), []):
@@ -90,6 +119,8 @@ def main():
                 causes.add("scan chains")
             else:
                 causes.add("other")
+        if causes <= {"other"} and from_port(component, {component}):
+            causes = {"ports"}
         for cause in CAUSES:
             if cause in causes:
                 return cause
@@ -161,7 +192,7 @@ def main():
     share = 100.0 * total_area / cell_area
     verdict = "PASS" if share <= args.limit_pct else "FAIL"
     print("%s hold buffers: %.1f um2, %.2f%% of cell area (limit %.0f%%); SRAM inputs %.2f%%, scan chains %.2f%%, "
-          "other %.2f%%" % (verdict, total_area, share, args.limit_pct,
+          "ports %.2f%%, other %.2f%%" % (verdict, total_area, share, args.limit_pct,
                             *(100.0 * area[cause] / cell_area for cause in CAUSES)))
     return 0 if verdict == "PASS" else 1
 
