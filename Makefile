@@ -53,7 +53,8 @@ $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 	cp $< $@
 
 $(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl tools/flow.mk \
-  flow/port_regions.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
+  flow/port_regions.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/read_bus.tcl flow/clock_arrivals.tcl \
+  tools/read_bus_layers.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
 $(STAMPS)/place: $(STAMPS)/place.hash
 	$(run_place)
 	cp $< $@
@@ -77,7 +78,8 @@ eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
 $(eval $(call input_hash,cts,$(STAMPS)/place flow/config.mk $(SDC_FUNC) flow/cts_setup.tcl \
-  flow/cts_repair.tcl flow/sram_clocks.tcl flow/report_stage.tcl,$(STAMPS)/place))
+  flow/cts_repair.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/scan_procs.tcl flow/clock_arrivals.tcl \
+  flow/report_stage.tcl,$(STAMPS)/place))
 $(STAMPS)/cts: $(STAMPS)/cts.hash
 	$(run_cts)
 	cp $< $@
@@ -119,6 +121,17 @@ $(STAMPS)/views: $(STAMPS)/views.hash
 	cp $(SKEW_SCHEDULE) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 	cp $< $@
+
+# SRAM read paths and the alignment loop before the ECO's repairs, with a
+# picture of each SRAM's worst path
+READ_PATHS_DIR := build/read_paths
+
+.PHONY: read-paths
+read-paths: $(STAMPS)/eco
+	$(run_read_paths)
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(READ_PATHS_DIR)/$(TOP).def PATH_NETS=$(READ_PATHS_DIR)/read_path_nets.txt \
+	  PATH_PICTURE=runs/$(TOP)_read_paths.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/path_picture.tcl
 
 # Routed layout with its clock nets, and the first global route's congested
 # gcells on the placed cells
@@ -230,7 +243,7 @@ CHECK_SETTINGS := $(CHECK_DIR)/flow_settings.txt
 
 FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
 FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
-SCAN_RECORD    := $(PLACE_DIR)/$(TOP).scan_chains.txt
+SCAN_RECORD    := $(CTS_DIR)/$(TOP).scan_chains.txt
 SKEW_SCHEDULE  := runs/$(TOP)_skew_schedule.rst
 HOLD_TABLE     := runs/$(TOP)_hold_buffers.rst
 

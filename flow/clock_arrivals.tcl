@@ -75,3 +75,15 @@ proc clock_mux {clock} {
   }
   error "no mux found behind $clock"
 }
+
+# Planned advance of an SRAM's clock at a corner, in ps, by its macro
+proc sram_advance {inst corner} {
+  set master [[$inst getMaster] getName]
+  foreach entry $::env(SRAM_CLOCK_ADVANCE) {
+    lassign [split $entry :] name slow fast
+    if {$name eq $master} {
+      return [expr {$corner eq "slow" ? $slow : $fast}]
+    }
+  }
+  error "no planned clock advance for $master"
+}

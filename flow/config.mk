@@ -97,6 +97,13 @@ export IO_PLACER_V          = M5
 # Global placement density
 export PLACE_DENSITY = 0.55
 
+# Repeaters at the deskew SRAM read pins, placed before the first repair,
+# with the runs behind them on M4 to M7
+export PRE_RESIZE_TCL  = $(FLOW_DIR)/read_bus.tcl
+export READ_BUS_MACRO  = fakeram7_64x256
+export READ_BUS_BUFFER = BUFx6f_ASAP7_75t_L
+export READ_BUS_LAYERS = M4-M7
+
 # Plane port registers fenced near their pins, and scan chains stitched on
 # the first full placement
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/port_regions.tcl
@@ -131,11 +138,14 @@ export PORT_HOLD_MARGIN   = 15
 export MIN_CLK_ROUTING_LAYER = M5
 export CLOCK_WIRE_LAYER      = M5
 
-# SRAM clocks run early by 50 ps at the slow corner, which the plan puts
-# at about 27 ps at the fast one. Each SRAM has a small buffer at its tap
-# and a large one at its pin.
-export SRAM_CLOCK_ADVANCE_SS = 50
-export SRAM_CLOCK_ADVANCE_FF = 27
+# SRAM clock advance by macro, in ps at the slow and fast corners. The
+# deskew SRAMs run early because hold into their inputs misses at the fast
+# corner without it (R7: 16 to 25 ps with about 30 ps of advance), and
+# their read paths cross the strip. The reassembly SRAMs keep over 400 ps on
+# their reads and over 14 ps of input hold without an advance, so they sit
+# at the mean register arrival. Each SRAM has a small buffer at its tap and
+# a large one at its pin.
+export SRAM_CLOCK_ADVANCE    = fakeram7_64x256:50:27 fakeram_256x128:0:0
 export SRAM_CLOCK_TOLERANCE  = 15
 export SRAM_TAP_BUFFER       = BUFx6f_ASAP7_75t_SL
 export SRAM_PIN_BUFFERS      = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
@@ -150,6 +160,10 @@ export SRAM_PIN_BUFFERS      = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx16f_A
 # over it once extracted
 export HOLD_SLACK_MARGIN = 10
 export SLEW_MARGIN       = 10
+
+# Delay cells that hold repair may use, though the platform's pattern for
+# weak cells (*xp*) bars them. They give more delay per area than a buffer.
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 
 # ==========================================================================
 # ECO on the routed block

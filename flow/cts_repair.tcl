@@ -145,6 +145,9 @@ source $::env(CTS_SDC_FILE)
 # free here so that hold repair also sees the paths into SI.
 unset_case_analysis [get_ports scan_en]
 
+# Chains through their clock leaves, latest first
+source [file join [file dirname [info script]] scan_order.tcl]
+
 # Registers within a few cells of an input port, found through the nets
 proc port_registers {depth} {
   set block     [ord::get_db_block]
@@ -191,6 +194,7 @@ puts "Registers behind input ports: [llength $clock_pins]"
 # ==========================================================================
 
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -89,7 +89,7 @@ proc unlock {chain} {
 # An SRAM more than a third of the tolerance off its planned advance gets a
 # delay buffer more or less ahead of its pin buffer, or a larger pin buffer.
 if {$mode eq "func"} {
-  set target [expr {[mean_register_arrival clk_core slow] - $::env(SRAM_CLOCK_ADVANCE_SS)}]
+  set mean   [mean_register_arrival clk_core slow]
   set near   [expr {$::env(SRAM_CLOCK_TOLERANCE) / 3.0}]
   set delay  [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
 
@@ -101,6 +101,7 @@ if {$mode eq "func"} {
   }
 
   foreach sram $srams {
+    set target [expr {$mean - [sram_advance $sram slow]}]
     set miss  [sram_miss $sram $target]
     set start $miss
     set chain [sram_clock_chain $sram]
@@ -153,12 +154,126 @@ if {$mode eq "func"} {
 }
 
 # ==========================================================================
+# Shift clock balance
+# ==========================================================================
+
+# In shift mode both trees hang off clk_scan, and the delay buffers ahead of
+# the clk_reg mux were matched to clk_core on the placement's estimates. On
+# the extracted wires the clk_reg registers come early (R7: about 100 ps at
+# both corners), which breaks hold at the west ports and on the bridge's
+# crossings. More delay buffers go ahead of the mux until the gap closes at
+# one corner, so that neither tree ends up late.
+# Scan flops behind a clock mux, found through the tree's buffers and gates
+proc clock_sinks {mux} {
+  set sinks   {}
+  set pending [list [[$mux findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm SI] ne "NULL"} {
+        lappend sinks $inst
+      } elseif {[regexp {^(BUF|INV|CKINV|ICG|OA222)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+proc domain_arrival {sinks corner} {
+  set sum   0.0
+  set count 0
+  foreach inst $sinks {
+    set arrival [rising_arrival [sta::db_to_sta_pin [$inst findITerm CLK]] clk_scan $corner]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  expr {$sum / max(1, $count)}
+}
+
+proc scan_input_of {mux} {
+  foreach iterm [$mux getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [string match shift_balance* [[net_driver $net] getName]]} {
+      return $iterm
+    }
+  }
+  error "no delay buffer ahead of [$mux getName]"
+}
+
+if {$mode eq "shift"} {
+  set register_mux   [clock_mux clk_reg]
+  set core_sinks     [clock_sinks [clock_mux clk_core]]
+  set register_sinks [clock_sinks $register_mux]
+  set scan_input     [scan_input_of $register_mux]
+  set stage          [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set location       [iterm_centre $scan_input]
+  set core_means     [lmap corner {slow fast} {domain_arrival $core_sinks $corner}]
+  set gaps           [lmap corner {slow fast} core $core_means {expr {$core - [domain_arrival $register_sinks $corner]}}]
+  set start          $gaps
+  set added          0
+  while {[tcl::mathfunc::min {*}$gaps] > 0 && $added < 30} {
+    set feed [$scan_input getNet]
+    $feed setDoNotTouch 0
+    set buffer [insert_buffer -buffer_cell [$stage getName] -load_pins [list [sta::db_to_sta_pin $scan_input]] \
+                  -location $location -buffer_name shift_trim -net_name shift_trim]
+    $feed setDoNotTouch 1
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm Y] getNet] setDoNotTouch 1
+    incr added
+    set before $gaps
+    set gaps [lmap corner {slow fast} core $core_means {expr {$core - [domain_arrival $register_sinks $corner]}}]
+    # The last buffer goes again if it took a corner further past zero than
+    # the gap it closed.
+    if {[tcl::mathfunc::min {*}$gaps] < 0 \
+          && -[tcl::mathfunc::min {*}$gaps] > [tcl::mathfunc::min {*}$before]} {
+      set input_net  [[$buffer findITerm A] getNet]
+      set output_net [[$buffer findITerm Y] getNet]
+      set loads      {}
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      $output_net setDoNotTouch 0
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      foreach iterm $loads {
+        $iterm connect $input_net
+      }
+      odb::dbNet_destroy $output_net
+      set gaps $before
+      incr added -1
+      break
+    }
+  }
+  puts [format "Shift clock balance: clk_core less clk_reg %.1f / %.1f ps (SS / FF), after %d buffers %.1f / %.1f ps" \
+    {*}$start $added {*}$gaps]
+}
+
+# ==========================================================================
 # Setup, hold and slew
 # ==========================================================================
 
 # Setup misses that only the extracted wires show, mostly long SRAM output
 # wires to the rebuild. They are repaired before hold, so that no hold
 # buffer lands on a path that the setup repair then changes.
+# The repairs keep to the layout's cells, except that hold repair may use
+# the delay cells, which the platform bars only through its pattern for
+# weak cells. They give a hold path more delay per area than a buffer.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+
 if {$mode eq "func"} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 }

@@ -10,15 +10,11 @@ set column_width  4.0
 set gate_master   [$db findMaster $::env(SCAN_PORT_GATE)]
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 
+source [file join [file dirname [info script]] scan_procs.tcl]
+
 # ==========================================================================
 # Flops by clock domain
 # ==========================================================================
-
-proc centre_of {inst} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
 
 proc flops_of_clock {clock} {
   set flops {}
@@ -48,40 +44,6 @@ if {$scan_flop_count != [llength $core_flops] + [llength $register_flops]} {
 # ==========================================================================
 # Chain order
 # ==========================================================================
-
-# Columns of a few microns, read up and down in turn, keep every hop short.
-proc snake {flops column_width} {
-  set x_min [tcl::mathfunc::min {*}[lmap flop $flops {lindex $flop 1}]]
-  set keyed {}
-  foreach flop $flops {
-    lassign $flop inst x y
-    set column [expr {int(($x - $x_min) / $column_width)}]
-    set key    [expr {$column % 2 ? -$y : $y}]
-    lappend keyed [list $column $key $inst]
-  }
-  lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
-}
-
-# A chain that ends on a synchroniser's first stage would carry its
-# unsettled value straight to a port, and one that starts there would put
-# the scan input under the synchroniser's bound. Such flops move from either
-# end to the middle of the chain.
-proc first_stage {inst} {
-  string match {*sync.meta*} [$inst getName]
-}
-
-proc ends_clear {order} {
-  set moved {}
-  while {[first_stage [lindex $order end]]} {
-    lappend moved [lindex $order end]
-    set order [lrange $order 0 end-1]
-  }
-  while {[first_stage [lindex $order 0]]} {
-    lappend moved [lindex $order 0]
-    set order [lrange $order 1 end]
-  }
-  linsert $order [expr {[llength $order] / 2}] {*}$moved
-}
 
 # clk_core flops in strips of equal count from west to east, clk_reg flops
 # in the last chain
@@ -120,16 +82,6 @@ foreach inst [$block getInsts] {
 # ==========================================================================
 # Stitching
 # ==========================================================================
-
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
-  set net   [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
 
 # A buffer beside a port, between it and the net that it had
 proc port_buffer {port_name buffer_master} {
@@ -200,40 +152,19 @@ proc drive_scan_out {port_name flop gate_master} {
   $gate setPlacementStatus PLACED
 }
 
-# Each flop gives out QN, so a bit flips at every flop it passes. The
-# record gives, for each chain, its ports, its length and whether scan_out
-# shows scan_in inverted, then each flop from scan_in on and whether it
-# holds the shifted bit inverted.
-set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
-puts $record "# chain NUMBER SCAN_IN SCAN_OUT LENGTH INVERTED"
-puts $record "# POSITION FLOP INVERTED"
-
 set chain 0
 foreach order $chains {
-  set scan_in  "scan_in\[$chain\]"
-  set scan_out "scan_out\[$chain\]"
-  set length   [llength $order]
-
-  set previous [gated_scan_in $scan_in [lindex $order 0] $gate_master]
+  set previous [gated_scan_in "scan_in\[$chain\]" [lindex $order 0] $gate_master]
   foreach flop $order {
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop]
   }
-  drive_scan_out $scan_out [lindex $order end] $gate_master
-  port_buffer $scan_in $buffer_master
-  port_buffer $scan_out $buffer_master
-
-  puts $record "chain $chain $scan_in $scan_out $length [expr {$length % 2}]"
-  set position 0
-  foreach flop $order {
-    puts $record "$position [string map {\\ {}} [$flop getName]] [expr {$position % 2}]"
-    incr position
-  }
-  puts [format "Scan chain %2d: %5d flops, first %s, last %s" $chain $length \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  drive_scan_out "scan_out\[$chain\]" [lindex $order end] $gate_master
+  port_buffer "scan_in\[$chain\]" $buffer_master
+  port_buffer "scan_out\[$chain\]" $buffer_master
   incr chain
 }
-close $record
+write_chain_record $chains
 
 # New cells join the supplies.
 global_connect

@@ -4,38 +4,80 @@
 
 # Runs after report_stage.tcl in the same session, which has read the
 # constraints and parasitics and set mean_arrival.
-set advance_ss $::env(SRAM_CLOCK_ADVANCE_SS)
-set advance_ff $::env(SRAM_CLOCK_ADVANCE_FF)
-set mean_ss    $mean_arrival(clk_core,slow)
-set mean_ff    $mean_arrival(clk_core,fast)
+set mean_ss $mean_arrival(clk_core,slow)
+set mean_ff $mean_arrival(clk_core,fast)
 
-proc read_path_of {inst} {
-  set paths [find_timing_paths -from [sta::db_to_sta_inst $inst] -path_delay max -scene slow \
-               -group_path_count 1 -endpoint_path_count 1]
-  set path [lindex $paths 0]
-  list [get_full_name [get_property $path endpoint]] [get_property $path slack]
+# Slack needed without the offset: the read path's aim at the slow corner
+# and the repair's hold margin at the fast corner
+set read_aim    25.0
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc worst_path {args} {
+  set path [lindex [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] 0]
+  list [string map {\\ {}} [get_full_name [get_property $path endpoint]]] [get_property $path slack]
 }
 
-set rows {}
+proc macro_inputs {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] ne "clk"} {
+      lappend pins [sta::db_to_sta_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+# A path needs the offset when its slack less the built offset would fall
+# under its aim. Removing the offset moves only the macro's own clock, so
+# the difference is exact for these paths.
+set rows  {}
+set paths {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  set pin [sta::db_to_sta_pin [$inst findITerm clk]]
-  lassign [read_path_of $inst] endpoint slack
-  lappend rows [list [string map {\\ {}} [$inst getName]]/clk \
-    [expr {$mean_ss - $advance_ss}] [rising_arrival $pin clk_core slow] \
-    [expr {$mean_ff - $advance_ff}] [rising_arrival $pin clk_core fast] $endpoint $slack]
+  set name       [string map {\\ {}} [$inst getName]]/clk
+  set pin        [sta::db_to_sta_pin [$inst findITerm clk]]
+  set built_ss   [rising_arrival $pin clk_core slow]
+  set built_ff   [rising_arrival $pin clk_core fast]
+  set offset_ss  [expr {$mean_ss - $built_ss}]
+  set offset_ff  [expr {$mean_ff - $built_ff}]
+  lassign [worst_path -from [sta::db_to_sta_inst $inst] -path_delay max -scene slow] read_end read_slack
+  lassign [worst_path -to [macro_inputs $inst] -path_delay min -scene fast] hold_end hold_slack
+  set read_without [expr {$read_slack - $offset_ss}]
+  set hold_without [expr {$hold_slack - $offset_ff}]
+
+  set needs {}
+  if {$read_without < $read_aim} {
+    lappend needs "read, SS"
+  }
+  if {$hold_without < $hold_margin} {
+    lappend needs "input hold, FF"
+  }
+  if {[sram_advance $inst slow] == 0} {
+    set need "none, at the mean"
+  } elseif {[llength $needs]} {
+    set need [join $needs " and "]
+  } else {
+    set need "none found"
+  }
+  lappend rows [list $name [expr {$mean_ss - [sram_advance $inst slow]}] $built_ss \
+    [expr {$mean_ff - [sram_advance $inst fast]}] $built_ff $need]
+  lappend paths [list $name "read, SS" $read_end $read_slack $read_without]
+  lappend paths [list $name "input hold, FF" $hold_end $hold_slack $hold_without]
 }
 
 # ==========================================================================
-# Table
+# Tables
 # ==========================================================================
 
 set pin_width  [tcl::mathfunc::max 14 {*}[lmap row $rows {string length [lindex $row 0]}]]
-set path_width [tcl::mathfunc::max 20 {*}[lmap row $rows {string length [lindex $row 5]}]]
-set rule [format "%s  %s  %s  %s  %s  %s  %s" [string repeat = $pin_width] ======= ======= \
-            ======= ======= [string repeat = $path_width] =======]
+set need_width [tcl::mathfunc::max 6 {*}[lmap row $rows {string length [lindex $row 5]}]]
+set end_width  [tcl::mathfunc::max 8 {*}[lmap row $paths {string length [lindex $row 2]}]]
+set rule [format "%s  %s  %s  %s  %s  %s" [string repeat = $pin_width] ======= ======= \
+            ======= ======= [string repeat = $need_width]]
+set path_rule [format "%s  %s  %s  %s  %s" [string repeat = $pin_width] ============== \
+                 [string repeat = $end_width] ======= =======]
 
 set out [open $::env(SKEW_SCHEDULE_FILE) w]
 puts $out ".."
@@ -50,25 +92,41 @@ puts $out "========================="
 puts $out "Skew schedule of clk_core"
 puts $out "========================="
 puts $out ""
-puts $out "Every SRAM clock pin is tapped off the register tree ahead of the flops. The plan"
-puts $out "puts each pin $advance_ss ps before the mean register arrival at the slow corner and"
-puts $out "about $advance_ff ps before it at the fast corner, each within\
-           $::env(SRAM_CLOCK_TOLERANCE) ps. The mean register"
+puts $out "Every SRAM clock pin is tapped off the register tree. The plan sets each pin's"
+puts $out "advance on the mean register arrival by macro ([join $::env(SRAM_CLOCK_ADVANCE) {, }],"
+puts $out "in ps at the slow and fast corners), each built within $::env(SRAM_CLOCK_TOLERANCE) ps. The mean register"
 puts $out [format "arrival is %.1f ps at the slow corner and %.1f ps at the fast corner." $mean_ss $mean_ff]
 puts $out "Arrivals are those of the rising edge from the clk_core port, midway between"
-puts $out "early and late. The read path is the worst setup path from the SRAM at the slow"
-puts $out "corner, which the advance serves."
+puts $out "early and late."
 puts $out ""
-puts $out "The table below gives each offset pin with its planned and built arrival in ps."
+puts $out "The table below gives each SRAM clock pin with its planned and built arrival in"
+puts $out "ps and the paths that need its offset."
 puts $out ""
 puts $out $rule
-puts $out [format "%-${pin_width}s  %7s  %7s  %7s  %7s  %-${path_width}s  %7s" \
-             "Clock pin" "SS plan" "SS" "FF plan" "FF" "Read path endpoint" "Slack"]
+puts $out [format "%-${pin_width}s  %7s  %7s  %7s  %7s  %-${need_width}s" \
+             "Clock pin" "SS plan" "SS" "FF plan" "FF" "Needed by"]
 puts $out $rule
 foreach row $rows {
-  lassign $row name plan_ss built_ss plan_ff built_ff endpoint slack
-  puts $out [format "%-${pin_width}s  %7.1f  %7.1f  %7.1f  %7.1f  %-${path_width}s  %7.1f" \
-               $name $plan_ss $built_ss $plan_ff $built_ff $endpoint $slack]
+  lassign $row name plan_ss built_ss plan_ff built_ff need
+  puts $out [format "%-${pin_width}s  %7.1f  %7.1f  %7.1f  %7.1f  %-${need_width}s" \
+               $name $plan_ss $built_ss $plan_ff $built_ff $need]
 }
 puts $out $rule
+puts $out ""
+puts $out "The next table gives, for each pin, the worst read path at the slow corner and"
+puts $out "the worst hold path into the macro's inputs at the fast corner, with the slack"
+puts $out "in ps as built and with the pin's built offset taken away. A read path needs"
+puts $out "the offset when it would fall under $read_aim ps without it, and an input under"
+puts $out "the repair's hold margin of $hold_margin ps."
+puts $out ""
+puts $out $path_rule
+puts $out [format "%-${pin_width}s  %-14s  %-${end_width}s  %7s  %7s" "Clock pin" "Path" "Endpoint" \
+             "Slack" "Without"]
+puts $out $path_rule
+foreach row $paths {
+  lassign $row name kind endpoint slack without
+  puts $out [format "%-${pin_width}s  %-14s  %-${end_width}s  %7.1f  %7.1f" $name $kind $endpoint \
+               $slack $without]
+}
+puts $out $path_rule
 close $out

@@ -4,7 +4,6 @@
 
 set block      [ord::get_db_block]
 set clock      clk_core
-set advance    $::env(SRAM_CLOCK_ADVANCE_SS)
 set tolerance  $::env(SRAM_CLOCK_TOLERANCE)
 set tap_master [[ord::get_db] findMaster $::env(SRAM_TAP_BUFFER)]
 set pin_master [[ord::get_db] findMaster [lindex $::env(SRAM_PIN_BUFFERS) 0]]
@@ -55,8 +54,7 @@ puts "Register tree of $clock: [llength $taps] taps"
 
 estimate_parasitics -placement
 set mean_ss [mean_register_arrival $clock slow]
-set target  [expr {$mean_ss - $advance}]
-puts [format "Mean register arrival %.1f ps, SRAM target %.1f ps" $mean_ss $target]
+puts [format "Mean register arrival %.1f ps" $mean_ss]
 
 set tap_arrival {}
 foreach output $taps {
@@ -132,6 +130,7 @@ set schedule {}
 foreach entry $::sram_clock_pins {
   set sram     [$block findInst [lindex $entry 0]]
   set sram_pin [$sram findITerm clk]
+  set target   [expr {$mean_ss - [sram_advance $sram slow]}]
   lassign [iterm_centre $sram_pin] sram_x sram_y
 
   set expected {}
@@ -209,7 +208,7 @@ foreach entry $::sram_clock_pins {
     [[$buffer findITerm Y] getNet] setDoNotTouch 1
   }
   dict incr used_taps [lindex $best 1]
-  lappend schedule [list $sram_pin [lindex $best 1]]
+  lappend schedule [list $sram_pin [lindex $best 1] $target]
 }
 
 # ==========================================================================
@@ -221,9 +220,9 @@ set mean_ff [mean_register_arrival $clock fast]
 
 puts [format "%-40s %-34s %8s %8s %8s %8s" SRAM tap ss_plan ss_built ff_plan ff_built]
 foreach entry $schedule {
-  lassign $entry sram_pin output
+  lassign $entry sram_pin output target
   set pin [sta::db_to_sta_pin $sram_pin]
   puts [format "%-40s %-34s %8.1f %8.1f %8.1f %8.1f" [[$sram_pin getInst] getName] [[$output getNet] getName] \
     $target [rising_arrival $pin $clock slow] \
-    [expr {$mean_ff - $::env(SRAM_CLOCK_ADVANCE_FF)}] [rising_arrival $pin $clock fast]]
+    [expr {$mean_ff - [sram_advance [$sram_pin getInst] fast]}] [rising_arrival $pin $clock fast]]
 }

@@ -20,14 +20,14 @@ set own_plan {
   g_rx[2].u_rx_plane.u_sram.u_ram/clk  50 27
   g_rx[3].u_rx_plane.u_sram.u_ram/clk  50 27
   g_rx[4].u_rx_plane.u_sram.u_ram/clk  50 27
-  u_reasm.u_bank0_q0.u_macro/clk       50 27
-  u_reasm.u_bank0_q1.u_macro/clk       50 27
-  u_reasm.u_bank0_q2.u_macro/clk       50 27
-  u_reasm.u_bank0_q3.u_macro/clk       50 27
-  u_reasm.u_bank1_q0.u_macro/clk       50 27
-  u_reasm.u_bank1_q1.u_macro/clk       50 27
-  u_reasm.u_bank1_q2.u_macro/clk       50 27
-  u_reasm.u_bank1_q3.u_macro/clk       50 27
+  u_reasm.u_bank0_q0.u_macro/clk        0  0
+  u_reasm.u_bank0_q1.u_macro/clk        0  0
+  u_reasm.u_bank0_q2.u_macro/clk        0  0
+  u_reasm.u_bank0_q3.u_macro/clk        0  0
+  u_reasm.u_bank1_q0.u_macro/clk        0  0
+  u_reasm.u_bank1_q1.u_macro/clk        0  0
+  u_reasm.u_bank1_q2.u_macro/clk        0  0
+  u_reasm.u_bank1_q3.u_macro/clk        0  0
 }
 
 set corners {slow fast}
@@ -137,7 +137,7 @@ if {[info exists ::env(SKEW_SCHEDULE)] && [file exists $::env(SKEW_SCHEDULE)]} {
   foreach {pin advance_slow advance_fast} $own_plan {
     dict set plan $pin [list $advance_slow $advance_fast]
   }
-  puts "plan: the script's own table (50 ps at SS, 27 ps at FF), as the layout has written no skew schedule"
+  puts "plan: the script's own table (deskew SRAMs 50 ps at SS and 27 ps at FF, reassembly SRAMs at the mean), as the layout has written no skew schedule"
 }
 
 # ==========================================================================
