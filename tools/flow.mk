@@ -50,6 +50,35 @@ define run_synth
 endef
 
 # ==========================================================================
+# Size by unit
+# ==========================================================================
+
+# $(1) run folder, $(2) constraints, $(3) extra settings
+define unit_synth
+	@mkdir -p $(UNITS_DIR)/$(1)
+	SYNTH_DIR=$(abspath $(UNITS_DIR))/$(1) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(2)) SYNTH_PARAMETERS=NUM_FLOWS=$(NUM_FLOWS) \
+	SYNTH_SETTINGS=$(abspath $(UNITS_DIR))/flow_settings.txt $(3) \
+	  $(PINNED) $(SYNTH_TOOL) tools/synth.tcl > $(UNITS_DIR)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(UNITS_DIR)/$(1)/synth.log; exit 1; }
+	@grep -E "FLOW-040" $(UNITS_DIR)/$(1)/synth.log || true
+	@! grep -E "nothing is named|names nothing" $(UNITS_DIR)/$(1)/synth.log
+endef
+
+# The block is built twice at NUM_FLOWS flows: flat, as the layout takes it,
+# and with every module kept in place for the count by unit. Cells inside a
+# kept module are named with a slash, so the constraints' cell names are
+# rewritten to match.
+define run_unit_sizes
+	@mkdir -p $(UNITS_DIR)
+	$(ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS \
+	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT > $(UNITS_DIR)/flow_settings.txt
+	sed -E '/^ *#/! s/\<(u_[a-z_]+)\./\1\//g' $(SDC_FUNC) > $(UNITS_DIR)/units.sdc
+	$(call unit_synth,flat,$(SDC_FUNC),)
+	$(call unit_synth,units,$(UNITS_DIR)/units.sdc,SYNTH_KEEP_UNITS=1)
+endef
+
+# ==========================================================================
 # Floorplan and placement
 # ==========================================================================
 

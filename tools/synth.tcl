@@ -41,7 +41,23 @@ set_design_rules -same_polarity
 # Design and constraints
 # ==========================================================================
 
-read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_SOURCES)
+# Parameter settings (NAME=VALUE words) and kept units are used only by the
+# count of cells by unit.
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach setting $::env(SYNTH_PARAMETERS) {
+    lappend parameters -parameter $setting
+  }
+}
+
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_SOURCES)
+
+# Every module is built in place within the ports of its RTL, so that each
+# cell belongs to the unit that the RTL puts it in.
+if {[info exists ::env(SYNTH_KEEP_UNITS)]} {
+  set_keep_hierarchy -all -in_place
+}
+
 link_design
 
 # Clock gates stay even where an enable is constant.
