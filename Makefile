@@ -60,6 +60,23 @@ $(STAMPS)/place: $(STAMPS)/place.hash
 	cp $< $@
 
 # ==========================================================================
+# Size by unit
+# ==========================================================================
+
+# Cells and flops of each unit, and the total of the flat netlist, at
+# NUM_FLOWS flows (32 to 48 accepted)
+NUM_FLOWS ?= 32
+UNITS_DIR  = $(BUILD)/unit_sizes/flows_$(NUM_FLOWS)
+
+.PHONY: unit-sizes
+unit-sizes:
+	$(run_unit_sizes)
+	@echo "By unit, $(NUM_FLOWS) flows:"
+	@python3 scripts/unit_cells.py --top $(TOP) $(UNITS_DIR)/units/$(TOP).v
+	@echo "Flat netlist, $(NUM_FLOWS) flows:"
+	@python3 scripts/unit_cells.py --top $(TOP) $(UNITS_DIR)/flat/$(TOP).v | tail -1
+
+# ==========================================================================
 # Clock tree, routing and final views
 # ==========================================================================
 
