@@ -20,7 +20,7 @@ at 1.1 GHz, or 563 Gb/s, which carries ODUC4 with cell overhead and 25% fabric
 speedup.
 
 The block is hardened flat in the ASAP7 PDK as one level, ``fairmont_sar``,
-with about 50,000 cells and 13 SRAMs. Its ports, protocols and registers are
+with 68,250 standard cells at 32 flows and 13 SRAMs. Its ports, protocols and registers are
 specified in the interface specification. The link, credit and
 alignment protocol was model-checked before the RTL was written, and the
 models, their results and what they leave out are described in
@@ -57,33 +57,106 @@ muxes and synchronizers sit behind the wrappers ``sar_sram_deskew``,
 Units
 =====
 
-The units are listed below with the flops and cells planned for each, and the
-flops measured in the synthesized netlist of run R6 (RTL of 2b34728, 32
-flows), counted by instance name. The flat netlist keeps no unit names on
-logic cells, so cells are measured only for the whole block: 68,109 in the
-same run. The measured total includes the six flops of the two reset
-synchronizers.
+The units are listed below with the flops and cells that the plan estimated
+at 40 flows and those measured at 32 flows, the number the block is built
+with. Cells are standard cells, and the SRAMs are counted in `Memories`_.
 
-==================================  ==========================================================  ================  ============  ==============
-Unit                                Function                                                    Flops             Cells         Flops measured
-==================================  ==========================================================  ================  ============  ==============
-``sar_ingress``                     Port register, segmenter, group sequence, group closing     600               1,000         1,071
-``sar_tx_plane`` x 5                Cell register, check in four steps, beat sender, credit     5 x 1,100 + 512   12,500        6,942
-                                    count, parity accumulator on plane 4
-``sar_rx_plane`` x 5                Port register, check, word assembly, deskew SRAM wrapper,   5 x 1,300         19,500        5,290
-                                    32-entry header queue, credit return
-``sar_align``                       Expected sequence, head compare, timeout, erasure decision  100               500           96
-``sar_rebuild``                     XOR rebuild of the read halves, group store, cell output    3,100             6,100         3,189
-``sar_reasm``                       Eight SRAM wrappers in two banks, flow contexts,            2,700             7,200         1,955
-                                    scheduler, bypass
-``sar_egress``                      Egress port register and skid buffer                        560               1,200         1,041
-``sar_reg_bridge``, ``sar_regs``    Four-phase bridge, register file, counters                  500               2,000         726
-Total                                                                                           about 20,000      about 50,000  20,316
-==================================  ==========================================================  ================  ============  ==============
+The measured figures come from synthesis run S32 (``make unit-sizes``, commit
+d6e3f73, whose RTL is that of 2b7a6e3 as in run R7). It uses the project's
+synthesis script and layout settings (``tools/synth.tcl``,
+``flow/config.mk``): LVT and RVT cells at the slow corner, the functional
+constraints, and every RTL register kept as its own flop at its own
+polarity. The flat netlist keeps unit names on flops only, so S32 builds the
+block a second time with every module kept in place within the ports of its
+RTL, and the cells are counted per unit in that netlist. The flat netlist,
+which the layout takes, is the last row. It has the inputs and the 68,250
+cells of run R7's synthesis, and it is 1,050 cells smaller because synthesis
+shares logic across unit borders there and drops the two unread address
+bits of the bridge.
 
-NUM_FLOWS moves the size most, through the flow contexts in ``sar_reasm``. The
-figures are for 40 flows. The design is built with 32 flows, the value that
-comes nearest the cell estimate (section on sizes).
+================================  ===============  ============  ========  ========  ==========
+Unit                              Flops, plan      Cells, plan   Flops     Cells     Inverters
+================================  ===============  ============  ========  ========  ==========
+``sar_ingress``                   600              1,000         1,071     2,221     564
+``sar_tx_plane`` x 5              5 x 1,100 + 512  12,500        6,942     18,898    4,656
+``sar_rx_plane`` x 5              5 x 1,300        19,500        5,290     22,059    5,456
+``sar_align``                     100              500           96        1,590     315
+``sar_rebuild``                   3,100            6,100         3,189     8,400     415
+``sar_reasm``                     2,700            7,200         1,955     9,792     2,547
+``sar_egress``                    560              1,200         1,041     2,615     1,042
+``sar_reg_bridge``, ``sar_regs``  500              2,000         730       3,705     1,109
+Clocking and test                 --               --            6         20        10
+Total, units kept                 about 20,000     about 50,000  20,320    69,300    16,114
+Flat netlist                                                     20,316    68,250    16,313
+================================  ===============  ============  ========  ========  ==========
+
+Transmit planes 0 to 3 have 1,284 or 1,285 flops and 3,326 to 3,434 cells
+each, and plane 4 has 1,803 flops and 5,367 cells. Each receive plane has
+1,058 flops and 4,370 to 4,434 cells. Clocking and test holds the two clock
+muxes, the two reset synchronizers and the first registers of the reset
+trees. The scan swap after the floorplan replaces flops one for one, and the
+scan port gates are added in the layout, so scan adds no cells here.
+
+Size Against the Estimate
+-------------------------
+
+The plan had the flops nearly right (20,316 against about 20,000) but not
+the cells. At the planned 40 flows the block has 70,103 cells, 40% over the
+estimate. Most of the difference is inverters. The only flops that the
+layout settings leave are DFFHQN cells, because every flop needs a scan twin,
+and these have an inverted output alone. Synthesis keeps each register at
+its RTL polarity so that the scan swap, the crossing checks and equivalence
+find it, so most flops get an inverter. In the flat netlist at 32 flows
+16,313 cells (24%) are inverters, 11,834 of them driven straight by a flop
+output. Without the inverters the block at 40 flows has 53,455 cells, 7%
+over the estimate.
+
+The units grew for these reasons, read from the netlist.
+
+* ``sar_ingress`` and ``sar_egress`` each hold two full cells (port register
+  and cell bus register, and port register and skid buffer), 1,071 and
+  1,041 flops against 600 and 560. Their cells are nearly all storage, a
+  flop, an inverter and a gate per bit (512 NOR2 in ``sar_ingress``, 518
+  AO32 in ``sar_egress``).
+* Each transmit plane holds the cell twice (1,024 flops, the cell register
+  and the send buffer) besides its 128-bit link register, and plane 4 adds
+  its 518-bit parity accumulator. The check and the beat selection bring the
+  rest of the 3,300 to 3,400 cells of a data plane.
+* The receive planes have fewer flops than planned (1,058 against 1,300, of
+  which 544 form the 32-entry header queue), but more cells, for the read of
+  the queue head, the check and the load muxes of the beat registers.
+* ``sar_align`` has the planned 96 flops, but its head compares, its
+  searches for the far and oldest heads and its timeout take 1,590 cells.
+* ``sar_rebuild`` has about the planned flops (3,189 against 3,100) and few
+  inverters, and its XOR rebuild with the erasure masks takes the other
+  5,211 cells.
+* ``sar_reasm`` holds 1,024 flops of read data in the eight SRAM wrappers
+  (392 cells each) and 28 flops per flow context. The scheduler and the
+  context reads select among all flows each cycle, which sets most of its
+  cells and makes it the unit that grows with NUM_FLOWS.
+* ``sar_reg_bridge`` and ``sar_regs`` hold 730 flops, 448 of them in the 14
+  counters of 32 bits, and 3,705 cells against 2,000.
+
+Size Against NUM_FLOWS
+----------------------
+
+The block was synthesized at each end of the accepted range and at the
+planned value, as listed below (runs S32, S40 and S48, the same settings
+with NUM_FLOWS set). Cells, flops, inverters and cell area are those of the
+flat netlist before the scan swap, and the ``sar_reasm`` columns those of
+the run with the units kept.
+
+=====  ================  ======  ======  =========  ===================  ===============  ===============
+Flows  Entries per flow  Cells   Flops   Inverters  Area (um\ :sup:`2`)  sar_reasm cells  sar_reasm flops
+=====  ================  ======  ======  =========  ===================  ===============  ===============
+32     8                 68,250  20,316  16,313     10,798.8             9,792            1,955
+40     6                 70,103  20,540  16,648     11,032.2             12,091           2,179
+48     5                 71,511  20,668  17,295     11,173.9             13,195           2,307
+=====  ================  ======  ======  =========  ===================  ===============  ===============
+
+The block exceeds the estimate at every value, so it is built with 32 flows,
+the nearest. At 40 and 48 flows each context owns 6 or 5 entries, and 16
+entries of each bank stay unused.
 
 Pipeline and Latency
 ====================
@@ -150,12 +223,73 @@ The block has three clocks, named as below in the constraints and the limits.
 Clock      Period    Source                    Domain                      Setup        Hold
                                                                            uncertainty  uncertainty
 =========  ========  ========================  ==========================  ===========  ===========
-clk_core   0.909 ns  Line PLL through the      All but the register port   27 ps (3%)   8 ps
+clk_core   0.909 ns  Line PLL through the      All but the register port   27.3 ps      8 ps
                      top, mid-south pin
-clk_reg    4.0 ns    Control fabric, west      Register port and the       120 ps (3%)  8 ps
+clk_reg    4.0 ns    Control fabric, west      Register port and the       120 ps       8 ps
                      pin, asynchronous         clk_reg side of the bridge
-clk_scan   10 ns     Tester, shift only        All flops in mode shift     300 ps (3%)  8 ps
+clk_scan   10 ns     Tester, shift only        All flops in mode shift     300 ps       8 ps
 =========  ========  ========================  ==========================  ===========  ===========
+
+Uncertainty and Derates
+-----------------------
+
+The setup uncertainty is 3% of each period, rounded up to 0.1 ps (3% of
+909 ps is 27.27 ps), and the hold uncertainty is 8 ps on every clock. Both
+constraint files add the derates below to every corner. The derates apply
+to delays, so the setup and hold times of flops and SRAMs are not derated.
+
+==========================  ==============  =======================================================
+Derate                      Late / early    Applies to
+==========================  ==============  =======================================================
+On-chip variation           1.05 / 0.95     Every cell and net delay, data and clock paths
+Typical-only SRAM views     1.10 / 0.90     Cell delays of fakeram7_64x256 and fakeram_256x128
+==========================  ==============  =======================================================
+
+Their cost is derived below with the mean clk_core register arrival of run
+R7, 308.7 ps at SS and 195.3 ps at FF.
+
+::
+
+    core cycle for logic     909 - 27.3                    = 881.7 ps
+    nominal data delay       881.7 / 1.05                  = 839.7 ps
+    clock branches, SS       0.05 x (308.7 + 308.7)        = 30.9 ps at most
+    clock branches, FF hold  0.05 x (195.3 + 195.3)        = 19.5 ps at most
+    SRAM clock to output     218 x 1.10 late, 218 x 0.90   = 239.8 ps, 196.2 ps early
+
+The clock figures hold for a launch and a capture register whose clock
+paths part at the root. The timer removes the pessimism of the common part,
+so registers on one branch of the tree lose much less.
+
+Port Budgets
+------------
+
+The port delays are the specification's share of the period outside the
+block, rounded up to the next picosecond, and are counted from the mean
+clock arrival of the block's registers. The block keeps the rest less the
+setup uncertainty, as listed below.
+
+======================  ========  =====  ========  ==========  =====================
+Ports                   Clock     Share  Outside   Inside      Inside, nominal
+======================  ========  =====  ========  ==========  =====================
+``cin_``, ``cout_``     clk_core  40%    364 ps    517.7 ps    493.0 ps
+``ptx*``, ``prx*``      clk_core  45%    410 ps    471.7 ps    449.2 ps
+``reg_``                clk_reg   50%    2.0 ns    1,880 ps    1,790 ps
+Every port, shift       clk_scan  40%    4.0 ns    5,700 ps    5,429 ps
+======================  ========  =====  ========  ==========  =====================
+
+The inside figure is ``period - outside - setup uncertainty`` (for the client
+ports 909 - 364 - 27.3), and the nominal one divides it by the 1.05 late
+derate. It covers the wire from the pin to the port register and the
+register's setup time, or the register's clock to output and the wire to the
+pin. A port register's own offset from the mean arrival also comes out of
+it. Sign-off holds that offset to 5% of the period (45.5 ps), and run R7
+measured 15.6 ps.
+
+The minimum port delays are 0, so the hold of a port register is met by the
+wire inside the block alone, against the flop's hold time, 8 ps and the
+register's offset. The flow repairs the registers behind input ports against
+15 ps more (``PORT_HOLD_MARGIN``), because shift mode clocks them through
+the scan clock line, whose derates widen their offset.
 
 Modes
 -----
@@ -193,6 +327,150 @@ and registered once more inside each unit as the unit reset. All flops have
 synchronous resets, and there are no asynchronous ones. The effect of each
 reset at the ports and the minimum lengths, 128 clk_core cycles and 8 clk_reg
 cycles, are specified in section 9 of the interface specification.
+
+Timing Exceptions
+=================
+
+The two constraint files hold the exceptions below, and no others: there is
+no multicycle path, minimum delay, clock group or disabled arc. Because no
+clock groups are declared, a path between clk_core and clk_reg that E5 to E8
+do not name is timed as a path within one clock, so an unlisted crossing
+shows as a failing path and is never hidden. Shift mode times the bridge
+paths as one clock, since both domains then run on clk_scan. A false or
+multicycle path within one clock needs a proof or a testbench assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 24 30 34
+
+   * - No.
+     - Mode
+     - Constraint and paths
+     - Reason
+     - Proof or assertion
+   * - E1
+     - func
+     - Case analysis 0 on ``scan_mode`` and ``scan_en``
+     - Functional mode: the clock muxes pass the functional clocks, the
+       flops take D, and the clock gates follow their enables.
+     - None needed, a mode setting. Shift mode (E9) times the other value.
+   * - E2
+     - func
+     - Case analysis 0 on ``clk_scan``
+     - The tester clock is idle in functional mode, so its pin is a constant
+       and not an unclocked input.
+     - None needed, a mode setting.
+   * - E3
+     - func
+     - Maximum delay 800 ps, clock latency ignored, from ``rst_core_n`` and
+       ``rst_reg_n`` to the first stage of their synchronizers
+     - The pins are asynchronous. The wire to each first stage is held
+       under one core period. The input delays of 0 only tie each pin to its
+       domain.
+     - None needed. The bound is tighter than the one-cycle check that it
+       replaces.
+   * - E4
+     - func
+     - Hold false path from ``rst_core_n`` and ``rst_reg_n``
+     - An asynchronous pin has no hold relation to its synchronizer, whose
+       second stage resolves a first stage that goes metastable.
+     - **Missing.** This is a false path within one clock. No proof covers
+       it and no testbench assertion checks the synchronizers. The reset
+       tasks of the testbench change each reset at a falling edge of its own
+       clock, and only the first release of ``rst_reg_n`` falls at a random
+       point of clk_reg.
+   * - E5
+     - func
+     - Maximum delay 800 ps, clock latency ignored, from clk_reg to
+       ``u_reg_bridge.u_request_sync.meta`` and from clk_core to
+       ``u_reg_bridge.u_acknowledge_sync.meta`` and
+       ``u_reg_bridge.u_core_ready_sync.meta``
+     - The request, acknowledge and core-ready flags cross between
+       asynchronous clocks into two-stage synchronizers, and are bounded like
+       a reset input.
+     - Between clocks, so the rule asks for none. Sign-off's crossing check
+       found the synchronizer structure in run R7.
+   * - E6
+     - func
+     - Hold false path on the paths of E5
+     - Unrelated clocks have no hold relation. The scan path into each
+       first stage keeps its hold check.
+     - As E5.
+   * - E7
+     - func
+     - Maximum delay 800 ps, clock latency ignored, from
+       ``u_reg_bridge.request_write``, ``request_addr`` and
+       ``request_wdata`` to clk_core, and from ``u_reg_bridge.hold_data``
+       to clk_reg
+     - The data are loaded at the edge that raises their flag and held until
+       the handshake ends. The far side takes them after two synchronizer
+       stages, at least 2 x 909 ps later on the core side and 2 x 4 ns on the
+       register side, so 800 ps leaves them settled.
+     - Between clocks, so the rule asks for none. Sign-off's crossing check
+       found the qualified structure in run R7, but it does not judge data
+       stability, and no testbench assertion checks that the data hold still
+       while the far side takes them. The registers and resets runs check
+       every access at a random clk_reg phase, in RTL simulation only.
+   * - E8
+     - func
+     - Hold false path on the paths of E7
+     - Held data have no hold relation to the far clock.
+     - As E7.
+   * - E9
+     - shift
+     - Case analysis 1 on ``scan_mode`` and ``scan_en``
+     - Shift mode: both clock muxes pass clk_scan, every clock gate is held
+       open and every scan flop takes SI.
+     - None needed, a mode setting.
+
+The flow adds three settings of its own that sign-off never reads, since
+sign-off takes the two constraint files as they are. The clock tree repair
+frees ``scan_en`` and adds the 15 ps hold margin of the port registers,
+which makes the repair stricter. The shift round of the ECO holds the
+``clk_core`` and ``clk_reg`` pins at 0, which removes the clock gating
+checks that the timer infers at the clock muxes and that sign-off does not
+time.
+
+The sign-off configuration declares the crossings and exceptions below. The
+locked limits declare none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Entry
+     - Names
+     - Reason given, and constraint
+   * - Crossing, reset scheme, mode func
+     - ``rst_core_n``, ``rst_reg_n``
+     - Outside pins, each synchronized by two flops in its own domain (E3, E4)
+   * - Crossing, synchronizer scheme
+     - ``u_reg_bridge.request``, ``acknowledge``, ``core_ready``
+     - Four-phase request and acknowledge levels, and the core-ready flag
+       (E5, E6)
+   * - Crossing, qualified scheme
+     - ``u_reg_bridge.request_write``, ``request_addr``,
+       ``request_wdata``, ``hold_data``
+     - Held steady while the synchronized request or acknowledge that
+       enables their capture is high (E7, E8)
+   * - Inserted ports, stage layout, ``scan_en`` held at 0
+     - ``scan_in*``, ``scan_out*``
+     - Scan flops are swapped after the floorplan and stitched after global
+       placement, so the checks before layout hold ``scan_en`` low and pass
+       over these ports
+   * - Allowed unread input
+     - ``reg_addr[0]``, ``reg_addr[1]``
+     - Registers are 32-bit words at byte addresses
+   * - Coverage exclusion
+     - Scan arm of ``sar_clock_mux``
+     - The scan clock is selected only in shift mode, which the scan shift
+       simulation covers on the netlist
+   * - Port budgets, mode func
+     - ``scan_in*``, ``scan_out*`` (chain 15 at 2.0 ns, the others at 364 ps)
+     - No path uses them. The functional constraints set no delay on the
+       scan ports, which ``scan_mode`` gates at both ends of each chain since
+       run R4, and the comment above these entries still describes the
+       earlier design.
 
 Scan
 ====
@@ -351,11 +629,28 @@ Clock pins          Offset, SS  Offset, FF    Path that needs it
                                               and hold at the SRAM inputs
 ==================  ==========  ============  ==============================================
 
-The advance is built from buffer delay, which shrinks at the fast corner to
-about 27 ps. Against the 50 ps SRAM hold time plus the 10% derate, the SRAM
-inputs then still need one or two hold buffers each, 1.5% to 3% of cell area,
-and these are counted as a cause of their own in the hold account. The SRAM
-clock-to-output time of 218 ps keeps the SRAM outputs safe for hold.
+The advance is built from buffer delay. In the kit's SLVT buffer tables
+(BUFx6f and BUFx12f at 20 ps input slew) a buffer at FF takes 0.55 to 0.66
+of its delay at SS, so the 50 ps advance becomes 27 to 33 ps. The plan takes
+the low end, 27 ps. Run R7 built 46.6 to 57.5 ps at SS and 24.8 to 41.1 ps
+at FF (30.3 ps on average), while its mean register arrival fell from 308.7
+to 195.3 ps. The margins that the advance moves are derived below, before
+the OCV derate of the clock paths. Both SRAMs have a clock to output of
+218 ps and setup and hold times of 50 ps.
+
+::
+
+    read to rebuild, SS   909 - 27.3 + 50 - 239.8  = 691.9 ps for wire, XOR and setup
+    flop to SRAM, SS      909 - 27.3 - 50 - 50     = 781.7 ps for clock to output and wire
+    SRAM input hold, SS   50 + 8 - 50              =   8 ps of clock to output and wire
+    SRAM input hold, FF   50 + 8 - 27              =  31 ps of clock to output and wire
+    SRAM output hold, FF  196.2 - 27 - 8           = 161 ps less the flop's hold time
+
+The RVT DFFHQNx1 takes 38 to 56 ps from clock to output at FF at loads up
+to 5.8 fF, so the launching flop meets the 31 ps by itself before skew and
+OCV. The first estimate of one or two hold buffers at each SRAM input did
+not hold: R7 has 8 such buffers in all (0.5 um\ :sup:`2`). SRAM input
+buffers stay a cause of their own in the hold account.
 
 Power
 =====
@@ -372,7 +667,9 @@ Reassembly SRAMs           8 x 5 mW                 40 mW
 Total                                               170 mW
 =========================  =======================  ==========
 
-The static drop must stay at or under 3% of the supply on each rail. The
+Sign-off put the block at 173.2 mW on the testbench workload at the typical
+corner in run R7, an estimate because the SRAM views are typical-only. The
+static drop must stay at or under 3% of the supply on each rail. The
 activity for the power analysis comes from the workload run of the testbench.
 
 Sizes and Margins
@@ -386,13 +683,13 @@ Quantity                   Derivation                                 Value     
 =========================  =========================================  ===============  ===================
 Core outline               (19,016 + 12,579) / 0.48, 4:1              519.75 x 127.44  Fixed at RTL freeze
 Cut-line load              1,600 nets / 2,400 tracks                  67%              3% to the 70% goal
-Full-rate skew             S + R + 12 <= 128 cycles                   116 - R cycles   See section 13
+Full-rate skew             S + R + 12 <= 128 cycles                   116 - R cycles   `Known Risks`_
 Alignment timeout          192 > 28 + S                               S <= 163 cycles  36 cycles at 116 ns
 Pause holding one flow     (2E - 5) x NUM_FLOWS, E = 8                352 cycles
 Core reset length          2 x 48 + 4 + 3 + 2 = 105 cycles            128 cycles       23 cycles
 Register reset length      2 + 2 + 2 = 6 cycles                       8 cycles         2 cycles
-Egress latency             Section 4                                  9 cycles         2 cycles
-Reassembly entries         32 flows x 8 per bank                      256 of 256       0 per bank     
+Egress latency             `Pipeline and Latency`_                    9 cycles         2 cycles
+Reassembly entries         32 flows x 8 per bank                      256 of 256       0 per bank
 =========================  =========================================  ===============  ===================
 
 Targets
