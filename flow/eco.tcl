@@ -225,8 +225,9 @@ if {$mode eq "shift"} {
   while {[tcl::mathfunc::min {*}$gaps] > 0 && $added < 30} {
     set feed [$scan_input getNet]
     $feed setDoNotTouch 0
-    set buffer [insert_buffer -buffer_cell [$stage getName] -load_pins [list [sta::db_to_sta_pin $scan_input]] \
-                  -location $location -buffer_name shift_trim -net_name shift_trim]
+    insert_buffer -buffer_cell [$stage getName] -load_pins [list [sta::db_to_sta_pin $scan_input]] \
+      -location $location -buffer_name shift_trim -net_name shift_trim
+    set buffer [net_driver [$scan_input getNet]]
     $feed setDoNotTouch 1
     $buffer setDoNotTouch 1
     [[$buffer findITerm Y] getNet] setDoNotTouch 1
@@ -245,6 +246,7 @@ if {$mode eq "shift"} {
           lappend loads $iterm
         }
       }
+      $input_net setDoNotTouch 0
       $output_net setDoNotTouch 0
       $buffer setDoNotTouch 0
       odb::dbInst_destroy $buffer
@@ -252,6 +254,7 @@ if {$mode eq "shift"} {
         $iterm connect $input_net
       }
       odb::dbNet_destroy $output_net
+      $input_net setDoNotTouch 1
       set gaps $before
       incr added -1
       break
