@@ -51,10 +51,26 @@ foreach inst [$block getInsts] {
 # Scan clock line
 # ==========================================================================
 
+# Evenly spaced strong buffers from a start point to given load pins, kept
+# through later repair. Each new buffer goes in next to the loads, so they
+# are laid from the start point on.
+proc buffer_line {load_pins from to name} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set spacing  60.0
+  set distance [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set stages   [expr {max(1, int(ceil($distance / $spacing)))}]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set share [expr {double($stage) / ($stages + 1)}]
+    insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins $load_pins \
+      -location [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]] \
+      -buffer_name ${name}_buffer -net_name $name
+  }
+  puts "Scan line $name: $stages buffers over [format %.0f $distance] um"
+}
+
 # clk_scan is held at 0 in the flow's mode, so no tree is built for it. Its
-# run from the west edge to the clk_core mux gets evenly spaced strong
-# buffers, kept through later repair. Each new buffer goes in next to the
-# mux, so they are laid from the pin end on.
+# run from the west edge to the clk_core mux gets a line of buffers.
 set scan_pin  [[$block findBTerm clk_scan] getBBox]
 set scan_pins {}
 foreach iterm [$core_mux getITerms] {
@@ -62,24 +78,15 @@ foreach iterm [$core_mux getITerms] {
     lappend scan_pins [sta::db_to_sta_pin $iterm]
   }
 }
-
-set spacing  60.0
-set distance [expr {(abs($root_x - [$scan_pin xMin]) + abs($root_y - [$scan_pin yMin])) / double($dbu)}]
-set stages   [expr {max(1, int(ceil($distance / $spacing)))}]
-for {set stage 1} {$stage <= $stages} {incr stage} {
-  set share [expr {double($stage) / ($stages + 1)}]
-  set x [expr {([$scan_pin xMin] + $share * ($root_x - [$scan_pin xMin])) / double($dbu)}]
-  set y [expr {([$scan_pin yMin] + $share * ($root_y - [$scan_pin yMin])) / double($dbu)}]
-  insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins $scan_pins -location [list $x $y] \
-    -buffer_name scan_clock_buffer -net_name scan_clock
-}
-
-puts "Scan clock line: $stages buffers over [format %.0f $distance] um"
+set root [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
+buffer_line $scan_pins [list [expr {[$scan_pin xMin] / double($dbu)}] [expr {[$scan_pin yMin] / double($dbu)}]] \
+  $root scan_clock
 
 # The mux's select inputs come from scan_mode at the west edge as well, and
-# under case analysis no repair drives their long wires. Each gets a strong
-# buffer beside its driver, and an inverter driving one of them, which also
-# feeds the SRAM enables along the strip, gets a strong size.
+# under case analysis no repair drives their long wires. Each gets a line of
+# buffers from its driver, and an inverter driving one of them, which also
+# feeds the SRAM enables along the strip, gets a strong size. A single
+# buffer beside the driver left 335 ps of slew at the mux in R8.
 foreach iterm [$core_mux getITerms] {
   set net [$iterm getNet]
   if {![$iterm isInputSignal] || $net eq "NULL" || [regexp {^(scan_clock|clk_core)} [$net getName]]} {
@@ -96,8 +103,7 @@ foreach iterm [$core_mux getITerms] {
     $driver setDoNotTouch 1
   }
   set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
-  insert_buffer -buffer_cell $::env(SCAN_CLOCK_BUFFER) -load_pins [list [sta::db_to_sta_pin $iterm]] \
-    -location $location -buffer_name scan_select_buffer -net_name scan_select
+  buffer_line [list [sta::db_to_sta_pin $iterm]] $location $root scan_select
 }
 
 foreach inst [$block getInsts] {
