@@ -1710,6 +1710,79 @@ module fairmont_sar_tb;
     check_counters("transmit planes", 0);
   endtask
 
+  // Each plane in turn is the only one that delivers after a restart of the
+  // far end. The other four stay live with empty buffers, and the new
+  // sequence lies 512 groups from the old one, so the timeout has to take the
+  // lone head whatever the empty planes showed before.
+  task automatic resync_lone_head();
+    logic [31:0] lost_start;
+    logic [31:0] lost_end;
+    logic [31:0] expected_status;
+    logic [4:0]  silent;
+    longint      first;
+    longint      groups_start;
+    longint      rx_start;
+    int          min_cells;
+    int          lost_per_group;
+    int          span;
+    span = 1000;
+
+    u_far.down_inactive = 1;
+    sb.counters_exact = 0;
+    for (int plane = 0; plane < PLANES; plane++) begin
+      silent          = ~(5'b1 << plane);
+      expected_status = {16'h0, 1'b1, silent, 5'h1F, 5'h1F};
+      min_cells       = plane < DATA_PLANES ? 200 : 0;
+      lost_per_group  = plane < DATA_PLANES ? DATA_PLANES - 1 : DATA_PLANES;
+
+      // Far end restarts with one plane sending
+      sb.unsettle(CORE_RESET_MIN + 1200);
+      u_far.powered = 0;
+      cycles(CORE_RESET_MIN + 20);
+      u_far.tx_mask  = silent;
+      u_far.next_seq = u_far.next_seq + 10'd512;
+      first = sb.far_groups;
+      align_plan_erased(first, span, silent);
+      u_far.powered = 1;
+      u_far.sending = 1;
+      cycles(1200);
+
+      // Synchronized on the lone head, the silent planes marked down
+      expect_register(STATUS_ADDR, expected_status, $sformatf("plane %0d the only one sending", plane));
+      read_register(LOST_ADDR, lost_start);
+      groups_start = u_far.group_count;
+      rx_start     = u_cout.taken;
+      cycles(1000);
+      read_register(LOST_ADDR, lost_end);
+      note($sformatf("plane %0d alone: %0d far groups, %0d cells delivered and LOST up by %0d in 1000 cycles",
+                     plane, u_far.group_count - groups_start, u_cout.taken - rx_start, lost_end - lost_start));
+      if (u_far.group_count - groups_start < 240 || u_cout.taken - rx_start < min_cells)
+        sb.fail($sformatf("plane %0d alone: %0d far groups and %0d cells delivered in 1000 cycles, %0d and %0d required",
+                          plane, u_far.group_count - groups_start, u_cout.taken - rx_start, 240, min_cells));
+      if (lost_end - lost_start < 32'(lost_per_group * 200))
+        sb.fail($sformatf("plane %0d alone: LOST up by %0d in 1000 cycles, %0d cells per group expected",
+                          plane, lost_end - lost_start, lost_per_group));
+      if (sb.far_groups - first > span)
+        sb.fail("more far groups than erasures planned");
+
+      u_far.sending = 0;
+      cycles(300);
+      align_unplan(sb.far_groups, first + span);
+      drain();
+    end
+
+    // Every plane back
+    sb.unsettle(CORE_RESET_MIN + 400);
+    u_far.powered = 0;
+    cycles(CORE_RESET_MIN + 20);
+    u_far.tx_mask = '0;
+    u_far.powered = 1;
+    u_far.sending = 1;
+    cycles(1500);
+    expect_register(STATUS_ADDR, 32'h0000_83FF, "STATUS after the lone-head restarts");
+    align_full_rate("after lone-head restarts");
+  endtask
+
   task automatic run_resync();
     logic [31:0] status;
     logic [9:0]  offsets [PLANES];
@@ -1792,6 +1865,9 @@ module fairmont_sar_tb;
     clear_counters();
     align_resync_one_plane();
     align_far_heads_after_skip();
+
+    // Oldest head found among the planes that hold one
+    resync_lone_head();
   endtask
 
   // ==========================================================================
