@@ -215,3 +215,96 @@ Router markers after the ECO       0               0
 The 3.5 ps left at the flow's extraction is thin. Sign-off's extraction gave
 3.5 ps more than the flow's on R6.
 
+
+2.9 R8, read bus, clock schedule by need and scan order
+-------------------------------------------------------
+
+R8 is the RTL of R7 with the flow of 88e80f3's parent (commit 18077b7 adds
+only testbench runs). It takes on four causes read on R7.
+
+**Read paths.** ``flow/read_paths.tcl`` lists the twenty worst read paths of
+each deskew SRAM at SS on the routed block, with the parasitics that the
+ECO's first round extracts before any edit. In R7 the worst path, from deskew
+SRAM 1, had one net of 257 um straight from ``rd_out[228]``, 207 um of it on
+M2, and 432 ps of wire. Deskew SRAMs 3 and 4 also ran 74 and 116 um on M2.
+Each deskew read pin now drives a BUFx6f in its pin channel, and the nets
+behind these repeaters route on M4 to M7. The worst path of each SRAM is
+listed below (slack in ps, wire in um, first gate and register at x,y).
+
+======  =======  =======  ==========================  =======  =======  ==========================
+SRAM    R7       R7 wire  R7 longest net by layer     R8       R8 wire  R8 longest net by layer
+======  =======  =======  ==========================  =======  =======  ==========================
+0       +106.9   427      M6 93, M5 23, M4 25         +59.4    443      M7 12, M6 63, M5 15, M4 48
+1       -9.5     356      M4 24, M3 24, M2 207        +43.0    431      M7 21, M6 51, M5 26, M4 57
+2       +282.5   215      M5 38, M4 82, M3 37, M2 42  +191.1   261      M7 5, M6 9, M5 30, M4 47
+3       +107.9   278      M5 32, M4 27, M3 85, M2 74  +117.9   327      M7 54, M6 73, M5 58, M4 17
+4       +117.2   305      M4 4, M3 8, M2 116          +81.6    332      M7 40, M6 70, M5 37, M4 46
+======  =======  =======  ==========================  =======  =======  ==========================
+
+Every read path now meets setup at SS with at least 43.0 ps at the flow's
+extraction before the ECO, against the aim of 25 ps, and the ECO's setup
+repair found nothing to do. SRAMs 0 and 4 lost slack to the repeater's own
+delay and to the longer wire around the channel, and keep over 59 ps. The
+worst paths of SRAMs 0 and 1 end in the fourth rebuild quarter at x = 351
+to 366 um, about 280 um east of their pins, as the plan expects. The
+picture ``fairmont_sar_read_paths.png`` shows each SRAM's worst path on the
+routed block. The alignment loop in the same form, at SS before the ECO:
+
+============================  =======  =======  =========  =========
+Path                          R7       R8       Repeaters  Wire ps
+============================  =======  =======  =========  =========
+Compare, into the aligner     +49.6    +44.9    9          24.8
+Pointer advance, to a plane   +159.7   +172.6   7          63.8
+============================  =======  =======  =========  =========
+
+**Clock schedule.** All thirteen SRAMs ran 50 ps early in R7. Measured on
+R7's final database, the reassembly SRAMs kept 422 to 483 ps on their reads
+and 15 to 48 ps of input hold at FF without their offset, so no path needs
+it, and they now sit at the mean register arrival. The deskew SRAMs keep
+50 ps, because hold into their write data inputs at FF falls to -7 to -10 ps
+without it, and SRAM 1's read path to -12.8 ps. The schedule
+(``fairmont_sar_skew_schedule.rst``) lists each pin with the paths that need
+its offset.
+
+**Scan chain hold.** Before the hold repair of R7's tree, 2,172 shift hops
+met hold at FF with under the 10 ps margin, and 89 of them failed. Every one
+joined flops on different clock leaves, and no hop between flops on one leaf
+was under the margin. The chains are now ordered again once the tree stands,
+through their clock leaves from the latest to the earliest: the hops across
+leaves fell from 9,462 to 761 and the chain wire rose from 34.6 to 69.4 mm.
+In shift mode the clk_reg registers came 97.5 ps (SS) and 85.1 ps (FF) ahead
+of the clk_core registers on the routed wires, against 2 ps on the
+placement's estimate, which broke hold at the west ports, at ``scan_out[15]``
+and on the bridge's crossings (R7's shift round added 3,715 buffers for about
+90 ends). The ECO's shift round now adds delay buffers ahead of the clk_reg
+mux on the extracted wires; in R8, 14 of them left 1.8 ps (SS) and 25.0 ps
+(FF). Hold repair may now use the HB delay cells, and the ECO keeps to the
+layout's barred cells otherwise.
+
+================================  ==============  ==============
+Hold buffers at FF by cause       R7              R8
+================================  ==============  ==============
+SRAM inputs                       8               334
+Scan chains                       10,271          1,295
+Ports                             4,181           809
+Other                             1,789           2,957
+Total, share of cell area         16,249, 7.95%   5,395, 2.77%
+================================  ==============  ==============
+
+The reassembly SRAM inputs took 334 buffers without their advance, 0.14% of
+the cell area. The count by cause is ``scripts/hold_buffers.py``'s, which now
+counts the strings that start at an input port as ports.
+
+**Result.** The flow's final report gave +39.2 ps of setup and +10.7 ps of
+hold. Sign-off's timing and electrical groups (``signoff run --only
+slack,electrical``) passed every slack item (setup +43.8 ps, hold +13.5 ps)
+and failed one slew item in both modes at every corner::
+
+    fail slew/func/SS: 1 pins over; worst _094456_/A1 0.3355 ns (at most 0.32)
+
+The pin is the clk_core mux's scan select input, driven from one buffer
+beside the scan_mode inverter about 260 um away. The select lines now get a
+line of buffers every 60 um, as the scan clock line has (88e80f3). The own
+checks passed: clock insertion 344.1 ps at SS (limit 350), skew 28.6 ps,
+offsets within 7.5 ps of plan, SLVT 1.48%, utilisation 50.6%, reset X and
+scan shift through all 16 chains.
