@@ -219,8 +219,8 @@ The 3.5 ps left at the flow's extraction is thin. Sign-off's extraction gave
 2.9 R8, read bus, clock schedule by need and scan order
 -------------------------------------------------------
 
-R8 is the RTL of R7 with the flow of 88e80f3's parent (commit 18077b7 adds
-only testbench runs). It takes on four causes read on R7.
+R8 is the RTL of R7 with the flow of bf55162. It takes on three causes read
+on R7.
 
 **Read paths.** ``flow/read_paths.tcl`` lists the twenty worst read paths of
 each deskew SRAM at SS on the routed block, with the parasitics that the
