@@ -622,12 +622,22 @@ within 15 ps of its planned value. The skew schedule kept with the runs lists
 each offset clock pin with its planned and achieved latency and the path that
 needs it.
 
-==================  ==========  ============  ==============================================
-Clock pins          Offset, SS  Offset, FF    Path that needs it
-==================  ==========  ============  ==============================================
-13 SRAM clock pins  -50 ps      about -27 ps  Read to rebuild, one cycle over up to 300 um,
-                                              and hold at the SRAM inputs
-==================  ==========  ============  ==============================================
+=========================  ==========  ============  ===============================================
+Clock pins                 Offset, SS  Offset, FF    Path that needs it
+=========================  ==========  ============  ===============================================
+5 deskew SRAM clock pins   -50 ps      about -27 ps  Hold at the write data inputs at FF, and the
+                                                     read to rebuild over up to 300 um at SS
+8 reassembly SRAM pins     0           0             None, at the mean register arrival
+=========================  ==========  ============  ===============================================
+
+Each SRAM clock pin is tapped off the register tree with buffers of its own,
+so that the tree builder does not give the SRAMs a tree of their own. The
+offsets are set by macro and sized on the paths measured in run R7, whose
+13 pins all ran 50 ps early. Without the advance the deskew SRAMs' write
+data inputs would miss hold at FF by 7 to 10 ps, and the read from deskew
+SRAM 1 would fall under the 25 ps aim at SS. The reassembly SRAMs keep over
+400 ps on their reads and 15 to 48 ps of input hold at FF without an
+advance, so they run at the mean. No flop takes an offset.
 
 The advance is built from buffer delay. In the kit's SLVT buffer tables
 (BUFx6f and BUFx12f at 20 ps input slew) a buffer at FF takes 0.55 to 0.66
@@ -649,8 +659,9 @@ the OCV derate of the clock paths. Both SRAMs have a clock to output of
 The RVT DFFHQNx1 takes 38 to 56 ps from clock to output at FF at loads up
 to 5.8 fF, so the launching flop meets the 31 ps by itself before skew and
 OCV. The first estimate of one or two hold buffers at each SRAM input did
-not hold: R7 has 8 such buffers in all (0.5 um\ :sup:`2`). SRAM input
-buffers stay a cause of their own in the hold account.
+not hold: R7 has 8 such buffers in all (0.5 um\ :sup:`2`). With the
+reassembly SRAMs at the mean, run R8 has 334 (0.14% of the cell area). SRAM
+input buffers stay a cause of their own in the hold account.
 
 Power
 =====
@@ -733,7 +744,7 @@ The early SRAM clocks help those paths and shift hold risk to the fast corner,
 where short SRAM output paths and the scan chains also need buffers inside a
 fixed outline. The SRAMs are outside the chains and their outputs are slow, so
 the planned offsets add risk only at the SRAM inputs. Hold buffers at the fast
-corner are tracked by cause (SRAM inputs, scan chains, other) against 10% of
+corner are tracked by cause (SRAM inputs, scan chains, ports, other) against 10% of
 cell area from the first routed run.
 
 The rows below the reassembly block and the cuts along the strip are the
