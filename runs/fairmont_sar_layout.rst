@@ -7,37 +7,33 @@
 Fairmont-SAR layout runs to sign-off
 =====================================
 
-1. Run table
-============
+1. Runs
+=======
 
-Each row is one run of the flow from the scan-stitched placement on. Setup is
-at the slow corner and hold at the fast corner, in ps, from the stage named.
-Latency is the mean and the latest clk_core register arrival at the slow
-corner, midway between early and late, and DRC counts the router's markers
-after detailed routing.
+The runs of the layout are listed in the one run table of ``runs.rst``. The
+latency of each, the mean and latest clk_core register arrival at the slow
+corner, is given below in ps.
 
-===  =============  =============  =========  ========  =========  ===  ========
-Run  Stage reached  Timing from    Setup WNS  Hold WNS  Latency    DRC  Area um2
-===  =============  =============  =========  ========  =========  ===  ========
-C1   clock tree     tree estimate  --         --        -- / 725   --   --
-C2   clock tree     tree estimate  --         --        -- / 350   --   --
-R1   global route   global route   -40.6      met       281 / 305  --   33,355
-R2   GDS            extraction     met        -8.0      308 / 339  0    14,338
-R3   GDS, sign-off  extraction     +38.1      met       301 / 323  0    14,602
-R4   GDS            extraction     +46.1      +12.6     307 / 324  0    14,734
-R5   GDS, sign-off  extraction     +1.0       +10.9     303 / 318  0    14,883
-R6   GDS, sign-off  extraction     +26.6      +12.0     303 / 320  0    14,698
-R7   GDS, sign-off  extraction     +3.5       +11.7     309 / 322  0    14,805
-===  =============  =============  =========  ========  =========  ===  ========
+===  =========
+Run  Latency
+===  =========
+C1   -- / 725
+C2   -- / 350
+R1   281 / 305
+R2   308 / 339
+R3   301 / 323
+R4   307 / 324
+R5   303 / 318
+R6   303 / 320
+R7   309 / 322
+R8   315 / 330
+===  =========
 
-C1 and C2 give the latest register's late arrival, derates included, and R1
-the tree's own figures. Area up to R1 is the placer's design area with the
-SRAMs, and from R2 on the standard-cell area alone. R3's setup figure is
-sign-off's. No global route overflowed. R4 used 28.2% of the tracks, its
-fullest gcell stood at 114% of the router's adjusted capacity with free tracks
-left, and 0.3% of the die stood above that capacity: along the west side of
-the reassembly block, below its middle, and in the pin channels of deskew
-SRAMs 1 to 3 (``fairmont_sar_congestion.png``).
+R4 used 28.2% of the tracks, its fullest gcell stood at 114% of the router's
+adjusted capacity with free tracks left, and 0.3% of the die stood above
+that capacity: along the west side of the reassembly block, below its
+middle, and in the pin channels of deskew SRAMs 1 to 3
+(``fairmont_sar_congestion.png``).
 
 2. Records
 ==========

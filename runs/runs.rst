@@ -10,28 +10,43 @@ Fairmont-SAR run log
 1. Run table
 ============
 
-Each row is one run of the flow on the full design. Slack is at the slow
-corner (setup) and the fast corner (hold) with ideal clocks before the clock
-tree, in ps. Area is the standard-cell and macro area that the placer reports.
+Each row is one run of the flow on the full design, placement runs (P) and
+layout runs (C for the clock tree alone, R to the routed block). Setup is at
+the slow corner and hold at the fast corner, in ps, from the stage reached:
+ideal clocks at placement, the tree's estimate at C, global route for R1, and
+the flow's own extraction on the routed block from R2 on. Overflow is the
+share of the die above the router's capacity at global route, DRC the
+router's markers after detailed routing, and area the placer's design area
+with the SRAMs up to R1 and the standard-cell area from R2 on. A dash means
+that the figure was not taken. ``fairmont_sar_layout.rst`` holds the records
+of the layout runs, and the sign-off records are ``signoff_r*.rst``.
 
-=====  ========  ==============  ========  =========  ========  ========  =====  ==========
-Run    Commit    Stage reached   WNS       TNS        Hold WNS  Overflow  DRC    Area um2
-=====  ========  ==============  ========  =========  ========  ========  =====  ==========
-P1     e8f49e7   placement       -117.5    -30,289    -10.6     0.2%      --     --
-P2     e8f49e7   placement       -76.7     -1,714     -10.5     --        --     32,382
-P3     0d87f87   placement       +45.6     0          met       --        --     32,224
-R2     fcef5cf   GDS             0 viol.   0          -5.3      --        --     14,092 (std)
-R3     2b34728   GDS             0 viol.   0          met       --        --     14,602 (std)
-=====  ========  ==============  ========  =========  ========  ========  =====  ==========
+=====  ========  ===============  ========  =========  ========  ========  =====  ==========
+Run    Commit    Stage reached    WNS       TNS        Hold WNS  Overflow  DRC    Area um2
+=====  ========  ===============  ========  =========  ========  ========  =====  ==========
+P1     e8f49e7   placement        -117.5    -30,289    -10.6     0.2%      --     --
+P2     e8f49e7   placement        -76.7     -1,714     -10.5     --        --     32,382
+P3     0d87f87   placement        +45.6     0          met       --        --     32,224
+C1     --        clock tree       --        --         --        --        --     --
+C2     --        clock tree       --        --         --        --        --     --
+R1     --        global route     -40.6     --         met       0         --     33,355
+R2     fcef5cf   GDS              met       0          -8.0      0         0      14,338
+R3     2b34728   GDS, sign-off    +38.1     0          met       0         0      14,602
+R4     --        GDS              +46.1     0          +12.6     0         0      14,734
+R5     --        GDS, sign-off    +1.0      0          +10.9     0         0      14,883
+R6     cb993f6   GDS, sign-off    +26.6     0          +12.0     0         0      14,698
+R7     a73e3e4   GDS, sign-off    +3.5      0          +11.7     0         0      14,805
+R8     bf55162   GDS, slack       +39.2     0          +10.7     0         0      14,237
+=====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
-R2 and R3 are routed runs with propagated clocks and the flow's own
-parasitics; their flow scripts were then in work and are committed in
-1f56e69. "0 viol." means no failing setup endpoint. R2 to R6 carry the
-names of ``fairmont_sar_layout.rst``, which records every layout run after
-placement, with its DRC, overflow and sign-off excerpts.
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
-the rebuild. Overflow is the share of the die above 100% at a first global
-route. A dash means that the figure was not taken in that run.
+the rebuild. R3's setup figure is sign-off's. R2 and R3 ran with flow
+scripts that were then in work and are committed in 1f56e69, and the commits
+of C1, C2, R1, R4 and R5 were not kept. From R4 on, global routing left some
+gcells over the router's adjusted capacity (0.3% of the die in R4, 1,017
+edges in R7 and R8), each with free tracks left, and none over the real
+capacity. "GDS, slack" is a run whose sign-off ran the timing and
+electrical groups alone.
 
 2. Records
 ==========
