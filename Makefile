@@ -19,6 +19,7 @@ NETLIST       := $(SYNTH_DIR)/$(TOP).v
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
 include tools/flow.mk
+include tools/views.mk
 include tools/sim.mk
 
 .PHONY: synth floorplan place congestion equivalence early floorplan-check floorplan-check-selftest \
@@ -124,17 +125,21 @@ $(STAMPS)/final: $(STAMPS)/final.hash
 	cp $< $@
 
 # Hand-off views of the routed block: GDS, abstract, a timing model for
-# each corner, netlist, parasitics and the constraints of both modes
+# each corner, netlist, parasitics, the constraints of both modes with
+# fixed reference pins, and the skew schedule
 VIEWS_DIR := build/views
+
+# Layout run that the build folder holds, named in the written views
+LAYOUT_RUN ?= R7
 
 .PHONY: views
 views: $(STAMPS)/views
 
-$(eval $(call input_hash,views,$(STAMPS)/final $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl,$(STAMPS)/final))
+$(eval $(call input_hash,views,$(STAMPS)/final $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl flow/views_sdc.tcl \
+  flow/clock_arrivals.tcl tools/views.mk,$(STAMPS)/final))
 $(STAMPS)/views: $(STAMPS)/views.hash
-	$(run_views)
+	$(run_handoff_views)
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp $(SDC_FUNC) $(SDC_SHIFT) $(VIEWS_DIR)/
 	cp $(SKEW_SCHEDULE) $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 	cp $< $@
@@ -399,6 +404,44 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 	  --chain 3 --positions 10 20 --out $(CHECK_DIR)/scan_swapped.v
 	@$(call expect_failure,scan shift,$(CHECK_DIR)/scan_shift_selftest.log,$(call \
 	  simulate_netlist,$(CHECK_DIR)/scan_swapped.v tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_RECORD)),^FAIL scan shift: 1 of 16 chains wrong)
+
+# ==========================================================================
+# Hand-off views read back
+# ==========================================================================
+
+# The views in sessions that know nothing of the layout tool or the
+# sign-off installation. The constraints of each mode are read with the
+# routed netlist and parasitics at both corners, and the abstract and each
+# corner's timing model in a small top that puts a flop on every block pin.
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# so in mode shift it leaves every gated flop unconstrained, and the shift
+# check fails on that.
+READBACK_DIR := build/views_readback
+
+views_sdc_check = SLOW_LIBS="$(call setting,SLOW_LIB_FILES)" FAST_LIBS="$(call setting,FAST_LIB_FILES)" \
+  VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc \
+  VIEW_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEW_MODE=$(1) \
+  timeout 1800 $(CHECK_PIN) sta -no_init -no_splash -exit scripts/views_sdc_check.tcl
+
+# $(1) corner, $(2) its name in the layout settings
+views_top = TECH_LEF=$(call setting,TECH_LEF) CELL_LEFS="$(call setting,SC_LEF) $(call setting,ADDITIONAL_LEFS)" \
+  CELL_LIBS="$(call setting,$(2)_LIB_FILES)" VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
+  VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEW_CLOCKS=$(VIEWS_DIR)/$(TOP)_$(1).clocks \
+  READBACK_DIR=$(READBACK_DIR) READBACK_CORNER=$(1) \
+  timeout 600 $(CHECK_PIN) openroad -exit -no_init -no_splash scripts/views_readback.tcl
+
+show_readback = grep -E '^(PASS |FAIL |read:|reference|mode|corner|interface|top|slow|fast|cin_|cout_|p[rt]x|reg_|rst_)'
+
+.PHONY: views-readback
+
+views-readback: $(STAMPS)/views $(CHECK_SETTINGS)
+	@mkdir -p $(READBACK_DIR)
+	@status=0; \
+	$(call judged,views SDC func,$(READBACK_DIR)/sdc_func.log,$(call views_sdc_check,func),$(show_readback)) || status=1; \
+	$(call judged,views SDC shift,$(READBACK_DIR)/sdc_shift.log,$(call views_sdc_check,shift),$(show_readback)) || status=1; \
+	$(call judged,views top SS,$(READBACK_DIR)/top_slow.log,$(call views_top,slow,SLOW),$(show_readback)) || status=1; \
+	$(call judged,views top FF,$(READBACK_DIR)/top_fast.log,$(call views_top,fast,FAST),$(show_readback)) || status=1; \
+	exit $$status
 
 # ==========================================================================
 # Protocol models and the whole sign-off
