@@ -432,7 +432,7 @@ views_top = TECH_LEF=$(call setting,TECH_LEF) CELL_LEFS="$(call setting,SC_LEF) 
 
 show_readback = grep -E '^(PASS |FAIL |read:|reference|mode|corner|interface|top|slow|fast|cin_|cout_|p[rt]x|reg_|rst_)'
 
-.PHONY: views-readback
+.PHONY: views-readback pin-table
 
 views-readback: $(STAMPS)/views $(CHECK_SETTINGS)
 	@mkdir -p $(READBACK_DIR)
@@ -442,6 +442,10 @@ views-readback: $(STAMPS)/views $(CHECK_SETTINGS)
 	$(call judged,views top SS,$(READBACK_DIR)/top_slow.log,$(call views_top,slow,SLOW),$(show_readback)) || status=1; \
 	$(call judged,views top FF,$(READBACK_DIR)/top_fast.log,$(call views_top,fast,FAST),$(show_readback)) || status=1; \
 	exit $$status
+
+# Pin tables of the integration notes, from the abstract
+pin-table: $(STAMPS)/views
+	python3 scripts/pin_table.py --lef $(VIEWS_DIR)/$(TOP).lef --run $(LAYOUT_RUN) --out doc/integration_pins.rst
 
 # ==========================================================================
 # Protocol models and the whole sign-off
