@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------------
+   integration.rst : hand-off data of the block for the chip top
+   ----------------------------------------------------------------------------
+
 ==================================
 Fairmont-SAR Integration Notes
 ==================================
@@ -7,143 +12,382 @@ Fairmont-SAR Integration Notes
 Block
 =====
 
-Fairmont-SAR is hardened flat as one level, ``fairmont_sar``, in a 4:1 strip.
-The outline is fixed at RTL freeze at 524.07 x 131.76 um (69,051.46
-um\ :sup:`2`), with a core of 519.75 x 127.44 um. The chip carries twelve
-copies, each with the ODU mapper to the north and the fabric interface to the
-south. Because the block is flat, no timing across levels applies inside it,
-and the top times the block through its Liberty model at the ports. Its
-ports and their behavior are specified in the interface specification.
+Fairmont-SAR is hardened flat as one level, ``fairmont_sar``, in a 4:1 strip
+of 524.07 x 131.76 um (69,051.46 um\ :sup:`2`) around a core of 519.75 x
+127.44 um. The chip carries twelve copies, each with the ODU mapper to the
+north and the fabric interface to the south. The ports and their behavior
+are specified in the interface specification, and this document gives what
+the top needs to place the block, time it and connect its supplies, resets
+and scan chains.
+
+Every figure below comes from the routed run R7 (RTL of 2b7a6e3, flow of
+a73e3e4) unless another source is named. The block is not signed off,
+because three of the twenty protocol-model trace runs fail (section on open
+items). Figures that rest on the typical-only SRAM views are marked as
+estimates.
+
+Hand-off Views
+==============
+
+``make views`` writes the views below into ``build/views`` from the final
+database of the layout, without running any stage of the layout again.
+
+==================================  ===========================================================
+File                                Content and origin
+==================================  ===========================================================
+``fairmont_sar.gds``                Merged layout of the final stage
+``fairmont_sar.lef``                Abstract with the pins, the M9 supply straps and
+                                    obstructions on every layer in use, written from the final
+                                    database
+``fairmont_sar_slow.lib``           Timing model at SS (0.63 V, 100 C), mode func
+``fairmont_sar_fast.lib``           Timing model at FF (0.77 V, 0 C), mode func
+``fairmont_sar_slow.clocks``,       Clock arrivals at the flops and SRAM clock pins with an
+``fairmont_sar_fast.clocks``        ideal edge at the clock pin, from the model sessions
+``fairmont_sar.v``                  Routed netlist of the final stage
+``fairmont_sar.spef``               Parasitics of the final database
+``fairmont_sar.func.sdc``,          Constraints of each mode for a plain OpenSTA-based timer
+``fairmont_sar.shift.sdc``
+``fairmont_sar.view.sdc``           The func constraints without the input driving cell, from
+                                    which both timing models are written
+``fairmont_sar_skew_schedule.rst``  Planned and built SRAM clock offsets
+==================================  ===========================================================
+
+Each timing model is written in a session that loads its own corner alone,
+because a model written with both corners loaded takes the slow
+clock-to-output at the fast corner too. The driving cell is left out of the
+model SDC, since the model would otherwise count it into every arc. The
+arcs at the ports include the clock tree of the block, which the model also
+gives as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables over the
+input slew at the clock pin. The top must therefore time the block with
+propagated clocks. With an ideal clock the timer takes the tree out of the
+arcs.
+
+The kit has one set of extraction rules (the platform's
+``rcx_patterns.rules``, read as model index 0), with no minimum or maximum
+variant. The final stage extracts the single SPEF from the final database
+after fill, and the same file serves both corners, read once for each.
+
+The view SDCs differ from the project SDCs, which stay unchanged, in three
+points. They name a fixed reference pin for each clock where the project
+SDCs call a procedure of the sign-off installation, they propagate every
+clock, and their header gives the run, the database checksum and the
+arrivals that chose the reference pins. A script (``flow/views_sdc.tcl``)
+writes them from the routed database in a session that loads both corners.
 
 Pins
 ====
 
-The pins are placed by edge as listed below. The exact positions come from
-the pin placement of the block and are carried in its LEF.
+.. include:: integration_pins.rst
 
-======  =====================================================================
-Edge    Pins and order
-======  =====================================================================
-North   ``cin_`` and ``cout_`` above the reassembly block at the center of the
-        edge, grouped by 128-bit quarter of the cell from west to east
-South   ``ptx0_`` and ``prx0_`` at the west end to ``ptx4_`` and ``prx4_`` at
-        the east end, each plane with its transmit and receive pins together,
-        matching the plane slices of the fabric interface. ``clk_core`` and
-        ``rst_core_n`` at mid-south
-West    ``reg_``, ``clk_reg``, ``rst_reg_n``, ``scan_`` and ``clk_scan``
-East    None
-======  =====================================================================
+The pins of each plane lie together in plane order from west to east,
+except on plane 2, whose transmit pins lie west of the clock pin and its
+receive pins east of it, on either side of the reassembly block.
+``make pin-table`` writes the tables above again from the abstract.
 
-Power enters at the M9 pins of the block. Signals route on M1 to M7 inside
-the block, and M8 and M9 are power only.
+The abstract blocks M1 to M9 over the whole outline, so the top routes no
+signal over the block. The top's M9 supply mesh must meet the block's M9
+straps at the positions above.
 
 Clocks
 ======
 
-The clocks and their sources are listed below.
+Sources and Insertion
+---------------------
 
-=========  ========  ====================================  ======================
-Clock      Period    Source                                Use
-=========  ========  ====================================  ======================
-clk_core   0.909 ns  Line PLL through the top, mid-south   Core and plane links
-clk_reg    4.0 ns    Control fabric, west, asynchronous    Register port
-clk_scan   10 ns     Tester, west                          Scan shift only
-=========  ========  ====================================  ======================
+The block has three clocks, listed below.
 
-The clk_core tree of the block has an insertion delay of at most 350 ps,
-offsets included, to match the trees of its neighbors. Its port registers are
-clocked at the mean arrival of the tree, and the port budgets below are
-counted from that arrival.
+=========  ========  ===========================================  ==================
+Clock      Period    Source and pin                               Mode
+=========  ========  ===========================================  ==================
+clk_core   0.909 ns  Line PLL through the top, mid-south          func
+clk_reg    4.0 ns    Control fabric, west, asynchronous           func
+clk_scan   10 ns     Tester, west, through a mux in each domain   shift
+=========  ========  ===========================================  ==================
+
+The clk_core insertion delays at the two corners are listed below, as
+rising-edge arrivals at the 20,226 clk_core flops in ps, midway between early
+and late. The first three columns come from the final report of R7, with
+the BUFx4_ASAP7_75t_R driver of the port budgets at the clock pin. The
+ideal-edge mean comes from the model sessions, and the latest late arrival
+from the project's own clock-tree check, which includes the SRAM offsets and
+is held to 350 ps.
+
+======  =====  =====  =====  ==================  ===================
+Corner  First  Mean   Last   Mean, ideal edge    Latest late arrival
+======  =====  =====  =====  ==================  ===================
+SS      293.6  308.7  322.3  297.8               337.2
+FF      181.0  195.3  204.6  190.3               211.3
+======  =====  =====  =====  ==================  ===================
+
+A neighbour whose tree should match the block balances its flops to the
+ideal-edge mean plus the delay that its own driver adds at the clk_core pin.
+The models give the earliest and latest sink arrival as tables over the input
+slew at the clock pin. At an
+ideal edge these are 233.9 and 321.4 ps at SS, and 145.7 and 206.3 ps at FF.
+
+The clk_reg tree reaches 90 flops. Their mean arrival is 146.7 ps at SS and
+82.9 ps at FF with the driver, and 137.4 ps and 78.7 ps with an ideal edge.
+In mode shift the clk_scan mean arrival is 460.9 ps at SS and 307.1 ps at
+FF with the driver, measured with clk_core and clk_reg held at 0.
+
+SRAM Offsets
+------------
+
+The 13 SRAM clock pins are the only scheduled offsets. Each is clocked early
+against the mean flop arrival, as summarized below from the skew schedule
+(``runs/fairmont_sar_skew_schedule.rst``), in ps with the driver.
+
+======  ============  ==================  ====================
+Corner  Plan          Built arrival       Advance built
+======  ============  ==================  ====================
+SS      50 early      251.2 to 262.1      46.6 to 57.5
+FF      27 early      154.2 to 170.5      24.8 to 41.1
+======  ============  ==================  ====================
+
+The project's clock-tree check puts the worst miss against the plan at
+10.8 ps (``u_reasm.u_bank1_q2`` at FF), within the 15 ps allowed. The
+schedule, written by the layout tool, puts the same pin 14.1 ps early. The
+arrivals at the SRAM pins depend on the typical-only SRAM views through
+their clock pin load and are estimates.
 
 Port Budgets
 ============
 
-The budgets below give the time outside the block for each port group, as
-input and output delay against the mean clock arrival. The minimum input and
-output delays are 0.
+The budgets below give the time outside the block for each port group. The
+minimum input and output delays are 0.
 
-====================  ======  ===============  ================  ============
-Ports                 Mode    Input delay      Output delay      Share
-====================  ======  ===============  ================  ============
-``cin_``, ``cout_``   func    364 ps           364 ps            40%
-``ptx``, ``prx``      func    410 ps           410 ps            45%
-``reg_``              func    2.0 ns           2.0 ns            50%
-All ports             shift   4.0 ns           4.0 ns            40%
-====================  ======  ===============  ================  ============
+====================  ======  ===========  ============  =======================
+Ports                 Mode    Input delay  Output delay  Clock
+====================  ======  ===========  ============  =======================
+``cin_``, ``cout_``   func    364 ps       364 ps        clk_core (40%)
+``ptx``, ``prx``      func    410 ps       410 ps        clk_core (45%)
+``reg_``              func    2.0 ns       2.0 ns        clk_reg (50%)
+All ports             shift   4.0 ns       4.0 ns        clk_scan (40%)
+====================  ======  ===========  ============  =======================
 
-Each input is assumed to be driven by a BUFx4_ASAP7_75t_R, and each output to
-drive a load of 5 fF.
+Each input is assumed to be driven by a BUFx4_ASAP7_75t_R, and each output
+to drive 5 fF. ``rst_core_n`` and ``rst_reg_n`` are bounded by a maximum
+delay of 800 ps to their synchronizers instead. The scan ports carry a
+budget only in mode shift.
+
+The budgets count from the clock arrival at a reference flop of each clock,
+which lies at the mean arrival of the clock's flops at both corners, so a
+top whose tree is balanced to that mean sees exactly these budgets. The
+reference flops of R7 are listed below with the spread of the flops that a
+budgeted port reaches or is driven from, in ps at SS.
+
+=========  ==============================================  =========  ================
+Clock      Reference flop                                  Mean       Port flops
+=========  ==============================================  =========  ================
+clk_core   ``g_tx[2].u_tx_plane.mask_q$_DFF_P_``           308.7      293.6 to 318.8
+clk_reg    ``u_reg_bridge.u_acknowledge_sync.q$_DFF_P_``   146.7      145.4 to 147.8
+clk_scan   ``g_rx[1].u_rx_plane.entry[31][10]$_DFFE_PP_``  460.9      363.3 to 471.4
+=========  ==============================================  =========  ================
+
+Port paths start and end at flops only. No port reaches an SRAM pin without
+a flop between, so the port arcs do not rest on the SRAM views.
 
 Resets
 ======
 
 Both resets are active low and may be asserted and released asynchronously.
-Each is synchronized inside the block. They must be held low for the minimum
-lengths below, with the clock of the domain running.
+Each is synchronized by two flops in its own domain and then distributed as
+a synchronous reset. The ports take their reset state within 8 cycles of
+the domain clock after the reset falls, and leave it within 8 cycles after
+it rises. Each reset must be held low for the minimum length below while its
+clock runs.
 
-============  =====================  ==========================================
-Reset         Minimum                Domain
-============  =====================  ==========================================
-rst_core_n    128 clk_core cycles    Core, plane links, registers and counters
-rst_reg_n     8 clk_reg cycles       clk_reg side of the register bridge
-============  =====================  ==========================================
+============  ======================  ===================================================
+Reset         Minimum                 Effect when asserted alone
+============  ======================  ===================================================
+rst_core_n    128 clk_core (116 ns)   All registers and counters return to their reset
+                                      values and the cells inside the block are lost.
+                                      ``cin_ready``, ``cout_valid``, ``ptxK_valid``,
+                                      every ``_up`` and ``prxK_credit`` are low, the
+                                      transmit credits are held at 0 and received beats
+                                      are discarded. A register access waits for the
+                                      core, and one under way ends with ``reg_rdata`` 0.
+rst_reg_n     8 clk_reg (32 ns)       Only the clk_reg side of the register bridge is
+                                      reset. ``reg_ack`` and ``reg_rdata`` are 0 and
+                                      ``reg_req`` is ignored. The registers keep their
+                                      values and traffic continues.
+============  ======================  ===================================================
 
-The derivation of these lengths and the state of each port in reset are given
-in section 9 of the interface specification. The far ends of the plane links
-must hold their own resets to the same rule as ``rst_core_n``.
+The core reset covers 2 x 48 + 4 + 3 + 2 = 105 cycles, in which both far ends
+see ``_up`` fall and everything that they sent before has arrived and been
+discarded. The fabric interface must hold the resets of the far ends of all
+ten links to the same rule, at least 128 clk_core cycles, or a receiver can
+grant its 32 slots again while the far transmitter still holds credits from
+before. The port states in reset are given per port in the interface
+specification (section on resets).
 
-Link Assumptions
-================
+Link Rules
+==========
 
-The fabric interface must meet the conditions below on each plane, in both
-directions, for the credit protocol to stay consistent:
+The fabric interface must meet the conditions below on each plane and in
+both directions for the credit protocol to stay consistent:
 
 * the one-way latency between the two ends is at most 48 clk_core cycles, for
   data, credits and ``_up`` alike,
 * ``_up`` and ``_credit`` of one direction have equal latency,
-* the far end follows the same link protocol, including the reset rule above.
+* the far end follows the same link protocol and the reset rule above.
 
 Full rate on the receive side holds while the plane skew S and the credit
 round trip R of the fabric interface, both in clk_core cycles, meet
 S + R + 12 <= 128. Larger skew, up to 116 ns, lowers the rate without loss
-when ALIGN_TIMEOUT exceeds 28 + S cycles, which the default of 192 cycles
-does. Section 5.6 of the interface specification derives these bounds.
+while ALIGN_TIMEOUT exceeds 28 + S cycles, which the reset value of 192 does.
 
 Scan
 ====
 
-The block has 16 scan chains, connected to ``scan_in[15:0]`` and
-``scan_out[15:0]`` and shifted by clk_scan at 100 MHz. Chains 0 to 14 hold
-the clk_core flops, about 1,250 each, and chain 15 holds the clk_reg flops.
-The SRAMs are outside the chains. The tester raises ``scan_mode`` and
-``scan_en`` together for shift, and both must be tied low in functional mode.
+The block has 16 scan chains, shifted by clk_scan at 100 MHz while
+``scan_mode`` and ``scan_en`` are both high. Both must be tied low in mode
+func, where every ``scan_out`` bit is low. The SRAMs are outside the chains.
+The chains of R7 are listed below. An inverted chain delivers at
+``scan_out`` the complement of what entered at ``scan_in``, because the scan
+flops have only an inverted output.
 
-Hand-off Views
-==============
+=========  ============  =============  =====  ===============  ========
+Chain      Input         Output         Flops  Flops of         Inverted
+=========  ============  =============  =====  ===============  ========
+0          scan_in[0]    scan_out[0]    1,348  clk_core domain  no
+1          scan_in[1]    scan_out[1]    1,348  clk_core domain  no
+2          scan_in[2]    scan_out[2]    1,349  clk_core domain  yes
+3          scan_in[3]    scan_out[3]    1,348  clk_core domain  no
+4          scan_in[4]    scan_out[4]    1,349  clk_core domain  yes
+5          scan_in[5]    scan_out[5]    1,348  clk_core domain  no
+6          scan_in[6]    scan_out[6]    1,348  clk_core domain  no
+7          scan_in[7]    scan_out[7]    1,349  clk_core domain  yes
+8          scan_in[8]    scan_out[8]    1,348  clk_core domain  no
+9          scan_in[9]    scan_out[9]    1,349  clk_core domain  yes
+10         scan_in[10]   scan_out[10]   1,348  clk_core domain  no
+11         scan_in[11]   scan_out[11]   1,348  clk_core domain  no
+12         scan_in[12]   scan_out[12]   1,349  clk_core domain  yes
+13         scan_in[13]   scan_out[13]   1,348  clk_core domain  no
+14         scan_in[14]   scan_out[14]   1,349  clk_core domain  yes
+15         scan_in[15]   scan_out[15]      90  clk_reg domain   no
+=========  ============  =============  =====  ===============  ========
 
-``make views`` builds the hand-off views below from the routed design into
-``build/views``.
+A full load of the longest chain takes 1,349 shift cycles, or 13.5 us. The
+layout flow records the order of every chain, and the project's scan shift
+simulation flushes every chain on the routed netlist.
 
-==========  ============================================================
-View        Content
-==========  ============================================================
-GDS         Merged layout of the block
-LEF         Abstract with pins, obstructions on M1 to M7 and power pins
-Liberty     Timing model at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-Netlist     Routed Verilog netlist
-SPEF        Extracted parasitics, one set for both corners
-SDC         Constraints of the modes func and shift
-Schedule    Skew schedule of the SRAM clock pins
-==========  ============================================================
+Power and IR Drop
+=================
 
-Each timing model is written in a session that loads its corner alone, from
-the functional constraints less the input driving cell, which would
-otherwise be counted into every arc. The clock tree's delay is part of each
-arc at the ports. The port budgets of the SDC are set against the mean clock
-arrival of the routed tree through a procedure that the sign-off
-installation provides (``at_mean_arrival``), so a top that reads the SDC
-needs that procedure or fixed reference pins in its place.
+The sign-off run of R7 measured the static drop below, with the supply held
+ideal at every point of the block's M9 straps. The drop of the top up to
+those straps adds to it, so the top must keep its own share of the 3% per
+rail within what the block leaves.
 
-The SRAM views are typical-only and derated by 10%, so the timing in the
-Liberty models is an estimate where it rests on SRAM paths. The static IR drop
-of the block is held to 3% per rail, and the drop of the top adds to it.
+======  ================  ======  ================
+Rail    Block drop        Limit   Left for the top
+======  ================  ======  ================
+VDD     2.18% (15.3 mV)   3%      0.82%
+VSS     2.47% (17.3 mV)   3%      0.53%
+======  ================  ======  ================
+
+The power behind these figures is 173.2 mW at TT for the workload run of the
+testbench in mode func. The SRAMs enter with their specified figures of 6 mW
+for each fakeram7_64x256 and 5 mW for each fakeram_256x128, 70 mW in all,
+so the power and the drop are estimates.
+
+Read-back of the Views
+======================
+
+``make views-readback`` reads the views in sessions that load neither the
+layout tool nor the sign-off installation. It fails when a view can't be
+read, a reference pin matches nothing or a path is unconstrained.
+
+Top with the Block Model
+------------------------
+
+The script ``scripts/views_readback.tcl`` builds a small top in
+``build/views_readback`` in OpenROAD from the abstract and one corner's
+model. Every data pin of the block gets a top flop on its clock, which
+drives a block input or captures a block output, and the scan pins stay
+open. The top flops are clocked at the block's ideal-edge mean arrival of
+that corner, as a top balanced to the block would clock them, with the
+block's clock uncertainty and no derate. The abstract and the model agree
+on all 2,844 signal pins.
+
+The worst slacks of R7 are listed below in ps. A setup slack is the time
+that the top may spend between its flop and the block pin beyond one flop's
+clock-to-output. The two ignored address bits ``reg_addr[1:0]`` have no
+check, and the resets only a setup check.
+
+=====================  ====  =====  ========  =======  ========  =======
+Ports                  Dir   Pins   SS setup  SS hold  FF setup  FF hold
+=====================  ====  =====  ========  =======  ========  =======
+``cin_``, ``cout_``    in    552    342.9     192.8    586.7     87.8
+``cin_``, ``cout_``    out   520    505.0     98.0     706.6     34.9
+``ptx``, ``prx``       in    825    394.4     178.9    650.6     85.3
+``ptx``, ``prx``       out   825    540.1     114.0    709.4     45.8
+``reg_``               in    50     3631.2    150.2    3757.1    67.3
+``reg_``               out   33     3376.3    353.5    3649.9    157.9
+``rst_core_n``         in    1      455.7     none     662.4     none
+``rst_reg_n``          in    1      3729.6    none     3807.5    none
+=====================  ====  =====  ========  =======  ========  =======
+
+Both corners passed with all 2,807 connected pins timed. No port path
+reaches an SRAM, so these figures do not rest on the SRAM views.
+
+Constraints on the Routed Netlist
+---------------------------------
+
+The script ``scripts/views_sdc_check.tcl`` reads each view SDC in OpenSTA
+with the routed netlist and the SPEF at both corners. The results of R7 are
+listed below in ps, beside the final report of the layout for mode func.
+
+=====  ======  ========  =======  ==================================
+Mode   Corner  Setup     Hold     Final report of the layout, R7
+=====  ======  ========  =======  ==================================
+func   SS      3.5       39.5     setup 3.5, hold 39.5
+func   FF      112.2     16.0     hold 11.7
+shift  SS      5018.7    47.5     not reported
+shift  FF      5310.3    18.4     not reported
+=====  ======  ========  =======  ==================================
+
+Both SDCs load without the sign-off installation, and every reference pin
+matches one pin. Mode func passes with no unconstrained endpoint. The setup
+slack of 3.5 ps is on an SRAM read path and is an estimate.
+
+Mode shift fails the check. OpenSTA passes no rising edge through the
+ICGx1_ASAP7_75t_R clock gates when their SE input is held at 1, so 20,578
+flop inputs behind the gates and the 1,841 outputs and SRAM inputs that they
+drive are unconstrained (22,419 endpoints), and the shift figures above
+cover only the flops without a gate. The layout tool and the sign-off run
+time these flops. A top that times mode shift flat in plain OpenSTA meets
+the same gap.
+
+Known Weaknesses and Open Items
+===============================
+
+The items below were open at the release of the R7 views:
+
+* The block is not signed off. Three of the twenty protocol-model trace runs
+  lose a cell still in flight (``signoff/pending``), and mutant 28 of the
+  bench still survives.
+* The SRAM views are typical-only and derated by 10%. The SRAM read paths,
+  the SRAM clock arrivals, the power and the IR drop are estimates.
+* Timers disagree by a few ps on the same layout. The FF hold slack is
+  11.7 ps in the layout tool's final report, 16.0 ps in OpenSTA on the same
+  SPEF and 15.3 ps in the sign-off run with its own extraction. The SS mean
+  clk_core arrival is 308.7 ps in the final report and 298.6 ps in the
+  project's clock-tree check, which extracts afresh in OpenROAD. A top should
+  keep a few ps of margin when it matches the insertion.
+* In mode shift, plain OpenSTA leaves the gated flops untimed (previous
+  section), so ``make views-readback`` fails on mode shift.
+* The project's shift SDC times clk_core and clk_reg as tester inputs. The
+  layout tool carries their input delay through the clock muxes into the
+  clk_scan tree (about 4.7 ns late at the gates), so the view SDC measures
+  clk_scan with both held at 0. Holding them at 0 in the project SDC is a
+  change for its own review.
+* The timing models cover mode func only. The layout tool leaves out path
+  exceptions with ``-through`` or ``-to`` when it writes them, so the models
+  may be tighter than the block on internal paths.
+* The abstract blocks M9 over the whole outline around the supply straps.
+  Whether a top router can join the straps through that obstruction was not
+  tried.
+* The block is larger than estimated, 68,250 synthesized cells and 97,408
+  placed standard cells at 32 flows against an estimate of 50,000 cells.
