@@ -224,14 +224,6 @@ define view_session
 	  || { tail -20 $(VIEWS_DIR)/views_$(1).log; exit 1; }
 endef
 
-define run_views
-	@mkdir -p $(VIEWS_DIR)
-	: > $(ORFS_RESULTS)/views_empty.sdc
-	sed '/^set_driving_cell/d' $(SDC_FUNC) > $(VIEWS_DIR)/$(TOP).view.sdc
-	$(call view_session,slow,VIEW_LEF=$(abspath $(VIEWS_DIR))/$(TOP).lef)
-	$(call view_session,fast,)
-endef
-
 # ==========================================================================
 # Equivalence of the placed netlist with the RTL
 # ==========================================================================
