@@ -413,9 +413,8 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 # sign-off installation. The constraints of each mode are read with the
 # routed netlist and parasitics at both corners, and the abstract and each
 # corner's timing model in a small top that puts a flop on every block pin.
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
-# so in mode shift it leaves every gated flop unconstrained, and the shift
-# check fails on that.
+# The shift view leaves scan_en free, because OpenSTA passes no rising edge
+# through a clock gate whose SE is held at 1.
 READBACK_DIR := build/views_readback
 
 views_sdc_check = SLOW_LIBS="$(call setting,SLOW_LIB_FILES)" FAST_LIBS="$(call setting,FAST_LIB_FILES)" \

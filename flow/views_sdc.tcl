@@ -250,6 +250,15 @@ foreach line $body {
     incr index
     continue
   }
+  # OpenSTA passes no rising edge through a clock gate whose SE is held at
+  # 1, so a shift view with scan_en under case analysis leaves every gated
+  # flop untimed. The view leaves scan_en free, which times the functional
+  # inputs of the flops in shift mode as well.
+  if {$mode eq "shift" && [regexp {^\s*set_case_analysis\s+1\s+\[get_ports\s+scan_en\]} $line]} {
+    puts $out "# scan_en is left free in this view: see the note in flow/views_sdc.tcl."
+    incr index
+    continue
+  }
   if {[regexp {^(\s*set\s+\S+\s+)\[at_mean_arrival\s+(\S+)\]\s*$} $line -> head clock]} {
     set line "$head\[list -clock $clock -reference_pin \[get_pins {$reference($clock)}\]\]"
   }
