@@ -167,7 +167,7 @@ route-pictures: $(STAMPS)/final
 
 # The whole sign-off of the routed block, on CPUs of its own
 signoff-layout: $(STAMPS)/final
-	taskset -c 8-13 signoff run $(SIGNOFF_CONFIG) -j 6 --out build/signoff/full
+	taskset -c 8-13 signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/full
 
 # ==========================================================================
 # Checks
@@ -453,11 +453,17 @@ pin-table: $(STAMPS)/views
 include model/model.mk
 
 # Every level from a clean checkout to GDS and the hand-off views, the
-# sign-off command, the project's own checks and the protocol model traces
+# sign-off command with its figures recorded in runs/signoff.csv, the
+# read-back of the views, the read paths, the project's own checks and the
+# protocol model traces. Every step runs even after one has failed.
+SIGNOFF_STEPS := views signoff-layout views-readback read-paths signoff-scripts traces
+
 signoff: final
-	$(MAKE) views
-	$(MAKE) signoff-layout
-	$(MAKE) signoff-scripts
-	$(MAKE) traces
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
 
 .PHONY: signoff
