@@ -59,6 +59,7 @@
       "tb/sar_cin_driver.sv",
       "tb/sar_cout_monitor.sv",
       "tb/sar_reg_driver.sv",
+      "tb/sar_reset_image.sv",
       "tb/fairmont_sar_tb.sv"
     ],
     "inc": [

@@ -15,6 +15,9 @@ module fairmont_sar_tb;
   localparam int PAUSE_ALONE = (2 * ENTRIES - 5) * NUM_FLOWS;
   localparam int CORE_RESET_MIN = 128;
   localparam int REG_RESET_MIN  = 8;
+  localparam int REG_PERIOD_PS  = 4000;
+  localparam int SWEEP_STEPS    = 9;
+  localparam real REG_PERIOD_NS = 4.0;
   localparam longint RUN_LIMIT  = 120000;
   localparam int GROUP_FILL     = 3 * CLOSE_WAIT + 4;
   localparam int EGRESS_LIMIT   = 11;
@@ -65,12 +68,16 @@ module fairmont_sar_tb;
 
   // The register clock starts at a random phase against clk_core.
   initial begin : reg_clock
-    #($urandom_range(3999) / 1000.0);
+    #($urandom_range(REG_PERIOD_PS - 1) / 1000.0);
     while (clocks_on) begin
-      #2.0 clk_reg = 1;
-      #2.0 clk_reg = 0;
+      #(REG_PERIOD_NS / 2) clk_reg = 1;
+      #(REG_PERIOD_NS / 2) clk_reg = 0;
     end
   end
+
+  function automatic int core_period_ps();
+    return $rtoi(period_ns * 1000.0 + 0.5);
+  endfunction
 
   // ==========================================================================
   // Design
@@ -387,6 +394,68 @@ module fairmont_sar_tb;
   end
 
   // ==========================================================================
+  // Reset synchronizer checks
+  // ==========================================================================
+
+  // Each reset pin is caught by a two-stage synchronizer and then passes the
+  // top reset register, the unit reset register and the port flop, so the
+  // ports follow the first stage four rising edges later. These checks hold
+  // the hold false path on rst_core_n and rst_reg_n. Whatever the phase of a
+  // pin change, the ports move only at a rising edge of their own clock, in
+  // the cycle that a clean or a metastable capture gives, and never on their own.
+
+  logic core_image_early;
+  logic core_image_late;
+  logic core_image_settled;
+  logic reg_image_early;
+  logic reg_image_late;
+  logic reg_image_settled;
+
+  sar_reset_image u_core_image (
+    .clk     (clk_core),
+    .pin     (rst_core_n),
+    .early   (core_image_early),
+    .late    (core_image_late),
+    .settled (core_image_settled)
+  );
+
+  sar_reset_image u_reg_image (
+    .clk     (clk_reg),
+    .pin     (rst_reg_n),
+    .early   (reg_image_early),
+    .late    (reg_image_late),
+    .settled (reg_image_settled)
+  );
+
+  // Every _up output is the synchronized core reset itself
+  core_up_follows_reset: assert property (
+    @(posedge clk_core) disable iff (!core_image_settled)
+      {ptx_up, prx_up} === {10{core_image_early}} || {ptx_up, prx_up} === {10{core_image_late}})
+    else sb.fail($sformatf("core_up_follows_reset: ptx_up %05b prx_up %05b, the synchronized rst_core_n gives %b or %b",
+                           ptx_up, prx_up, core_image_early, core_image_late));
+
+  // No transfer is offered or granted on a clk_core port in reset
+  core_closed_in_reset: assert property (
+    @(posedge clk_core) disable iff (!core_image_settled)
+      !core_image_early && !core_image_late |-> {cin_ready, cout_valid, ptx_valid, prx_credit} === '0)
+    else sb.fail($sformatf("core_closed_in_reset: cin_ready %b cout_valid %b ptx_valid %05b prx_credit %05b",
+                           cin_ready, cout_valid, ptx_valid, prx_credit));
+
+  // The register port is cleared from the cycle that the reset reaches it
+  reg_closed_in_reset: assert property (
+    @(posedge clk_reg) disable iff (!reg_image_settled)
+      !reg_image_early && !reg_image_late |-> reg_ack === 1'b0 && reg_rdata === '0)
+    else sb.fail($sformatf("reg_closed_in_reset: reg_ack %b reg_rdata %08h", reg_ack, reg_rdata));
+
+  // An acknowledge falls after the request or when the reset reaches the
+  // port, and never earlier. Two cycles of reg_req are read because the
+  // simulator may let the block take a request driven at the same edge.
+  reg_ack_held_until_reset: assert property (
+    @(posedge clk_reg) disable iff (!reg_image_settled)
+      $fell(reg_ack) |-> !$past(reg_req, 1) || !$past(reg_req, 2) || !reg_image_early || !reg_image_late)
+    else sb.fail("reg_ack_held_until_reset: reg_ack fell with reg_req high and the register reset not yet at the port");
+
+  // ==========================================================================
   // Common tasks
   // ==========================================================================
 
@@ -488,23 +557,67 @@ module fairmont_sar_tb;
     cycles(200);
   endtask
 
-  task automatic core_reset_pulse(int length);
-    @(negedge clk_core);
-    rst_core_n = 0;
-    cycles(length);
-    rst_core_n = 1;
-  endtask
-
   task automatic restart_links(int length);
     for (int k = 0; k < PLANES; k++)
       u_link.restart_until[k] = sb.cycle + length;
   endtask
 
-  task automatic reg_reset_pulse(int length);
-    @(negedge clk_reg);
+  // ==========================================================================
+  // Reset pulses at drawn phases
+  // ==========================================================================
+
+  // Offset after a rising edge at which a reset pin changes. Half of the
+  // draws fall within 3 ps of a rising edge, before it, after it or on it.
+  function automatic int reset_phase_ps(int period_ps);
+    int offset;
+    if ($urandom_range(1) == 0)
+      return int'($urandom_range(period_ps - 1));
+    offset = int'($urandom_range(6)) - 3;
+    return offset < 0 ? period_ps + offset : offset;
+  endfunction
+
+  task automatic core_phase(int offset_ps);
+    @(posedge clk_core);
+    #(offset_ps / 1000.0);
+  endtask
+
+  task automatic reg_phase(int offset_ps);
+    @(posedge clk_reg);
+    #(offset_ps / 1000.0);
+  endtask
+
+  // The pin stays low for at least length cycles, so a late phase on the
+  // fall and an early one on the rise never shorten the pulse.
+  task automatic core_reset_edges(int length, int fall_ps, int rise_ps);
+    core_phase(fall_ps);
+    rst_core_n = 0;
+    #(length * period_ns);
+    core_phase(rise_ps);
+    rst_core_n = 1;
+  endtask
+
+  task automatic reg_reset_edges(int length, int fall_ps, int rise_ps);
+    reg_phase(fall_ps);
     rst_reg_n = 0;
-    repeat (length) @(negedge clk_reg);
+    #(length * REG_PERIOD_NS);
+    reg_phase(rise_ps);
     rst_reg_n = 1;
+  endtask
+
+  // Phases of a sweep: within 3 ps of the edge on both sides and on it,
+  // then drawn ones
+  function automatic int sweep_phase_ps(int step, int period_ps);
+    if (step > 6)
+      return int'($urandom_range(period_ps - 1));
+    return step < 3 ? period_ps - 3 + step : step - 3;
+  endfunction
+
+  task automatic core_reset_pulse(int length);
+    core_reset_edges(length, reset_phase_ps(core_period_ps()), reset_phase_ps(core_period_ps()));
+  endtask
+
+  task automatic reg_reset_pulse(int length);
+    reg_reset_edges(length, reset_phase_ps(REG_PERIOD_PS), reset_phase_ps(REG_PERIOD_PS));
   endtask
 
   // ==========================================================================
@@ -1149,6 +1262,56 @@ module fairmont_sar_tb;
       if (value !== written && value !== TIMEOUT_RESET && value !== written - 4)
         sb.fail($sformatf("ALIGN_TIMEOUT %0d after a register reset in a write of %0d", value, written));
       write_register(TIMEOUT_ADDR, written);
+    end
+    write_register(TIMEOUT_ADDR, TIMEOUT_RESET);
+
+    // Core reset edges swept through the period, in traffic, with an access
+    // in the first clk_reg cycle after each
+    traffic(1);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int fall_ps;
+      int rise_ps;
+      fall_ps = sweep_phase_ps(step, core_period_ps());
+      rise_ps = sweep_phase_ps((step + 4) % SWEEP_STEPS, core_period_ps());
+      fork
+        core_reset_edges(CORE_RESET_MIN, fall_ps, rise_ps);
+        begin
+          @(posedge rst_core_n);
+          read_register(ID_ADDR, value);
+          if (value !== ID_VALUE)
+            sb.fail($sformatf("ID read after a core reset with edges at %0d and %0d ps gave %08h",
+                              fall_ps, rise_ps, value));
+        end
+      join
+      wait_links_up();
+    end
+
+    // Register reset edges swept through the period. A read is held with
+    // reg_ack high as the pin falls, a write raised in the reset must be
+    // ignored, and a read follows in the first cycle after the reset.
+    write_register(TIMEOUT_ADDR, 170);
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      int fall_ps;
+      int rise_ps;
+      fall_ps = sweep_phase_ps(step, REG_PERIOD_PS);
+      rise_ps = sweep_phase_ps((step + 4) % SWEEP_STEPS, REG_PERIOD_PS);
+      u_reg.hold_read(ID_ADDR, value);
+      if (value !== ID_VALUE)
+        sb.fail($sformatf("held ID read gave %08h", value));
+      fork
+        reg_reset_edges(2 * REG_RESET_MIN, fall_ps, rise_ps);
+        begin
+          @(negedge rst_reg_n);
+          repeat (REG_RESET_MIN) @(posedge clk_reg);
+          u_reg.drop_request();
+          repeat (2) @(posedge clk_reg);
+          u_reg.request_pulse(1, TIMEOUT_ADDR, 999, 3);
+        end
+      join
+      read_register(TIMEOUT_ADDR, value);
+      if (value !== 170)
+        sb.fail($sformatf("ALIGN_TIMEOUT %0d after a register reset with edges at %0d and %0d ps, 170 expected",
+                          value, fall_ps, rise_ps));
     end
     write_register(TIMEOUT_ADDR, TIMEOUT_RESET);
 

@@ -139,6 +139,40 @@ module sar_reg_driver (
       sb.fail($sformatf("reg_ack fell %0d clk_reg cycles after reg_req", reg_cycle - start - 1));
   endtask
 
+  // A read whose request stays high after reg_ack, until drop_request
+  task automatic hold_read(input logic [15:0] addr, output logic [31:0] value);
+    longint start;
+    @(posedge clk_reg);
+    while (reg_ack !== 1'b0 || !rst_reg_n)
+      @(posedge clk_reg);
+    reg_write <= 0;
+    reg_addr  <= addr;
+    reg_req   <= 1;
+    start = reg_cycle;
+    do
+      @(posedge clk_reg);
+    while (reg_ack !== 1'b1 && reg_cycle - start <= WATCHDOG);
+    if (reg_ack !== 1'b1)
+      sb.fail($sformatf("no reg_ack for the held read of %04h", addr));
+    value = reg_rdata;
+  endtask
+
+  task automatic drop_request();
+    reg_req <= 0;
+  endtask
+
+  // A request raised for length cycles and dropped without waiting for reg_ack
+  task automatic request_pulse(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                               input int length);
+    @(posedge clk_reg);
+    reg_write <= write;
+    reg_addr  <= addr;
+    reg_wdata <= wdata;
+    reg_req   <= 1;
+    repeat (length) @(posedge clk_reg);
+    reg_req <= 0;
+  endtask
+
   task automatic read(input logic [15:0] addr, output logic [31:0] value);
     bit acked;
     access(0, addr, '0, value, acked);
