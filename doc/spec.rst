@@ -374,11 +374,14 @@ multicycle path within one clock needs a proof or a testbench assertion.
      - Hold false path from ``rst_core_n`` and ``rst_reg_n``
      - An asynchronous pin has no hold relation to its synchronizer, whose
        second stage resolves a first stage that goes metastable.
-     - **Missing.** This is a false path within one clock. No proof covers
-       it and no testbench assertion checks the synchronizers. The reset
-       tasks of the testbench change each reset at a falling edge of its own
-       clock, and only the first release of ``rst_reg_n`` falls at a random
-       point of clk_reg.
+     - The resets run places both edges of each reset at drawn phases and
+       within 3 ps of a rising edge. Assertions ``core_up_follows_reset``,
+       ``core_closed_in_reset``, ``reg_closed_in_reset`` and
+       ``reg_ack_held_until_reset`` hold the ports to the synchronized reset,
+       at the fifth rising edge from the one that catches the pin. For a
+       change within 20 ps of an edge, that edge or the next may catch it.
+       The release of ``rst_reg_n`` is seen at the ports only through
+       the first access after it.
    * - E5
      - func
      - Maximum delay 800 ps, clock latency ignored, from clk_reg to
