@@ -329,6 +329,11 @@ Larger skew, up to 116 ns (128 cycles), is absorbed at a rate of about
 128 / (S + R + 12) of full rate, and no cell is lost while ALIGN_TIMEOUT meets
 the rule in section 6.4.
 
+While a doubtful plane stands beside a lasting erasure (section 6.4), every
+group waits for the plane's lag bound L, and each slot is held L cycles
+longer. Full rate then holds while S + R + 12 + L <= 128 cycles, and the rate
+is about 128 / (S + R + 12 + L) of full rate beyond it.
+
 Receive Alignment
 =================
 
@@ -339,12 +344,21 @@ Each receive plane keeps a queue of 32 headers (sequence, flow and an erased
 flag), one per slot in arrival order. The oldest entry is the head of the
 plane. A cell that fails its check can't be trusted for its sequence. It is
 marked erased and stored with the sequence after the newest entry of the
-queue, or with the aligner's expected sequence E when the queue is empty. It
-is discarded instead, with its slot returned, while the plane is marked down,
-or while its queue is empty and the aligner is unsynchronized. A sequence kept
-from the plane's last stored cell is not used for an empty queue, because
-traffic on the plane may have stopped for a long time since (a transmit mask
-at the far end), and the label would then lie far behind E.
+queue, or with the aligner's expected sequence E when the queue is empty. An
+entry stored with E is a guess. A failed cell is discarded instead, with its
+slot returned, while its queue is empty and the aligner is unsynchronized, and
+while the plane is marked down, unless the aligner holds its group for the
+plane (section 6.4). A sequence kept from the plane's last stored cell is not
+used for an empty queue, because traffic on the plane may have stopped for a
+long time since (a transmit mask at the far end), and the label would then
+lie far behind E.
+
+A guess may be a late cell of a group already released. The next cell stored
+on the plane settles it, while the guess is still the only other entry of the
+queue. If that cell passes its check and carries the sequence of the guess,
+the guess is moved one group back in the next cycle, and the aligner drops it
+as stale. If it carries the sequence after it, the guess is confirmed and
+becomes an ordinary failed cell.
 
 Sequence Windows
 ----------------
@@ -393,30 +407,64 @@ Release, Timeout and Down Marks
 A group is released when each unmasked plane is present or erased. A plane is
 erased for the group in these cases:
 
-* its cell failed the check,
+* its head failed the check and is not a guess,
 * its head is ahead or far,
 * it is masked or its link is down,
 * the alignment timeout expired while it had no head,
-* it is marked down, has no head, and no other plane's cell in the group is
-  ahead, far or failed its check.
+* it is doubtful and settled.
+
+A plane is doubtful when it is marked down and has no head, or when its head
+is a guess, since its real cell may still be on its way. A doubtful plane is
+settled when one of the following holds:
+
+* no other plane of the group is erased or doubtful, and the group is not
+  held,
+* the group age has reached the plane's lag bound,
+* the alignment timeout expired.
+
+A plane without a head that is neither marked down nor erased does not count
+as another erasure, although the group waits for it. When a doubtful plane is
+not settled at a decision, the group is held until it is released or E
+changes. In a held group a doubtful plane settles only at its lag bound or at
+the timeout, so that two planes that are late together are both waited for
+after the first one arrives.
+
+The group age counts from the group's first head that is not a guess. It is
+the larger of that count and 4 x (n - 1) cycles, where n is the largest
+number of entries in the queue of any live plane. A cell takes four beats, so
+such a queue holds a head at least that old, and a group that waits in a
+backlog keeps its age.
+
+The lag bound of a plane is L = A + 28 cycles. A is the group age in the cycle
+in which a present, intact head of the plane appears on its empty queue,
+limited to 96 cycles. The 28 cycles are the group fill time, which covers a
+later group whose cells are spread further apart at the transmitter. A
+measurement lowers L only when the group age started on empty queues with
+intact heads. A measurement taken in a backlog only raises L, and none is
+taken when the count started on a failed, ahead or far head. L is 28 cycles
+after a core reset and while the plane's link is down, and never more than
+124 cycles.
 
 The timeout counter runs while any live plane holds a head. Once it has run
 for ALIGN_TIMEOUT cycles, the planes without a head are erased at the next
 decision and marked down. If at that point no plane is present or ahead for E
 and only far heads are held, the far heads are dropped and the aligner becomes
 unsynchronized, so that a skip of the far end's sequence can't hold every
-buffer. A plane that is marked down counts as
-erased at once, unless another plane's cell in the group is ahead, far or
-failed its check. In that case the aligner waits for a head on the marked plane
-or for the timeout, to avoid turning one bad cell into a loss. A masked plane
-or a plane whose link is down doesn't make it wait, since every group would
-then wait a full timeout. A head arriving on the plane clears the
-mark. A plane whose link is down is marked as well, until its first head
-arrives after the link comes up. When the aligner synchronizes, it clears the
-marks of the live planes, so that the first groups wait for every live plane
-and no cell still on its way is lost at start-up. A group whose cell is lost on
-one plane right after synchronization therefore leaves after one timeout.
-STATUS bits 14:10 show the marks.
+buffer. A head arriving on the plane clears the mark. A plane whose link is
+down is marked as well, until its first head arrives after the link comes up.
+When the aligner synchronizes, it clears the marks of the live planes, so that
+the first groups wait for every live plane and no cell still on its way is
+lost at start-up. A group whose cell is lost on one plane right after
+synchronization therefore leaves after one timeout. STATUS bits 14:10 show the
+marks.
+
+A plane that falls silent costs one timeout. After it the plane is the only
+doubtful plane of each group and is erased at once. Beside a lasting erasure
+(a masked plane, a plane whose link is down, a second silent plane) a silent
+plane is erased at its lag bound in every group, which costs latency and, at
+a long credit round trip, rate (section 5.6). A doubtful plane whose cell
+comes later than its lag bound is erased, and beside another erasure its data
+cell is lost.
 
 The timeout must exceed the group fill time plus the skew:
 

@@ -90,6 +90,11 @@ Total, units kept                 about 20,000     about 50,000  20,320    69,30
 Flat netlist                                                     20,316    68,250    16,313
 ================================  ===============  ============  ========  ========  ==========
 
+The aligner rule for doubtful planes, added after run R7, adds 91 flops to
+``sar_align`` (lag bounds, queue depth, group age and hold) and 3 to each
+``sar_rx_plane`` (guess and its settling). These are counted from the RTL;
+the netlist of the final run measures them.
+
 Transmit planes 0 to 3 have 1,284 or 1,285 flops and 3,326 to 3,434 cells
 each, and plane 4 has 1,803 flops and 5,367 cells. Each receive plane has
 1,058 flops and 4,370 to 4,434 cells. Clocking and test holds the two clock

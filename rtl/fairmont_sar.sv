@@ -210,6 +210,7 @@ module fairmont_sar
   logic [PLANES-1:0] tx_link_up;
   logic [PLANES-1:0] rx_link_up;
   logic [PLANES-1:0] rx_down;
+  logic [PLANES-1:0] rx_held;
   logic              align_synced;
 
   logic [PLANES-1:0] ev_check_error;
@@ -285,6 +286,8 @@ module fairmont_sar
   logic [PLANES-1:0][SEQ_W-1:0]  head_seq;
   logic [PLANES-1:0][FLOW_W-1:0] head_flow;
   logic [PLANES-1:0]             head_erased;
+  logic [PLANES-1:0]             head_guess;
+  logic [PLANES-1:0][SLOT_W:0]   queue_fill;
   logic [PLANES-1:0]             pop;
   logic [PLANES-1:0]             pop_read;
   logic                          read_en;
@@ -308,6 +311,7 @@ module fairmont_sar
       .phase        (phase),
       .plane_mask   (rx_mask[k]),
       .plane_down   (rx_down[k]),
+      .plane_held   (rx_held[k]),
       .expected_seq (expected_seq),
       .expected_valid (align_synced),
       .link_valid   (prx_valid[k]),
@@ -321,6 +325,8 @@ module fairmont_sar
       .head_seq     (head_seq[k]),
       .head_flow    (head_flow[k]),
       .head_erased  (head_erased[k]),
+      .head_guess   (head_guess[k]),
+      .queue_fill   (queue_fill[k]),
       .pop          (pop[k]),
       .pop_read     (pop_read[k]),
       .read_en      (read_en),
@@ -345,12 +351,15 @@ module fairmont_sar
     .head_seq     (head_seq),
     .head_flow    (head_flow),
     .head_erased  (head_erased),
+    .head_guess   (head_guess),
+    .queue_fill   (queue_fill),
     .pop          (pop),
     .pop_read     (pop_read),
     .phase        (phase),
     .read_en      (read_en),
     .read_word    (read_word),
     .plane_down   (rx_down),
+    .plane_held   (rx_held),
     .group_valid  (group_valid),
     .group_erased (group_erased),
     .group_keep   (group_keep),

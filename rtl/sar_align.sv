@@ -19,6 +19,8 @@ module sar_align
   input  logic [PLANES-1:0][SEQ_W-1:0]  head_seq,
   input  logic [PLANES-1:0][FLOW_W-1:0] head_flow,
   input  logic [PLANES-1:0]             head_erased,
+  input  logic [PLANES-1:0]             head_guess,
+  input  logic [PLANES-1:0][SLOT_W:0]   queue_fill,
   output logic [PLANES-1:0]             pop,
   output logic [PLANES-1:0]             pop_read,
 
@@ -26,6 +28,7 @@ module sar_align
   output logic                          read_en,
   output logic                          read_word,
   output logic [PLANES-1:0]             plane_down,
+  output logic [PLANES-1:0]             plane_held,
 
   output logic                          group_valid,
   output logic [PLANES-1:0]             group_erased,
@@ -192,8 +195,13 @@ module sar_align
   logic              evidence;
   logic              running;
   logic [PLANES-1:0] lapsed;
+  logic [PLANES-1:0] lag_expired;
+  logic              holding;
   logic [PLANES-1:0] firm_erased;
-  logic [PLANES-1:0] transient;
+  logic [PLANES-1:0] doubtful;
+  logic [PLANES-1:0] erasure;
+  logic [PLANES-1:0] beside;
+  logic [PLANES-1:0] settled;
   logic [2:0]        present_count;
   logic              quorate;
   logic [PLANES-1:0] erased;
@@ -213,13 +221,23 @@ module sar_align
   assign found     = |agree;
   assign all_heads = (live_count != '0) & ~|empty;
 
-  // A plane marked down is erased at once only when no other plane lost or
-  // broke its cell, to avoid turning a rebuild into a loss. Masked and dead
-  // planes don't make it wait, or every group would wait a full timeout.
-  assign firm_erased = ~live | ahead | far | bad | lapsed;
-  assign transient   = ahead | far | bad;
-  assign erased      = firm_erased | (empty & plane_down & {PLANES{~|transient}});
-  assign ready       = &(good | erased);
+  // A down-marked plane without a head, or a failed cell that took the
+  // expected sequence on an empty queue, may still have its real cell on the
+  // way. Alone it is erased at once. Beside any other erasure it is waited
+  // for up to its own lag bound, since two erasures lose the data cells. A
+  // plane is only counted beside another that is erased or doubtful itself.
+  assign firm_erased = ~live | ahead | far | (bad & ~head_guess) | lapsed;
+  assign doubtful    = (empty & plane_down) | (bad & head_guess);
+  assign erasure     = ~live | ahead | far | bad | lapsed | (empty & plane_down);
+
+  always_comb begin
+    for (int k = 0; k < PLANES; k++)
+      beside[k] = |(erasure & ~(PLANES'(1) << k));
+  end
+
+  assign settled = (~beside & {PLANES{~holding}}) | lag_expired | {PLANES{timed_out}};
+  assign erased  = firm_erased | (doubtful & settled);
+  assign ready   = &(good | erased);
 
   always_comb begin
     present_count = '0;
@@ -259,7 +277,10 @@ module sar_align
   // Expected sequence, timeout and down marks
   // ==========================================================================
 
+  logic restart;
+
   assign running = |has_head;
+  assign restart = release_group | set_expected | give_up;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -279,7 +300,7 @@ module sar_align
   end
 
   always_ff @(posedge clk) begin
-    if (rst_q || !running || release_group || set_expected || give_up) begin
+    if (rst_q || !running || restart) begin
       waited    <= '0;
       timed_out <= 1'b0;
     end else begin
@@ -287,6 +308,16 @@ module sar_align
         waited <= waited + 1'b1;
       timed_out <= waited >= timeout;
     end
+  end
+
+  // Once a group waits for a doubtful plane, every doubtful plane of it
+  // waits for its bound, so that planes late together are not erased one
+  // cycle before their cells.
+  always_ff @(posedge clk) begin
+    if (rst_q || !running || restart)
+      holding <= 1'b0;
+    else if (compare && synced && |(doubtful & ~erased))
+      holding <= 1'b1;
   end
 
   // A plane that is not up stays marked until its first head arrives. The
@@ -301,6 +332,133 @@ module sar_align
       plane_down <= ~plane_up
                   | (plane_down & ~head_valid)
                   | (lapsed & {PLANES{release_group}});
+  end
+
+  // A failed cell on a marked plane is kept only while the group waits for it
+  assign plane_held = plane_down & {PLANES{holding}};
+
+  // ==========================================================================
+  // Group age and lag bounds
+  // ==========================================================================
+
+  localparam int               AGE_W     = 7;
+  localparam int               FILL_W    = SLOT_W + 1;
+  localparam logic [AGE_W-1:0] FILL_TIME = AGE_W'(28);
+  localparam logic [AGE_W-1:0] LAG_MAX   = AGE_W'(96);
+
+  logic [PLANES-1:0][FILL_W-1:0] live_fill;
+  logic [FILL_W-1:0]             upper_pair;
+  logic [FILL_W-1:0]             lower_pair;
+  logic [FILL_W-1:0]             four_deepest;
+  logic [FILL_W-1:0]             deepest;
+  logic                          anchored;
+  logic [AGE_W-1:0]              anchor_age;
+  logic [AGE_W-1:0]              backlog;
+  logic [AGE_W-1:0]              age;
+  logic [AGE_W-1:0]              lag;
+  logic [AGE_W-1:0]              bound;
+  logic [FILL_W-1:0]             bound_depth;
+  logic                          from_idle;
+  logic                          clean_start;
+  logic [PLANES-1:0]             valid_q;
+  logic [PLANES-1:0]             measure;
+  logic [PLANES-1:0]             raise;
+  logic [PLANES-1:0][AGE_W-1:0]  wait_limit;
+  logic [PLANES-1:0][FILL_W-1:0] deep_limit;
+  logic                          settling;
+
+  always_comb begin
+    for (int k = 0; k < PLANES; k++)
+      live_fill[k] = live[k] ? queue_fill[k] : '0;
+    upper_pair   = (live_fill[1] > live_fill[0]) ? live_fill[1] : live_fill[0];
+    lower_pair   = (live_fill[3] > live_fill[2]) ? live_fill[3] : live_fill[2];
+    four_deepest = (lower_pair > upper_pair) ? lower_pair : upper_pair;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      deepest <= '0;
+    else
+      deepest <= (live_fill[4] > four_deepest) ? live_fill[4] : four_deepest;
+  end
+
+  // A guess may be a late cell of an older group, so the group's age counts
+  // from its first head that is not a guess
+  assign anchored = |((present | ahead) & ~head_guess);
+
+  always_ff @(posedge clk) begin
+    if (rst_q || !running || restart)
+      anchor_age <= '0;
+    else if ((anchored || anchor_age != '0) && anchor_age != '1)
+      anchor_age <= anchor_age + 1'b1;
+  end
+
+  // Cells take four beats, so a queue of n entries holds a head at least
+  // 4 x (n - 1) cycles old. The count covers a group that finds the queues
+  // empty.
+  assign backlog     = (deepest == '0) ? '0 : AGE_W'({deepest - 1'b1, 2'b00});
+  assign age         = (backlog > anchor_age) ? backlog : anchor_age;
+  assign lag         = (age > LAG_MAX) ? LAG_MAX : age;
+  assign bound       = lag + FILL_TIME;
+  assign bound_depth = FILL_W'(bound[AGE_W-1:2]) + FILL_W'(|bound[1:0]) + 1'b1;
+
+  // A timer that started on empty queues with intact heads gives the lag
+  // itself. A timer restarted in a backlog can understate it, so it may only
+  // raise a bound, and one started by a failed, ahead or far head says
+  // nothing.
+  always_ff @(posedge clk) begin
+    if (rst_q || restart)
+      from_idle <= 1'b0;
+    else if (!running)
+      from_idle <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q || !running)
+      clean_start <= 1'b1;
+    else if (waited == '0)
+      clean_start <= ~|(has_head & ~good);
+  end
+
+  assign measure = good & ~valid_q & {PLANES{~from_idle | clean_start}};
+
+  always_comb begin
+    for (int k = 0; k < PLANES; k++)
+      raise[k] = from_idle | (bound > wait_limit[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q)
+      valid_q <= '0;
+    else
+      valid_q <= head_valid;
+  end
+
+  // The bound is the lag of the plane's intact cell behind its group's first
+  // head, plus the group fill time for the spread of a later group.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PLANES; k++) begin
+      if (rst_q || !plane_up[k]) begin
+        wait_limit[k] <= FILL_TIME;
+        deep_limit[k] <= FILL_W'(FILL_TIME[AGE_W-1:2]) + 1'b1;
+      end else if (measure[k] && raise[k]) begin
+        wait_limit[k] <= bound;
+        deep_limit[k] <= bound_depth;
+      end
+    end
+  end
+
+  // The queues still count the popped group for three cycles after a
+  // release, and a new expected sequence starts a new group.
+  assign settling = release_group | group_valid | high_due | set_expected | give_up | ~synced;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PLANES; k++) begin
+      if (rst_q || settling)
+        lag_expired[k] <= 1'b0;
+      else
+        lag_expired[k] <= (anchor_age >= wait_limit[k]) | (deepest >= deep_limit[k]);
+    end
   end
 
   // ==========================================================================

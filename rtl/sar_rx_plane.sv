@@ -14,6 +14,7 @@ module sar_rx_plane
   input  logic              phase,
   input  logic              plane_mask,
   input  logic              plane_down,
+  input  logic              plane_held,
   input  logic [SEQ_W-1:0]  expected_seq,
   input  logic              expected_valid,
 
@@ -29,6 +30,8 @@ module sar_rx_plane
   output logic [SEQ_W-1:0]  head_seq,
   output logic [FLOW_W-1:0] head_flow,
   output logic              head_erased,
+  output logic              head_guess,
+  output logic [SLOT_W:0]   queue_fill,
   input  logic              pop,
   input  logic              pop_read,
   input  logic              read_en,
@@ -259,17 +262,25 @@ module sar_rx_plane
   logic               take_head;
   logic               take_read;
   logic               empty_next;
+  logic               guess_push;
+  logic               same_label;
+  logic               next_label;
+  logic               follow;
+  logic               relabel_due;
+  logic               confirm_due;
+  logic               relabel;
 
   // A failed cell can't be trusted for its own sequence. It follows the
   // newest entry, or takes the aligner's expected group when the buffer is
   // empty, since a sequence register kept across a gap in the plane's
-  // traffic can lie far behind (found by the protocol model).
+  // traffic can lie far behind (found by the protocol model). On a marked
+  // plane it is discarded, unless the aligner holds its group for the plane.
   assign bad_seq       = (fill != '0) ? last_seq + 1'b1 : expected_seq;
   assign bad_seq_valid = (fill != '0) | expected_valid;
 
   assign cell_kept  = cell_done & ~mask & ~fill[SLOT_W];
   assign cell_good  = cell_kept & crc_ok;
-  assign cell_bad   = cell_kept & ~crc_ok & bad_seq_valid & ~plane_down;
+  assign cell_bad   = cell_kept & ~crc_ok & bad_seq_valid & (~plane_down | plane_held);
   assign push       = cell_good | cell_bad;
   assign push_entry = cell_good ? {rx_hdr[31:22], rx_hdr[21:16], 1'b0}
                                 : {bad_seq, rx_hdr[21:16], 1'b1};
@@ -315,11 +326,44 @@ module sar_rx_plane
       {head_seq, head_flow, head_erased} <= push_entry;
     else if (take_head)
       {head_seq, head_flow, head_erased} <= next_entry;
+    else if (relabel)
+      head_seq <= head_seq - 1'b1;
   end
 
   always_ff @(posedge clk)
     if (push)
       last_seq <= push_entry[ENTRY_W-1 -: SEQ_W];
+
+  assign queue_fill = fill;
+
+  // A failed cell that took the expected sequence may be a late cell of a
+  // group already released. The next intact cell tells: with the same
+  // sequence, the guess is moved one group back, so that the aligner drops
+  // it as stale. With the sequence after it, the guess was right.
+  assign guess_push = cell_bad & (fill == '0);
+  assign same_label = rx_hdr[31:22] == head_seq;
+  assign next_label = rx_hdr[31:22] == head_seq + 1'b1;
+  assign follow     = cell_good & head_guess & (fill == COUNT_W'(1)) & ~take_head;
+  assign relabel    = relabel_due & head_guess & ~take_head;
+
+  always_ff @(posedge clk) begin
+    if (rst_q || !plane_up) begin
+      relabel_due <= 1'b0;
+      confirm_due <= 1'b0;
+    end else begin
+      relabel_due <= follow & same_label;
+      confirm_due <= follow & next_label;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_q || !plane_up)
+      head_guess <= 1'b0;
+    else if (empty_next)
+      head_guess <= guess_push;
+    else if (take_head || relabel_due || confirm_due)
+      head_guess <= 1'b0;
+  end
 
   // ==========================================================================
   // Read port
