@@ -25,8 +25,11 @@ The pipeline model (``model/align_pipeline.m``) follows the aligner cycle by
 cycle. It holds the head of each header FIFO, the compare cycle, the registered
 decision, the pop and word-0 read in the next free read (phase 1) cycle, the
 word-1 read two cycles later, the stop input from the reassembly buffer, a
-two-cycle alignment timer, the down marks and the slot held by each plane for
-its read. It has only the stalls of the specification and the rules of section 3.
+two-cycle alignment timer, the down marks, the hold of a group for a doubtful
+plane, the guess flag with its move back or confirmation one cycle after the
+cell behind it, and the slot held by each plane for its read. The timer stands
+for the lag bound as well. It has only the stalls of the specification and the
+rules of section 3.
 
 Each cell carries a ghost tag, the place of its group in transmit order. The
 tag is not design state. It serves the checks of section 4 and the timing
@@ -51,7 +54,7 @@ Planes that agree to resynchronise     3               2               none
 Largest plane skew (groups)            32              2               1
 Alignment timeout                      192 cycles      event           2 cycles
 Link latency                           48 cycles       4 messages      none
-Faults per run                         any             2 or 3          3
+Faults per run                         any             2 or 3          2
 =====================================  ==============  ==============  ==============
 
 One plane at a time may be masked at each end, and one plane at a time may be
@@ -88,13 +91,16 @@ Header FIFO
 -----------
 
 6. A cell that fails its check is queued with the sequence of the newest entry
-   in its header FIFO plus one. If the FIFO is empty, the cell is discarded and
-   its credit returned. A register that keeps the previous sequence is not
-   enough, because the far end can mask the plane for any number of groups
-   without the receiver seeing it. The expected sequence is not enough either,
-   because the failed cell may be a late cell of a group already released. This
-   rule also discards a failed first cell after a reset, an outage or a mask
-   change.
+   in its header FIFO plus one. A register that keeps the previous sequence is
+   not enough, because the far end can mask the plane for any number of groups
+   without the receiver seeing it. If the FIFO is empty and the aligner is
+   synchronized, the cell takes the expected sequence as a guess. It is
+   discarded instead, with its credit returned, while the aligner is
+   unsynchronized, and while the plane is marked down unless the aligner
+   waits for that plane in the current group. A guess may be a late cell of a
+   group already released. When an intact cell with the same sequence is
+   queued right behind it, the guess is dropped. When the cell behind it
+   carries the next sequence, the guess becomes an ordinary failed cell.
 
 Aligner
 -------
@@ -105,9 +111,12 @@ Aligner
    least one plane holds a head at or ahead of the expected sequence. Without
    the second condition the expected sequence steps forward once per timeout
    until an old cell matches it.
-9. A down-marked plane with an empty FIFO counts as erased at once only when it
-   is the only erasure of the group, a masked plane or a plane whose link is
-   down included. Otherwise it waits like any empty plane.
+9. A down-marked plane with an empty FIFO and a guess are doubtful. A doubtful
+   plane counts as erased at once only when it is the only erasure or
+   doubtful plane of the group, a masked plane or a plane whose link is down
+   included. Otherwise it waits like any empty plane, until its lag bound
+   (rule 21) or the timeout. At the timeout a guess is erased as a failed
+   cell and is not marked down.
 10. The alignment timer runs while an unmasked plane with its link up holds any
     head, and after a stale head was dropped, until the next release. It starts
     on a head ahead of the expected sequence as well as on a present one.
@@ -145,12 +154,13 @@ Pipeline
 Timing stand-ins
 ----------------
 
-Time is not modelled, so two assumptions of the design appear as rules of the
-environment. They must hold in the design.
+Time is not modelled, so three assumptions of the design appear as rules of
+the environment. They must hold in the design.
 
 19. The alignment timeout fires only once no cell that the aligner waits for is
-    still in the fabric or owed by the transmitter. ALIGN_TIMEOUT must
-    therefore exceed the group fill time plus the largest plane skew.
+    still in the fabric or owed by the transmitter, the cell of a plane whose
+    head is a guess included. ALIGN_TIMEOUT must therefore exceed the group
+    fill time plus the largest plane skew.
 20. The transmitter never runs more groups ahead of the oldest cell still in the
     fabric or in a receive buffer than the stale window holds. In the design
     this bound comes from the plane skew (32 groups at 116 ns) against the stale
@@ -158,6 +168,12 @@ environment. They must hold in the design.
     can fall four groups behind the expected sequence, past the stale window.
     It then looks far, the timeout gives up the sequence, and the next late cell
     is delivered out of order.
+21. The lag bound of a doubtful plane, counted from the group's first head
+    that is not a guess, ends only once the plane's cell for the group is no
+    longer in the fabric or owed by the transmitter. The plane is then erased
+    for this group while the others are still waited for. In the design this
+    holds while the plane's cell comes within its lag bound L of the
+    interface specification (section "Release, Timeout and Down Marks").
 
 Choices made without a counterexample
 -------------------------------------
@@ -209,30 +225,37 @@ down, a cell from a transmitter seen as down, a credit above the slot count, or
 a link change seen twice. In the pipeline model, no deadlock means that a head
 held while stop is low gets a decision within the timeout plus one cycle, a
 decision reaches its read cycle within three cycles, and a flush completes
-within five cycles. Cover statements (18 in the message model, 7 in the
+within five cycles. Cover statements (24 in the message model, 12 in the
 pipeline model) show that each case of interest is reached, among them a
-rebuild from parity, a down plane erased at once, a far-head
-resynchronisation, a decision that waits for word 1 and a flush held back by a
-read. A cover that is not reached fails the run.
+rebuild from parity, a down plane erased at once, a doubtful plane erased at
+its lag bound, a guess dropped or confirmed by the cell behind it, a guess
+moved back under a pending pop, a far-head resynchronisation, a decision that
+waits for word 1 and a flush held back by a read. A cover that is not reached
+fails the run.
 
 Results
 =======
 
-The runs below were made on 4 threads with ``make model``. Every one passed and
-reached all its covers.
+The runs below were made on 3 threads with ``make model MODEL_THREADS=3``.
+Every one passed and reached all its covers.
 
 ==============  ======  ============  ============  =======
 Run             Faults  States        Rules fired   Seconds
 ==============  ======  ============  ============  =======
-link_live       2       559,365       2,214,268     41
-link_safety     3       6,558,029     31,143,503    120
-pipeline        3       1,942,875     46,655,558    120
+link_live       2       690,082       2,817,055     69
+link_safety     3       8,414,274     40,613,719    254
+pipeline        2       1,015,504     13,997,888    66
 ==============  ======  ============  ============  =======
 
 The run ``link_live`` adds the liveness check, which needs a second copy of
-each state once faults stop, so it is held to two faults. The previous-sequence
-counterexample of section 6 needs four faults. That run reached it after
-24,246,678 states in 462 seconds, which is outside the regular check.
+each state once faults stop, so it is held to two faults. The guess, the lag
+bound and the hold of a group doubled the pipeline model, whose three-fault
+run took 365 seconds, so the regular run is held to two faults. The
+previous-sequence counterexample of section 6 needs four faults. That run
+reached it after 24,246,678 states in 462 seconds, on the model before the
+guess, outside the regular check. Each rule variant of section 6 was run
+again on this revision and gave its counterexample, ``PREVIOUS_REGISTER``
+apart, which gave none within three faults and 300 seconds, as before.
 
 Counterexamples and Bench Tests
 ===============================
@@ -270,13 +293,16 @@ all twenty, since sign-off's bench takes no more than twelve runs.
      - Plane 0 goes down. The segmenter waits for a credit on it and stops.
      - ``case_failed_plane_transmits``
    * - ``CREDIT_PER_CELL``
-     - order
-     - Cell 1 of a group waits for a credit, the timeout releases the group
-       without it, the late cells are dropped as stale, the aligner gives up
-       its sequence and then delivers the late cell after a newer one.
+     - cell dropped while coming
+     - Cell 1 of a group waits for a credit, so no timing rule waits for it.
+       After a timeout has marked planes 1 and 2 down, their lag bounds erase
+       both in the next group, and cell 1, sent afterwards, is dropped on its
+       way. Before the lag bound the same variant broke the order: the late
+       cells were dropped as stale, the aligner gave up its sequence and
+       delivered a late cell after a newer one.
      - ``case_credit_wait_whole_group``
    * - ``OPEN_GROUP_WAITS``
-     - order
+     - cell dropped while coming
      - The same trace with the group left open by an idle mapper.
      - ``case_sparse_traffic``
    * - ``DOWN_ALWAYS_ERASED``
@@ -329,11 +355,23 @@ all twenty, since sign-off's bench takes no more than twelve runs.
      - ``case_down_plane_beside_mask``
    * - ``FAILED_TAKES_EXPECTED``
      - cell dropped while coming
-     - Plane 2 is masked while its cell of group A is in flight, and unmasked
-       once A is released. The late cell fails its check, is labelled with the
-       expected sequence B, and erases plane 2 for B while its good cell of B is
-       on its way. This needs three faults.
+     - A guess counts as an ordinary failed cell. Plane 2 is masked while its
+       cell of group A is in flight, and unmasked once A is released. The late
+       cell fails its check, is labelled with the expected sequence B, and
+       erases plane 2 for B while its good cell of B is on its way. This needs
+       three faults.
      - ``case_failed_late_cell``
+   * - ``GUESS_NOT_MOVED``
+     - cell dropped while coming
+     - The same trace with a guess that waits beside the other erasure but is
+       never dropped for the intact cell of B behind it. The timeout erases
+       both.
+     - ``case_failed_late_cell``
+   * - ``GUESS_ALWAYS_ERASED``
+     - cell dropped while coming
+     - A guess is erased at once beside a masked plane while the plane's cell
+       of the group is on its way.
+     - none, the testbench reaches the guess only beside an empty plane
    * - ``COMPARE_WHILE_PENDING``
      - pop of an empty FIFO
      - The compare after a decision sees the used heads as stale and drops them,
@@ -398,6 +436,11 @@ The models leave out the following, which the testbench must cover:
   register-domain reset;
 * sequences of more than three faults, more than one masked plane at each end,
   and more than one plane outage at a time;
+* the lag bound itself, its measurement and the group age, which rule 21
+  replaces by an event, and in the message model the hold of a group, which
+  changes only whether a lone doubtful plane is waited for or rebuilt;
+* in the pipeline model, sequences of three faults, which took 4,040,067
+  states and 365 seconds on 3 threads and passed, outside the regular check;
 * in the pipeline model, resynchronisation, far heads, sequence wrap and the
   receive mask, since a link-down flush stands for both flushes, and cells may
   arrive on every write cycle, faster than the real rate.
@@ -420,34 +463,52 @@ log of the run.
 Differences from the RTL
 ========================
 
-The RTL follows the rules of section 3 except those listed below. The runs
-of ``make traces`` on the RTL of this revision give the result of each trace.
-Seventeen runs pass. Two rules were taken into the RTL after their runs
-deadlocked on the RTL of 2b34728: the timer now runs on any live head and, at
-a timeout with only far heads, drops them and gives up the sequence (rules 10
-and 11, ``case_far_heads_after_skip``), and resynchronisation takes the oldest
-head at the timeout (rule 12, ``case_resync_one_plane``).
+The RTL follows the rules of section 3 except those listed below. All twenty
+runs of ``make traces`` pass on the RTL of this revision. Two rules were taken
+into the RTL after their runs deadlocked on the RTL of 2b34728: the timer now
+runs on any live head and, at a timeout with only far heads, drops them and
+gives up the sequence (rules 10 and 11, ``case_far_heads_after_skip``), and
+resynchronisation takes the oldest head at the timeout (rule 12,
+``case_resync_one_plane``).
 
-The differences that remain are open, each a weakness of the design, and their
-runs fail:
+Rules 6 and 9 were then taken into the RTL, with the lag bound of rule 21 as
+the interface specification gives it (section "Release, Timeout and Down
+Marks"). ``case_down_plane_wait``, ``case_down_plane_beside_mask`` and
+``case_failed_late_cell``, which lost a cell still in flight on the RTL of
+2b7a6e3, now pass, and the twelve testbench runs keep their figures. The
+attempts on the way are listed below.
 
-* A failed cell that finds its queue empty takes the expected sequence E in the
-  RTL, where rule 6 discards it. The RTL's choice avoids a full alignment
-  timeout after each broken cell on the latest plane (the ``check_errors``
-  run measures that transit). ``case_failed_late_cell`` fails: a late failed
-  cell just after a receive unmask erases its plane for group E, and a cell is
-  lost when another plane is erased in the same group.
-* A down-marked plane counts as erased at once beside a masked or link-down
-  plane, and beside a second down-marked plane, where rule 9 makes it wait.
-  ``case_down_plane_beside_mask`` and ``case_down_plane_wait`` fail: cells
-  still in flight on the down-marked planes are lost. Rule 9 was tried in the
-  RTL. ``case_down_plane_beside_mask`` then passed, and
-  ``case_down_plane_wait`` failed on its erasure counters instead of a lost
-  cell, but a plane masked only at the far end cost a full timeout on every
-  group (``case_resync_one_plane`` delivered 5 cells in 1,000 cycles), so the
-  change was not kept.
+* Rule 9 alone, with the full timeout as the wait. ``case_resync_one_plane``
+  delivered 5 cells in 1,000 cycles, since a plane masked only at the far end
+  cost a timeout on every group.
+* A lag bound measured from the timer whenever an intact head became present,
+  with a lone doubtful plane erased at once. ``silent_plane`` ran at 416
+  cells per 1,000 cycles at ALIGN_TIMEOUT 72, because lags measured in a
+  backlog grew the bounds to 108 to 140 cycles. ``case_down_plane_wait``
+  failed on its counters (ERASED2 7 against 4, REBUILT 3 against 0), because
+  plane 2, one cycle behind plane 1, was erased and rebuilt once plane 1 had
+  arrived. The hold of a group answers the second fault, and a lag taken only
+  on an empty queue the first.
+* Every down-marked plane waiting for its bound, alone as well.
+  ``case_failed_plane_transmits`` ran at 906 cells per 1,000 cycles with one
+  plane masked at the transmitter.
+* A plane erased at once after one lapsed wait without a cell, proposed in the
+  review to keep full rate at a long credit round trip. The message model with
+  three faults lost a cell still on its way after such a plane resumed beside
+  another erasure, so the rule was not kept, and the specification states
+  the full-rate condition instead.
 
-The RTL flushes a plane at once on link-down or mask, where rule 17 waits for a
-pending pop and read. ``case_link_down_during_read`` passes over 80 attempts
-with the link falling 0 to 15 cycles after a group's last beat, so the stale
-read that the pipeline model shows was not seen at the ports.
+The differences that remain are listed below.
+
+* The message model drops a guess at once when the intact cell with its
+  sequence is queued behind it. The RTL moves the guess one group back one
+  cycle after that cell is stored, and the aligner drops it as stale. The
+  pipeline model follows the RTL, including a move under a pending pop.
+* Rule 21 holds in the RTL only while a doubtful plane's cell comes within
+  its lag bound. A plane whose skew has grown by more than the spread its
+  measured group lacked, or that was never measured on a lone group, can be
+  erased before its cell, and beside another erasure its data cell is lost.
+* The RTL flushes a plane at once on link-down or mask, where rule 17 waits
+  for a pending pop and read. ``case_link_down_during_read`` passes over 80
+  attempts with the link falling 0 to 15 cycles after a group's last beat, so
+  the stale read that the pipeline model shows was not seen at the ports.

@@ -12,7 +12,7 @@ const
   AHEAD_LAST    : 1;
   LAG_LIMIT     : 1;
   TIMEOUT       : 2;
-  FAULT_LIMIT   : 3;
+  FAULT_LIMIT   : 2;
 
   -- Rule variants. Each one other than 0 brings back a counterexample.
   AS_SPECIFIED          : 0;
@@ -52,7 +52,7 @@ type
     flush      : boolean;
   end;
 
-  status_t : enum { WAITING, PRESENT, CHECK_FAILED, AHEAD, STALE, DOWN_MARKED,
+  status_t : enum { WAITING, PRESENT, CHECK_FAILED, GUESSED, AHEAD, STALE, DOWN_MARKED,
                     LINK_DOWN_ERASED };
 
   status_array_t : array [plane_t] of status_t;
@@ -65,8 +65,15 @@ var
   phase : boolean;
   plane : array [plane_t] of plane_state_t;
 
+  -- a failed head that took the expected sequence, and its move back or
+  -- confirmation, due after the intact cell behind it
+  guess        : array [plane_t] of boolean;
+  move_due     : array [plane_t] of boolean;
+  confirm_due  : array [plane_t] of boolean;
+
   -- aligner registers
   down         : array [plane_t] of boolean;
+  holding      : boolean;
   timer        : 0..TIMEOUT;
   decided      : boolean;
   pop_mask     : array [plane_t] of boolean;
@@ -77,6 +84,7 @@ var
 
   -- ghosts
   after_stop   : 0..2;
+  moved        : array [plane_t] of boolean;
   wait_age     : 0..TIMEOUT+1;
   pending_age  : 0..3;
   flush_age    : array [plane_t] of 0..5;
@@ -130,12 +138,16 @@ begin
   end;
   plane[p].count := plane[p].count - 1;
   undefine plane[p].entry[plane[p].count];
+  guess[p] := false;
+  moved[p] := false;
 end;
 
 procedure flush(p : plane_t);
 begin
   plane[p].count := 0;
   undefine plane[p].entry;
+  guess[p] := false;
+  moved[p] := false;
   if VARIANT = FLUSH_AT_ONCE then
     plane[p].latched := false;
     plane[p].held := false;
@@ -160,33 +172,41 @@ begin
     return STALE;
   end;
   if plane[p].entry[0].seq = 0 then
-    return plane[p].entry[0].erased ? CHECK_FAILED : PRESENT;
+    if plane[p].entry[0].erased then
+      return guess[p] ? GUESSED : CHECK_FAILED;
+    end;
+    return PRESENT;
   end;
   return AHEAD;
 end;
 
+-- A down-marked plane without a head and a guess are doubtful. Alone and
+-- before the group is held, a doubtful plane counts as erased. Otherwise it
+-- waits for the timer, which stands for the lag bound as well.
 function statuses() : status_array_t;
 var
   result : status_array_t;
   hard   : 0..PLANES;
-  downs  : 0..PLANES;
+  doubts : 0..PLANES;
 begin
   hard := 0;
-  downs := 0;
+  doubts := 0;
   for p : plane_t do
     result[p] := raw_status(p);
     if result[p] = CHECK_FAILED | result[p] = AHEAD | result[p] = LINK_DOWN_ERASED then
       hard := hard + 1;
     end;
-    if result[p] = DOWN_MARKED then
-      downs := downs + 1;
+    if result[p] = DOWN_MARKED | result[p] = GUESSED then
+      doubts := doubts + 1;
     end;
   end;
-  if !(hard = 0 & downs = 1) then
-    for p : plane_t do
-      if result[p] = DOWN_MARKED then
-        result[p] := WAITING;
+  for p : plane_t do
+    if hard = 0 & doubts = 1 & !holding then
+      if result[p] = GUESSED then
+        result[p] := CHECK_FAILED;
       end;
+    elsif result[p] = DOWN_MARKED then
+      result[p] := WAITING;
     end;
   end;
   return result;
@@ -284,7 +304,7 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
         for p : plane_t do
           if pop_mask[p] then
             if plane[p].count > 0 then
-              if plane[p].entry[0].seq != -1 then
+              if plane[p].entry[0].seq != -1 & !(moved[p] & plane[p].entry[0].seq = -2) then
                 error "pop removes an entry the decision did not use";
               end;
             end;
@@ -307,7 +327,9 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
 
     -- compare, stalled while a decision waits for its read slot
     if compare then
-      held := exists p : plane_t do s[p] = PRESENT | s[p] = CHECK_FAILED | s[p] = AHEAD end;
+      held := exists p : plane_t do
+                s[p] = PRESENT | s[p] = CHECK_FAILED | s[p] = GUESSED | s[p] = AHEAD
+              end;
       if exists p : plane_t do s[p] = STALE end then
         progress := true;
         cover "stale head dropped while a slot is read" exists p : plane_t do plane[p].latched end;
@@ -317,8 +339,14 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
           end;
         end;
       elsif held & !stop then
-        release := forall p : plane_t do s[p] != WAITING end;
+        release := forall p : plane_t do s[p] != WAITING & s[p] != GUESSED end;
         expire := timer = TIMEOUT;
+        if !release & !expire &
+           exists p : plane_t do
+             s[p] = GUESSED | (s[p] = WAITING & raw_status(p) = DOWN_MARKED)
+           end then
+          holding := true;
+        end;
         if release | expire then
           if decided then
             error "second decision while one is pending";
@@ -326,10 +354,12 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
           cover "timeout decision" expire & !release;
           cover "down plane erased at once" exists p : plane_t do s[p] = DOWN_MARKED end;
           cover "failed cell popped without a read" exists p : plane_t do s[p] = CHECK_FAILED end;
+          cover "guess erased by the timer" exists p : plane_t do s[p] = GUESSED end;
           decided := true;
           progress := true;
+          holding := false;
           for p : plane_t do
-            pop_mask[p] := s[p] = PRESENT | s[p] = CHECK_FAILED;
+            pop_mask[p] := s[p] = PRESENT | s[p] = CHECK_FAILED | s[p] = GUESSED;
             read_mask[p] := s[p] = PRESENT;
             if s[p] = WAITING | (expire & s[p] = DOWN_MARKED) then
               down[p] := true;
@@ -342,7 +372,25 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
         end;
       elsif !held then
         timer := 0;
+        holding := false;
       end;
+    end;
+
+    -- a guess due to move back, unless popped in this cycle, or confirmed
+    for p : plane_t do
+      if confirm_due[p] & guess[p] & !popped[p] then
+        cover "guess confirmed by the next cell" true;
+        guess[p] := false;
+      end;
+      confirm_due[p] := false;
+      if move_due[p] & guess[p] & !popped[p] then
+        cover "guess moved back" true;
+        cover "guess moved back under a pending pop" decided & pop_mask[p];
+        plane[p].entry[0].seq := plane[p].entry[0].seq - 1;
+        guess[p] := false;
+        moved[p] := true;
+      end;
+      move_due[p] := false;
     end;
 
     -- cell arrivals
@@ -351,9 +399,20 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
          plane[p].stream <= AHEAD_LAST &
          (arrival[p] = LOST | (credit[p] & free_slots(p) > 0)) then
         if arrival[p] = INTACT then
+          move_due[p] := guess[p] & plane[p].count = 1 & !popped[p] &
+                         plane[p].entry[0].seq = plane[p].stream;
+          confirm_due[p] := guess[p] & plane[p].count = 1 & !popped[p] &
+                            plane[p].entry[0].seq + 1 = plane[p].stream;
           push(p, plane[p].stream, false);
         elsif arrival[p] = FAILED & plane[p].count > 0 then
           push(p, plane[p].entry[plane[p].count - 1].seq + 1, true);
+        elsif arrival[p] = FAILED & !down[p] then
+          push(p, 0, true);
+          guess[p] := true;
+        elsif arrival[p] = FAILED & holding then
+          cover "failed cell taken by a held plane" true;
+          push(p, 0, true);
+          guess[p] := true;
         end;
         plane[p].stream := plane[p].stream + 1;
       end;
@@ -364,6 +423,8 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
       if plane[event - 1].link_up then
         plane[event - 1].link_up := false;
         plane[event - 1].flush := true;
+        move_due[event - 1] := false;
+        confirm_due[event - 1] := false;
         down[event - 1] := false;
       else
         plane[event - 1].link_up := true;
@@ -382,7 +443,9 @@ ruleset a0 : arrival_t; a1 : arrival_t; a2 : arrival_t; stop_in : boolean;
 
     -- bounded waits stand in for the absence of deadlock
     if progress | stop | decided |
-       !(exists p : plane_t do s[p] = PRESENT | s[p] = CHECK_FAILED | s[p] = AHEAD end) then
+       !(exists p : plane_t do
+           s[p] = PRESENT | s[p] = CHECK_FAILED | s[p] = GUESSED | s[p] = AHEAD
+         end) then
       wait_age := 0;
     elsif wait_age = TIMEOUT + 1 then
       error "head held with no decision past the timeout";
@@ -425,6 +488,7 @@ begin
   decided := false;
   word1_next := false;
   stop := false;
+  holding := false;
   after_stop := 0;
   wait_age := 0;
   pending_age := 0;
@@ -436,6 +500,10 @@ begin
     plane[p].link_up := true;
     plane[p].flush := false;
     down[p] := false;
+    guess[p] := false;
+    move_due[p] := false;
+    confirm_due[p] := false;
+    moved[p] := false;
     pop_mask[p] := false;
     read_mask[p] := false;
     read1_mask[p] := false;

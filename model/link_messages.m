@@ -39,6 +39,8 @@ const
   AGREEMENT_ONLY        : 14;
   DOWN_BESIDE_MASKED    : 15;
   FAILED_TAKES_EXPECTED : 16;
+  GUESS_NOT_MOVED       : 17;
+  GUESS_ALWAYS_ERASED   : 18;
   VARIANT               : 0;
 
 -- ==========================================================================
@@ -77,7 +79,7 @@ type
     entry : array [0..SLOTS-1] of entry_t;
   end;
 
-  status_t : enum { WAITING, PRESENT, CHECK_FAILED, AHEAD, FAR, DOWN_MARKED,
+  status_t : enum { WAITING, PRESENT, CHECK_FAILED, GUESSED, AHEAD, FAR, DOWN_MARKED,
                     MASKED, LINK_DOWN_ERASED, TIMED_OUT };
 
   status_array_t : array [plane_t] of status_t;
@@ -107,6 +109,7 @@ var
   rx_reset   : boolean;
   rx_peer_up : array [plane_t] of boolean;
   fifo       : array [plane_t] of fifo_t;
+  guess      : array [plane_t] of boolean;
   rx_mask    : select_t;
   prev_seq   : array [plane_t] of seq_t;
 
@@ -114,6 +117,7 @@ var
   synced     : boolean;
   expected   : seq_t;
   down       : array [plane_t] of boolean;
+  lag_expired : array [plane_t] of boolean;
   stale_seen : boolean;
 
   -- ghost, position of the last cell delivered from group serial 0
@@ -213,6 +217,17 @@ begin
   end;
 end;
 
+-- The lag bounds count from the group's first head, so they start again
+-- once no live plane holds a head.
+procedure restart_lag();
+begin
+  if !exists q : plane_t do rx_mask != q & rx_peer_up[q] & fifo[q].count > 0 end then
+    for q : plane_t do
+      lag_expired[q] := false;
+    end;
+  end;
+end;
+
 procedure pop_head(p : plane_t);
 begin
   for i : 0..SLOTS-2 do
@@ -222,7 +237,9 @@ begin
   end;
   fifo[p].count := fifo[p].count - 1;
   undefine fifo[p].entry[fifo[p].count];
+  guess[p] := false;
   return_credit(p);
+  restart_lag();
 end;
 
 procedure flush_fifo(p : plane_t);
@@ -234,7 +251,9 @@ begin
   end;
   fifo[p].count := 0;
   undefine fifo[p].entry;
+  guess[p] := false;
   undefine prev_seq[p];
+  restart_lag();
 end;
 
 procedure push_entry(p : plane_t; seq : seq_t; erased : boolean; serial : serial_t);
@@ -395,9 +414,13 @@ begin
   return cell_in_flight(p, seq);
 end;
 
--- a cell sent no later than the given group is still in the fabric
+-- a cell sent no later than the given group is still in the fabric, or
+-- owed by the transmitter with its credit reserved
 function older_in_flight(serial : serial_t) : boolean;
 begin
+  if tx_open & tx_serial <= serial & exists p : plane_t do tx_reserved[p] end then
+    return true;
+  end;
   for p : plane_t do
     for i : 0..CHANNEL_DEPTH-1 do
       if i < forward[p].count then
@@ -438,7 +461,10 @@ begin
   end;
   d := distance(fifo[p].entry[0].seq);
   if d = 0 then
-    return fifo[p].entry[0].erased ? CHECK_FAILED : PRESENT;
+    if fifo[p].entry[0].erased then
+      return guess[p] ? GUESSED : CHECK_FAILED;
+    end;
+    return PRESENT;
   end;
   if d <= AHEAD_LAST then
     return AHEAD;
@@ -451,31 +477,39 @@ begin
   return WAITING;
 end;
 
--- A down-marked plane counts as erased only when nothing else is erased.
--- Otherwise it waits like an empty plane.
+-- A down-marked plane without a head and a failed head that took the
+-- expected sequence are doubtful. Either counts as erased at once only when
+-- nothing else is erased or doubtful, or once its lag bound has expired.
+-- Otherwise a down-marked plane waits like an empty plane, and a guess
+-- holds the group.
 function statuses() : status_array_t;
 var
   result : status_array_t;
   hard   : 0..PLANES;
-  downs  : 0..PLANES;
+  doubts : 0..PLANES;
 begin
   hard := 0;
-  downs := 0;
+  doubts := 0;
   for p : plane_t do
     result[p] := raw_status(p);
+    if result[p] = GUESSED & VARIANT = GUESS_ALWAYS_ERASED then
+      result[p] := CHECK_FAILED;
+    end;
     if result[p] = CHECK_FAILED | result[p] = AHEAD |
        ((result[p] = MASKED | result[p] = LINK_DOWN_ERASED) & VARIANT != DOWN_BESIDE_MASKED) then
       hard := hard + 1;
     end;
-    if result[p] = DOWN_MARKED then
-      downs := downs + 1;
+    if result[p] = DOWN_MARKED | result[p] = GUESSED then
+      doubts := doubts + 1;
     end;
   end;
-  if !(VARIANT = DOWN_ALWAYS_ERASED | (hard = 0 & downs = 1)) then
-    for p : plane_t do
-      if result[p] = DOWN_MARKED then
+  for p : plane_t do
+    if !(hard = 0 & doubts = 1) & !lag_expired[p] then
+      if result[p] = DOWN_MARKED & VARIANT != DOWN_ALWAYS_ERASED then
         result[p] := WAITING;
       end;
+    elsif result[p] = GUESSED then
+      result[p] := CHECK_FAILED;
     end;
   end;
   return result;
@@ -486,14 +520,27 @@ begin
   return exists p : plane_t do s[p] = wanted end;
 end;
 
-function has_head(s : status_array_t) : boolean;
+-- a head that is not a guess, from which the lag bounds count
+function anchored(s : status_array_t) : boolean;
 begin
   return any_status(s, PRESENT) | any_status(s, CHECK_FAILED) | any_status(s, AHEAD);
 end;
 
+-- a doubtful plane that the group waits for
+function held_doubtful(s : status_array_t; p : plane_t) : boolean;
+begin
+  return s[p] = GUESSED | (s[p] = WAITING & down[p] & fifo[p].count = 0);
+end;
+
+function has_head(s : status_array_t) : boolean;
+begin
+  return any_status(s, PRESENT) | any_status(s, CHECK_FAILED) | any_status(s, GUESSED) |
+         any_status(s, AHEAD);
+end;
+
 function blocking(s : status_array_t; p : plane_t) : boolean;
 begin
-  return s[p] = WAITING | s[p] = FAR;
+  return s[p] = WAITING | s[p] = FAR | s[p] = GUESSED;
 end;
 
 -- every cell that the timeout erases, a counted down plane included
@@ -509,11 +556,19 @@ begin
   end;
 end;
 
+procedure clear_lag_expired();
+begin
+  for p : plane_t do
+    lag_expired[p] := false;
+  end;
+end;
+
 procedure unsync();
 begin
   synced := false;
   undefine expected;
   stale_seen := false;
+  clear_lag_expired();
   for p : plane_t do
     down[p] := false;
   end;
@@ -524,6 +579,7 @@ begin
   synced := true;
   expected := s;
   stale_seen := false;
+  clear_lag_expired();
   for p : plane_t do
     down[p] := false;
   end;
@@ -576,6 +632,7 @@ begin
   cover "data cell dropped with two erasures" erasures >= 2 & delivers;
   cover "down plane erased at once" exists p : plane_t do cause[p] = DOWN_MARKED end;
   cover "failed cell erased" exists p : plane_t do cause[p] = CHECK_FAILED end;
+  cover "doubtful plane erased at its lag bound" exists p : plane_t do lag_expired[p] end;
   cover "ahead plane erased" exists p : plane_t do cause[p] = AHEAD end;
 
   -- data is lost only when no erased cell could still have come
@@ -597,6 +654,7 @@ begin
   end;
   expected := (expected + 1) % SEQ_MOD;
   stale_seen := false;
+  clear_lag_expired();
   if delivers then
     shift_serial(serial);
   end;
@@ -718,8 +776,10 @@ begin
 end;
 
 -- A failed cell takes the sequence after the newest entry, because its own
--- header can't be trusted. With an empty buffer nothing tells which group it
--- belongs to, not even the expected sequence, so the cell is discarded.
+-- header can't be trusted. With an empty buffer it takes the expected
+-- sequence as a guess, since it may be a late cell of a group already
+-- released. An intact cell with the same sequence right behind the guess
+-- shows that, and the guess is dropped.
 procedure accept_cell(p : plane_t; seq : seq_t; serial : serial_t; fault : 0..3;
                       junk : seq_t);
 begin
@@ -738,8 +798,14 @@ begin
       else
         push_entry(p, (prev_seq[p] + 1) % SEQ_MOD, true, serial);
       end;
-    elsif fifo[p].count = 0 & synced & !down[p] & VARIANT = FAILED_TAKES_EXPECTED then
+    elsif fifo[p].count = 0 & synced & down[p] & held_doubtful(statuses(), p) then
+      cover "failed cell taken by a held plane" true;
       push_entry(p, expected, true, serial);
+      guess[p] := true;
+    elsif fifo[p].count = 0 & synced & !down[p] then
+      cover "failed first cell takes the expected sequence" true;
+      push_entry(p, expected, true, serial);
+      guess[p] := VARIANT != FAILED_TAKES_EXPECTED;
     elsif fifo[p].count = 0 then
       cover "failed first cell discarded" true;
       return_credit(p);
@@ -748,6 +814,13 @@ begin
       push_entry(p, (fifo[p].entry[fifo[p].count - 1].seq + 1) % SEQ_MOD, true, serial);
     end;
   elsif fault = 0 then
+    if guess[p] & fifo[p].count = 1 & fifo[p].entry[0].seq = seq & VARIANT != GUESS_NOT_MOVED then
+      cover "guess dropped for the intact cell behind it" true;
+      pop_head(p);
+    elsif guess[p] & fifo[p].count = 1 & (fifo[p].entry[0].seq + 1) % SEQ_MOD = seq then
+      cover "guess confirmed by the next cell" true;
+      guess[p] := false;
+    end;
     push_entry(p, seq, false, serial);
   end;
 end;
@@ -831,7 +904,9 @@ rule "align timeout"
   (any_held() | stale_seen) &
   (VARIANT = TIMER_KEEPS_SEQUENCE -> has_head(statuses())) &
   (exists p : plane_t do blocking(statuses(), p) end | !has_head(statuses())) &
-  (forall p : plane_t do missing(statuses(), p) -> !cell_in_flight(p, expected) end) &
+  (forall p : plane_t do
+     (missing(statuses(), p) | guess[p]) -> !cell_in_flight(p, expected)
+   end) &
   (has_head(statuses()) | VARIANT = TIMEOUT_WALKS | !older_in_flight(0))
 ==>
 var
@@ -840,7 +915,10 @@ var
 begin
   s := statuses();
   for p : plane_t do
-    late[p] := missing(s, p);
+    late[p] := missing(s, p) & s[p] != GUESSED;
+    if s[p] = GUESSED then
+      s[p] := CHECK_FAILED;
+    end;
   end;
   cover "down plane waited for the timeout" exists p : plane_t do down[p] & late[p] end;
   cover "far head dropped" any_status(s, FAR);
@@ -861,6 +939,22 @@ begin
     end;
   end;
   rebase();
+end;
+
+-- The lag bound of a doubtful plane stands for a wait, counted from the
+-- group's first head that is not a guess, that ends only once its cell for
+-- the group has left the fabric. The plane then counts as erased for this
+-- group while the others are still waited for.
+ruleset p : plane_t do
+  rule "align lag bound"
+    !rx_reset & synced & !any_stale() & !lag_expired[p] &
+    held_doubtful(statuses(), p) & anchored(statuses()) &
+    !cell_in_flight(p, expected)
+  ==>
+  begin
+    cover "doubtful plane waited for beside another erasure" true;
+    lag_expired[p] := true;
+  end;
 end;
 
 ruleset p : plane_t do
@@ -1121,7 +1215,9 @@ begin
     clear_channel(backward[p]);
     rx_peer_up[p] := true;
     fifo[p].count := 0;
+    guess[p] := false;
     down[p] := false;
+    lag_expired[p] := false;
     undefine prev_seq[p];
   end;
 end;
