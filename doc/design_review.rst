@@ -198,3 +198,106 @@ same form.
      - A failed cell on an empty queue takes the expected sequence.
      - protocol model
      - see the protocol model
+
+Aligner Rule Review
+===================
+
+Three protocol-model traces lost a cell still in flight on the RTL of
+2b7a6e3 (``case_down_plane_wait``, ``case_down_plane_beside_mask`` and
+``case_failed_late_cell``). The aligner rule for doubtful planes and guessed
+failed cells that replaced it (interface specification, sections "Failed
+Cells" and "Release, Timeout and Down Marks") changes the architecture, so it
+was reviewed in the same way, against the specification and a written change
+alone. The table below lists each finding with its failing case, severity, fix
+and cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - Status
+   * - AR-1
+     - Plane 4 is masked at the far end and plane 0's link is down, with
+       S = 0 and R = 100 cycles. Each group waits the silent plane's lag bound
+       of 28 cycles, each slot is held that much longer, and the far ``cin``
+       falls to about 900 cells per 1000 cycles.
+     - Serious
+     - None in the logic. The specification states the full-rate condition
+       S + R + 12 + L <= 128 for a doubtful plane beside a lasting erasure.
+       A bit that erased such a plane at once after one lapsed wait was
+       tried, and the message model then lost a cell still on its way when
+       the plane resumed beside another erasure, so it was not kept.
+     - case_resync_one_plane, protocol model
+     - open, full rate at the testbench's round trip only; R = 100 not run
+   * - AR-2
+     - A guess starts the timer 130 cycles before its group arrives, the other
+       planes measure a lag of 127 and a bound of 155 cycles, which a
+       32-entry queue can't show. A silent plane beside a lasting erasure then
+       lets one group leave every 157 cycles.
+     - Serious
+     - The measured lag is limited to 96 cycles, so the bound is at most 124
+       cycles and its queue depth at most 32. The group age counts from the
+       first head that is not a guess, and no lag is measured when the count
+       started on a failed, ahead or far head.
+     - case_failed_late_cell, protocol model rule 21
+     - passes
+   * - AR-3
+     - Plane 1 is 38 cycles late. A burst at 33% load measures its lag as 12
+       cycles (bound 40, true lag 39) because the timer restarts at each
+       release. After a timeout and a mask on plane 2, a lone group erases
+       plane 1 four cycles before its cell and loses two data cells.
+     - Serious
+     - A measurement in a backlog only raises the bound. Only a count that
+       started on empty queues with intact heads lowers it. A plane never
+       measured on a lone group keeps an understated bound, which the
+       specification states.
+     - case_down_plane_wait, case_down_plane_beside_mask
+     - fixed for a measured plane, the burst case not run
+   * - AR-4
+     - The rule read either way on whether an empty plane that is not marked
+       keeps a lone doubtful plane waiting. Read the second way, every lone
+       group with a silent plane or a broken cell waits about 28 cycles.
+     - Minor
+     - The specification says that such a plane does not count as another
+       erasure. The RTL already followed that reading.
+     - check_errors, case_failed_late_cell
+     - passes, lone broken group 44 cycles
+   * - AR-5
+     - A held group waits for marked plane 1, whose cell arrives and fails. It
+       is discarded, and the group waits up to the bound for nothing.
+     - Minor
+     - While the group is held, a failed cell on the plane is kept as a guess,
+       so that the next cell settles it. A firm erasure, as first proposed,
+       lost a cell in the message model when the failed cell was a late cell
+       of an older group.
+     - protocol model
+     - model passes, no testbench run reaches it
+   * - AR-6
+     - A correct guess beside a masked plane waits for its bound although the
+       plane's next intact cell carries the following sequence.
+     - Minor
+     - That cell confirms the guess, which then counts as a failed cell.
+     - protocol model
+     - model passes, no testbench run reaches it
+   * - AR-7
+     - A held group is abandoned when far heads move E, and the next group
+       starts held.
+     - Minor
+     - The hold and the lag flags are cleared whenever E is loaded other than
+       by a release, and while the aligner is unsynchronized.
+     - case_far_heads_after_skip, resync
+     - passes
+
+Sign-off's function checks (``--only lock,design,bench,mutants,coverage``) on
+this RTL passed. Coverage is 770 of 772 lines and 299 of 300 branches, down
+from 100%: the move of a guess back one group (``sar_rx_plane``) is reached
+only by ``case_failed_late_cell``, which is a trace run and not one of the
+twelve bench runs. The mutants caught are 29 of 30 in all (the survivor in the
+oldest-head search, as before) and 19 of 20 in the control draw, where a
+mutant of the guess clear in ``sar_rx_plane`` survives. Neither gap is closed
+by a bench change in this revision.
