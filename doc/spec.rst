@@ -92,8 +92,11 @@ Flat netlist                                                     20,316    68,25
 
 The aligner rule for doubtful planes, added after run R7, adds 91 flops to
 ``sar_align`` (lag bounds, queue depth, group age and hold) and 3 to each
-``sar_rx_plane`` (guess and its settling). These are counted from the RTL;
-the netlist of the final run measures them.
+``sar_rx_plane`` (guess and its settling). Synthesis of that RTL alone gave
+69,163 cells and 20,422 registers, against 68,263 and 20,316 for the RTL of
+2b7a6e3. Timed without wires at the slow corner, the paths into the expected
+sequence and the pops kept their slack (121 and 127 ps, against 95 and 92 ps
+before), so the new state adds no logic to the compare.
 
 Transmit planes 0 to 3 have 1,284 or 1,285 flops and 3,326 to 3,434 cells
 each, and plane 4 has 1,803 flops and 5,367 cells. Each receive plane has
