@@ -3,12 +3,14 @@
 # ----------------------------------------------------------------------------
 
 # A round in mode func takes the flow's constraints and trims the SRAM
-# clocks too. A round in mode shift takes the shift constraints as signed
+# clocks too. The last round, close, takes the flow's constraints again
+# and repairs what the two before left. A round in mode shift takes the
+# shift constraints as signed
 # off, which time the paths between the two domains that func leaves out.
 set mode $::env(ECO_MODE)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-if {$mode eq "func"} {
+if {$mode ne "shift"} {
   load_design 5_route.odb 5_route.sdc
 } else {
   load_design 5_route.odb eco_empty.sdc
@@ -268,24 +270,33 @@ if {$mode eq "shift"} {
 # Setup, hold and slew
 # ==========================================================================
 
-# Setup misses that only the extracted wires show, mostly long SRAM output
-# wires to the rebuild. They are repaired before hold, so that no hold
-# buffer lands on a path that the setup repair then changes.
 # The repairs keep to the layout's cells, except that hold repair may use
 # the delay cells, which the platform bars only through its pattern for
 # weak cells. They give a hold path more delay per area than a buffer.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
-if {$mode eq "func"} {
+# Setup misses that only the extracted wires show, mostly long SRAM output
+# wires to the rebuild, are repaired before hold, so that no hold buffer
+# lands on a path that the setup repair then changes. Hold buffers on long
+# wires can break the slew limit, which the extracted wires show and the
+# estimates did not, so slew comes last.
+#
+# The slew repair of the first two rounds may put a small buffer on a long
+# SRAM read net, and the shift round cannot see the functional setup (R9:
+# -118 ps on a read path behind two such buffers). The close round therefore
+# repairs slew first and setup and hold after it.
+if {$mode eq "close"} {
+  repair_design_helper
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+} else {
+  if {$mode eq "func"} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_design_helper
 }
-
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-
-# Hold buffers on long wires can break the slew limit, which the extracted
-# wires show and the estimates did not.
-repair_design_helper
 
 # Unchanged cells are locked while the new ones are legalised, so that the
 # clock tree and the wires around them stay as routed.
