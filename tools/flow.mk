@@ -157,9 +157,9 @@ define run_route
 	@grep -c violation $(ROUTED_DIR)/drc.rpt || true
 endef
 
-# The ECO starts from the routed database each time. Each round, first in
-# mode func and then in mode shift, reads the parasitics extracted from the
-# database before it in a session of its own.
+# The ECO starts from the routed database each time. Each round, in mode
+# func, then shift, then func again to close, reads the parasitics extracted
+# from the database before it in a session of its own.
 define eco_round
 	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
 	  SPEF_OUT=$(abspath $(ECO_DIR))/$(1).spef > $(ECO_DIR)/extract_$(1).log 2>&1
@@ -176,6 +176,7 @@ define run_eco
 	: > $(ORFS_RESULTS)/eco_empty.sdc
 	$(call eco_round,func)
 	$(call eco_round,shift)
+	$(call eco_round,close)
 	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
 endef
 
