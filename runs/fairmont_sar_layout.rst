@@ -304,3 +304,10 @@ line of buffers every 60 um, as the scan clock line has (88e80f3). The own
 checks passed: clock insertion 344.1 ps at SS (limit 350), skew 28.6 ps,
 offsets within 7.5 ps of plan, SLVT 1.48%, utilisation 50.6%, reset X and
 scan shift through all 16 chains.
+
+A whole sign-off run on R8, in a snapshot of 88e80f3's parent with R8's
+netlist, DEF and GDS copied in, passed 27 checks and failed two: the slew
+item above, and ``record``, because R8's figures differ from R7's recorded
+ones (setup 43.8 ps against 19.8 ps). DRC, LVS, antennas, routing, IR drop
+(with power at 172.3 mW) and the clock checks passed on the layout with the
+read-bus repeaters and layer ranges.
