@@ -97,12 +97,14 @@ export IO_PLACER_V          = M5
 # Global placement density
 export PLACE_DENSITY = 0.55
 
-# Repeaters at the deskew SRAM read pins, placed before the first repair,
-# with the runs behind them on M4 to M7
+# Repeaters at the deskew SRAM read pins, and halfway along runs of more
+# than READ_BUS_SPAN um, placed before the first repair, with the runs
+# behind them on M4 to M7
 export PRE_RESIZE_TCL  = $(FLOW_DIR)/read_bus.tcl
 export READ_BUS_MACRO  = fakeram7_64x256
 export READ_BUS_BUFFER = BUFx6f_ASAP7_75t_L
 export READ_BUS_LAYERS = M4-M7
+export READ_BUS_SPAN   = 120
 
 # Plane port registers fenced near their pins, and scan chains stitched on
 # the first full placement
