@@ -922,6 +922,7 @@ module fairmont_sar_tb;
         send_groups(2, pair == 1);
       end
       check_transit($sformatf("a pair of groups with a broken cell on early plane %0d", plane));
+      broken_cell_beside_mask(plane);
       traffic(1);
     end
     foreach (saved[k])
@@ -930,12 +931,45 @@ module fairmont_sar_tb;
     check_counters("broken cells behind queued cells");
   endtask
 
+  int worst_beside_mask = -1;
+
+  // A broken cell stored behind a queued cell of its plane is no guess, so
+  // it is erased at once even beside a masked plane. Its group must leave
+  // within the egress latency and not wait for the plane's lag bound.
+  task automatic broken_cell_beside_mask(int plane);
+    int masked;
+    int samples;
+    masked = (plane + 1) % PLANES;
+    write_register(RX_MASK_ADDR, 1 << masked);
+    sb.measure_latency = 1;
+    sb.worst_latency   = -1;
+    samples = sb.latency_samples;
+
+    sb.plan(sb.segmenter.group_count + 1, plane, FAULT_DATA, $urandom_range(511));
+    send_groups(2, 12);
+    sb.measure_latency = 0;
+    write_register(RX_MASK_ADDR, 0);
+
+    note($sformatf("broken cell on early plane %0d beside masked plane %0d: egress latency %0d cycles",
+                   plane, masked, sb.worst_latency));
+    if (sb.latency_samples - samples != 2)
+      sb.fail($sformatf("%0d of 2 groups measured with plane %0d broken beside masked plane %0d",
+                        sb.latency_samples - samples, plane, masked));
+    else if (sb.worst_latency > EGRESS_LIMIT)
+      sb.fail($sformatf("group with a broken cell on plane %0d behind a queued cell, beside masked plane %0d, left %0d cycles after its last beat, at most %0d allowed",
+                        plane, masked, sb.worst_latency, EGRESS_LIMIT));
+    if (sb.worst_latency > worst_beside_mask)
+      worst_beside_mask = sb.worst_latency;
+  endtask
+
   task automatic run_check_errors();
     longint last;
     int     planned;
 
     lone_broken_groups();
     early_plane_faults();
+    figure("broken_cell_beside_mask_latency_cycles", worst_beside_mask);
+    align_failed_late_cell();
 
     traffic(1);
     cycles(600);

@@ -336,7 +336,9 @@ module sar_link_model (
               hurry[k]    = next_cell_queued(k);
             end
 
-            if (out_beat[k] == 3 && out_fault[k] == FAULT_NONE) begin
+            // A cell that fails its check still arrives whole and counts
+            // towards the last beat of its group
+            if (out_beat[k] == 3 && out_fault[k] inside {FAULT_NONE, FAULT_ERASED, FAULT_DATA, FAULT_HEADER}) begin
               if (out_group[k] != null) begin
                 if (cycle > out_group[k].last_beat_at)
                   out_group[k].last_beat_at = cycle;
