@@ -180,10 +180,6 @@ export ECO_HOLD_MARGIN = 2
 # difference seen between the flow's extraction and sign-off's
 export ECO_SETUP_MARGIN = 5
 
-# Share of each slew and capacitance limit in percent that the ECO's close
-# round keeps in hand, for nets that sign-off's extraction reads slower
-export ECO_SLEW_MARGIN = 30
-
 # ==========================================================================
 # Reports
 # ==========================================================================

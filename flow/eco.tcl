@@ -286,15 +286,10 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # SRAM read net, and the shift round cannot see the functional setup (R9:
 # -118 ps on a read path behind two such buffers). The close round therefore
 # repairs slew first and setup and hold after it.
-#
-# Sign-off's extraction read 344 ps of slew on a pin where the flow's read
-# 251 ps (R9), so the close round keeps a wider share of the limit in hand,
-# and repairs slew once more after its hold buffers.
 if {$mode eq "close"} {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_design_helper
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
 } else {
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
