@@ -20,11 +20,11 @@ are specified in the interface specification, and this document gives what
 the top needs to place the block, time it and connect its supplies, resets
 and scan chains.
 
-Every figure below comes from the routed run R7 (RTL of 2b7a6e3, flow of
-a73e3e4) unless another source is named. The block is not signed off,
-because three of the twenty protocol-model trace runs fail (section on open
-items). Figures that rest on the typical-only SRAM views are marked as
-estimates.
+Every figure below comes from the routed run R9, the release run of commit
+cac1d61, unless another source is named. The block is not signed off,
+because one slew item of the sign-off run and the clk_core insertion miss
+their limits (section on open items). Figures that rest on the typical-only
+SRAM views are marked as estimates.
 
 Hand-off Views
 ==============
@@ -105,8 +105,8 @@ clk_scan   10 ns     Tester, west, through a mux in each domain   shift
 =========  ========  ===========================================  ==================
 
 The clk_core insertion delays at the two corners are listed below, as
-rising-edge arrivals at the 20,226 clk_core flops in ps, midway between early
-and late. The first three columns come from the final report of R7, with
+rising-edge arrivals at the 20,332 clk_core flops in ps, midway between early
+and late. The first three columns come from the final report of R9, with
 the BUFx4_ASAP7_75t_R driver of the port budgets at the clock pin. The
 ideal-edge mean comes from the model sessions, and the latest late arrival
 from the project's own clock-tree check, which includes the SRAM offsets and
@@ -115,39 +115,44 @@ is held to 350 ps.
 ======  =====  =====  =====  ==================  ===================
 Corner  First  Mean   Last   Mean, ideal edge    Latest late arrival
 ======  =====  =====  =====  ==================  ===================
-SS      293.6  308.7  322.3  297.8               337.2
-FF      181.0  195.3  204.6  190.3               211.3
+SS      287.2  310.6  342.6  299.4               358.2
+FF      172.5  192.5  217.6  187.4               223.8
 ======  =====  =====  =====  ==================  ===================
 
 A neighbour whose tree should match the block balances its flops to the
 ideal-edge mean plus the delay that its own driver adds at the clk_core pin.
 The models give the earliest and latest sink arrival as tables over the input
 slew at the clock pin. At an
-ideal edge these are 233.9 and 321.4 ps at SS, and 145.7 and 206.3 ps at FF.
+ideal edge these are 276.0 and 331.4 ps at SS, and 167.4 and 212.6 ps at FF.
 
-The clk_reg tree reaches 90 flops. Their mean arrival is 146.7 ps at SS and
-82.9 ps at FF with the driver, and 137.4 ps and 78.7 ps with an ideal edge.
-In mode shift the clk_scan mean arrival is 460.9 ps at SS and 307.1 ps at
+The clk_reg tree reaches 90 flops. Their mean arrival is 192.3 ps at SS and
+119.8 ps at FF with the driver, and 183.1 ps and 115.5 ps with an ideal edge.
+In mode shift the clk_scan mean arrival is 467.1 ps at SS and 307.1 ps at
 FF with the driver, measured with clk_core and clk_reg held at 0.
+
+The latest late arrival of R9, 358.2 ps at SS, is over the 350 ps that the
+specification allows, at ``g_tx[2].u_tx_plane.link_data[9]``. A top that
+matches the block's tree should take the mean, not the latest arrival.
 
 SRAM Offsets
 ------------
 
-The 13 SRAM clock pins are the only scheduled offsets. Each is clocked early
-against the mean flop arrival, as summarized below from the skew schedule
-(``runs/fairmont_sar_skew_schedule.rst``), in ps with the driver.
+The 13 SRAM clock pins are the only scheduled offsets. The five deskew SRAMs
+are clocked 50 ps early at SS (27 ps planned at FF) against the mean flop
+arrival, and the eight reassembly SRAMs at the mean, as summarized below
+from the skew schedule (``runs/fairmont_sar_skew_schedule.rst``), in ps
+with the driver. The schedule names the paths that need each offset.
 
-======  ============  ==================  ====================
-Corner  Plan          Built arrival       Advance built
-======  ============  ==================  ====================
-SS      50 early      251.2 to 262.1      46.6 to 57.5
-FF      27 early      154.2 to 170.5      24.8 to 41.1
-======  ============  ==================  ====================
+==========  ======  ============  ==================  ====================
+SRAMs       Corner  Plan          Built arrival       Advance built
+==========  ======  ============  ==================  ====================
+deskew      SS      50 early      254.2 to 261.0      49.6 to 56.3
+deskew      FF      27 early      155.5 to 163.9      28.5 to 36.9
+reassembly  SS      at the mean   303.7 to 316.1      -5.6 to 6.9
+reassembly  FF      at the mean   191.2 to 199.5      -7.0 to 1.2
+==========  ======  ============  ==================  ====================
 
-The project's clock-tree check puts the worst miss against the plan at
-10.8 ps (``u_reasm.u_bank1_q2`` at FF), within the 15 ps allowed. The
-schedule, written by the layout tool, puts the same pin 14.1 ps early. The
-arrivals at the SRAM pins depend on the typical-only SRAM views through
+The arrivals at the SRAM pins depend on the typical-only SRAM views through
 their clock pin load and are estimates.
 
 Port Budgets
@@ -173,15 +178,15 @@ budget only in mode shift.
 The budgets count from the clock arrival at a reference flop of each clock,
 which lies at the mean arrival of the clock's flops at both corners, so a
 top whose tree is balanced to that mean sees exactly these budgets. The
-reference flops of R7 are listed below with the spread of the flops that a
+reference flops of R9 are listed below with the spread of the flops that a
 budgeted port reaches or is driven from, in ps at SS.
 
 =========  ==============================================  =========  ================
 Clock      Reference flop                                  Mean       Port flops
 =========  ==============================================  =========  ================
-clk_core   ``g_tx[2].u_tx_plane.mask_q$_DFF_P_``           308.7      293.6 to 318.8
-clk_reg    ``u_reg_bridge.u_acknowledge_sync.q$_DFF_P_``   146.7      145.4 to 147.8
-clk_scan   ``g_rx[1].u_rx_plane.entry[31][10]$_DFFE_PP_``  460.9      363.3 to 471.4
+clk_core   ``g_tx[4].u_tx_plane.beat_part[16]$_DFFE_PP_``     310.6      287.2 to 342.6
+clk_reg    ``u_reg_bridge.request$_DFFE_PP_``                 192.3      188.2 to 194.8
+clk_scan   ``g_tx[3].u_tx_plane.beat_part[22]$_DFFE_PP_``     467.1      443.7 to 499.1
 =========  ==============================================  =========  ================
 
 Port paths start and end at flops only. No port reaches an SRAM pin without
@@ -243,39 +248,39 @@ Scan
 The block has 16 scan chains, shifted by clk_scan at 100 MHz while
 ``scan_mode`` and ``scan_en`` are both high. Both must be tied low in mode
 func, where every ``scan_out`` bit is low. The SRAMs are outside the chains.
-The chains of R7 are listed below. An inverted chain delivers at
+The chains of R9 are listed below. An inverted chain delivers at
 ``scan_out`` the complement of what entered at ``scan_in``, because the scan
 flops have only an inverted output.
 
 =========  ============  =============  =====  ===============  ========
 Chain      Input         Output         Flops  Flops of         Inverted
 =========  ============  =============  =====  ===============  ========
-0          scan_in[0]    scan_out[0]    1,348  clk_core domain  no
-1          scan_in[1]    scan_out[1]    1,348  clk_core domain  no
-2          scan_in[2]    scan_out[2]    1,349  clk_core domain  yes
-3          scan_in[3]    scan_out[3]    1,348  clk_core domain  no
-4          scan_in[4]    scan_out[4]    1,349  clk_core domain  yes
-5          scan_in[5]    scan_out[5]    1,348  clk_core domain  no
-6          scan_in[6]    scan_out[6]    1,348  clk_core domain  no
-7          scan_in[7]    scan_out[7]    1,349  clk_core domain  yes
-8          scan_in[8]    scan_out[8]    1,348  clk_core domain  no
-9          scan_in[9]    scan_out[9]    1,349  clk_core domain  yes
-10         scan_in[10]   scan_out[10]   1,348  clk_core domain  no
-11         scan_in[11]   scan_out[11]   1,348  clk_core domain  no
-12         scan_in[12]   scan_out[12]   1,349  clk_core domain  yes
-13         scan_in[13]   scan_out[13]   1,348  clk_core domain  no
-14         scan_in[14]   scan_out[14]   1,349  clk_core domain  yes
+0          scan_in[0]    scan_out[0]    1,355  clk_core domain  yes
+1          scan_in[1]    scan_out[1]    1,355  clk_core domain  yes
+2          scan_in[2]    scan_out[2]    1,356  clk_core domain  no
+3          scan_in[3]    scan_out[3]    1,355  clk_core domain  yes
+4          scan_in[4]    scan_out[4]    1,356  clk_core domain  no
+5          scan_in[5]    scan_out[5]    1,355  clk_core domain  yes
+6          scan_in[6]    scan_out[6]    1,356  clk_core domain  no
+7          scan_in[7]    scan_out[7]    1,355  clk_core domain  yes
+8          scan_in[8]    scan_out[8]    1,356  clk_core domain  no
+9          scan_in[9]    scan_out[9]    1,355  clk_core domain  yes
+10         scan_in[10]   scan_out[10]   1,356  clk_core domain  no
+11         scan_in[11]   scan_out[11]   1,355  clk_core domain  yes
+12         scan_in[12]   scan_out[12]   1,356  clk_core domain  no
+13         scan_in[13]   scan_out[13]   1,355  clk_core domain  yes
+14         scan_in[14]   scan_out[14]   1,356  clk_core domain  no
 15         scan_in[15]   scan_out[15]      90  clk_reg domain   no
 =========  ============  =============  =====  ===============  ========
 
-A full load of the longest chain takes 1,349 shift cycles, or 13.5 us. The
+A full load of the longest chain takes 1,356 shift cycles, or 13.6 us. The
 layout flow records the order of every chain, and the project's scan shift
 simulation flushes every chain on the routed netlist.
 
 Power and IR Drop
 =================
 
-The sign-off run of R7 measured the static drop below, with the supply held
+The sign-off run of R9 measured the static drop below, with the supply held
 ideal at every point of the block's M9 straps. The drop of the top up to
 those straps adds to it, so the top must keep its own share of the 3% per
 rail within what the block leaves.
@@ -283,11 +288,11 @@ rail within what the block leaves.
 ======  ================  ======  ================
 Rail    Block drop        Limit   Left for the top
 ======  ================  ======  ================
-VDD     2.18% (15.3 mV)   3%      0.82%
-VSS     2.47% (17.3 mV)   3%      0.53%
+VDD     1.71% (12.0 mV)   3%      1.29%
+VSS     1.95% (13.6 mV)   3%      1.05%
 ======  ================  ======  ================
 
-The power behind these figures is 173.2 mW at TT for the workload run of the
+The power behind these figures is 174.8 mW at TT for the workload run of the
 testbench in mode func. The SRAMs enter with their specified figures of 6 mW
 for each fakeram7_64x256 and 5 mW for each fakeram_256x128, 70 mW in all,
 so the power and the drop are estimates.
@@ -311,7 +316,7 @@ that corner, as a top balanced to the block would clock them, with the
 block's clock uncertainty and no derate. The abstract and the model agree
 on all 2,844 signal pins.
 
-The worst slacks of R7 are listed below in ps. A setup slack is the time
+The worst slacks of R9 are listed below in ps. A setup slack is the time
 that the top may spend between its flop and the block pin beyond one flop's
 clock-to-output. The two ignored address bits ``reg_addr[1:0]`` have no
 check, and the resets only a setup check.
@@ -319,14 +324,14 @@ check, and the resets only a setup check.
 =====================  ====  =====  ========  =======  ========  =======
 Ports                  Dir   Pins   SS setup  SS hold  FF setup  FF hold
 =====================  ====  =====  ========  =======  ========  =======
-``cin_``, ``cout_``    in    552    342.9     192.8    586.7     87.8
-``cin_``, ``cout_``    out   520    505.0     98.0     706.6     34.9
-``ptx``, ``prx``       in    825    394.4     178.9    650.6     85.3
-``ptx``, ``prx``       out   825    540.1     114.0    709.4     45.8
-``reg_``               in    50     3631.2    150.2    3757.1    67.3
-``reg_``               out   33     3376.3    353.5    3649.9    157.9
-``rst_core_n``         in    1      455.7     none     662.4     none
-``rst_reg_n``          in    1      3729.6    none     3807.5    none
+``cin_``, ``cout_``    in    552    332.9     202.1    597.2     95.1
+``cin_``, ``cout_``    out   520    525.8     78.7     689.4     20.4
+``ptx``, ``prx``       in    825    388.8     175.5    635.4     83.3
+``ptx``, ``prx``       out   825    467.5     119.7    638.5     53.9
+``reg_``               in    50     3158.5    392.3    3550.6    183.9
+``reg_``               out   33     3366.5    367.3    3642.9    171.3
+``rst_core_n``         in    1      479.3     none     687.1     none
+``rst_reg_n``          in    1      3183.9    none     3562.0    none
 =====================  ====  =====  ========  =======  ========  =======
 
 Both corners passed with all 2,807 connected pins timed. No port path
@@ -336,58 +341,60 @@ Constraints on the Routed Netlist
 ---------------------------------
 
 The script ``scripts/views_sdc_check.tcl`` reads each view SDC in OpenSTA
-with the routed netlist and the SPEF at both corners. The results of R7 are
+with the routed netlist and the SPEF at both corners. The results of R9 are
 listed below in ps, beside the final report of the layout for mode func.
 
 =====  ======  ========  =======  ==================================
-Mode   Corner  Setup     Hold     Final report of the layout, R7
+Mode   Corner  Setup     Hold     Final report of the layout, R9
 =====  ======  ========  =======  ==================================
-func   SS      3.5       39.5     setup 3.5, hold 39.5
-func   FF      112.2     16.0     hold 11.7
-shift  SS      5018.7    47.5     not reported
-shift  FF      5310.3    18.4     not reported
+func   SS      13.5      45.2     setup 8.0, hold 45.2
+func   FF      222.8     18.1     hold 16.8
+shift  SS      2025.7    45.2     not reported
+shift  FF      3875.0    13.3     not reported
 =====  ======  ========  =======  ==================================
 
 Both SDCs load without the sign-off installation, and every reference pin
-matches one pin. Mode func passes with no unconstrained endpoint. The setup
-slack of 3.5 ps is on an SRAM read path and is an estimate.
+matches one pin. Both modes pass with no unconstrained endpoint. Sign-off's
+own extraction gave +19.0 ps of setup and +14.1 ps of hold on the same
+layout.
 
-Mode shift fails the check. OpenSTA passes no rising edge through the
-ICGx1_ASAP7_75t_R clock gates when their SE input is held at 1, so 20,578
-flop inputs behind the gates and the 1,841 outputs and SRAM inputs that they
-drive are unconstrained (22,419 endpoints), and the shift figures above
-cover only the flops without a gate. The layout tool and the sign-off run
-time these flops. A top that times mode shift flat in plain OpenSTA meets
-the same gap.
+OpenSTA passes no rising edge through the ICGx1_ASAP7_75t_R clock gates when
+their SE input is held at 1, which would leave every gated flop untimed in
+mode shift. The shift view SDC therefore leaves ``scan_en`` free, unlike the
+project's shift SDC. It then times the functional inputs of the flops in
+mode shift as well, which the tester's shift never uses, and the hold
+figures of mode shift above include those paths.
 
 Known Weaknesses and Open Items
 ===============================
 
-The items below were open at the release of the R7 views:
+The items below were open at the release of the R9 views:
 
-* The block is not signed off. Three of the twenty protocol-model trace runs
-  lose a cell still in flight (``signoff/pending``), and mutant 28 of the
-  bench still survives.
+* The block is not signed off. One buffer input has 344.1 ps of slew at SS
+  in sign-off's extraction, against 320 ps, and the clk_core insertion is
+  358.2 ps late at SS against 350 ps (``signoff/pending``).
+* With a silent plane beside a lasting erasure, full rate holds only while
+  S + R + 12 + L <= 128 cycles, where L is the silent plane's lag bound
+  (interface specification, and ``doc/design_review.rst``, AR-1).
 * The SRAM views are typical-only and derated by 10%. The SRAM read paths,
   the SRAM clock arrivals, the power and the IR drop are estimates.
-* Timers disagree by a few ps on the same layout. The FF hold slack is
-  11.7 ps in the layout tool's final report, 16.0 ps in OpenSTA on the same
-  SPEF and 15.3 ps in the sign-off run with its own extraction. The SS mean
-  clk_core arrival is 308.7 ps in the final report and 298.6 ps in the
+* Timers disagree by a few ps on the same layout. The SS setup slack is
+  8.0 ps in the layout tool's final report, 13.5 ps in OpenSTA on the same
+  SPEF and 19.0 ps in the sign-off run with its own extraction, and the SS
+  mean clk_core arrival is 310.6 ps in the final report and 298.7 ps in the
   project's clock-tree check, which extracts afresh in OpenROAD. A top should
   keep a few ps of margin when it matches the insertion.
-* In mode shift, plain OpenSTA leaves the gated flops untimed (previous
-  section), so ``make views-readback`` fails on mode shift.
+* The shift view SDC leaves ``scan_en`` free (previous section), so a top
+  that times mode shift with it sees the functional paths too.
 * The project's shift SDC times clk_core and clk_reg as tester inputs. The
   layout tool carries their input delay through the clock muxes into the
-  clk_scan tree (about 4.7 ns late at the gates), so the view SDC measures
-  clk_scan with both held at 0. Holding them at 0 in the project SDC is a
-  change for its own review.
+  clk_scan tree, so the view SDC measures clk_scan with both held at 0.
+  Holding them at 0 in the project SDC is a change for its own review.
 * The timing models cover mode func only. The layout tool leaves out path
   exceptions with ``-through`` or ``-to`` when it writes them, so the models
   may be tighter than the block on internal paths.
 * The abstract blocks M9 over the whole outline around the supply straps.
   Whether a top router can join the straps through that obstruction was not
   tried.
-* The block is larger than estimated, 68,250 synthesized cells and 97,408
+* The block is larger than estimated, 69,150 synthesized cells and 95,401
   placed standard cells at 32 flows against an estimate of 50,000 cells.

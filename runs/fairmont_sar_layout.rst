@@ -27,6 +27,8 @@ R5   303 / 318
 R6   303 / 320
 R7   309 / 322
 R8   315 / 330
+R9   311 / 343
+R10  --
 ===  =========
 
 R4 used 28.2% of the tracks, its fullest gcell stood at 114% of the router's
@@ -311,3 +313,66 @@ item above, and ``record``, because R8's figures differ from R7's recorded
 ones (setup 43.8 ps against 19.8 ps). DRC, LVS, antennas, routing, IR drop
 (with power at 172.3 mW) and the clock checks passed on the layout with the
 read-bus repeaters and layer ranges.
+
+2.10 R9, the release run
+------------------------
+
+R9 is ``make signoff`` on a fresh clone of cac1d61 with an empty build
+folder: the RTL with the aligner rule for doubtful planes (0a17fd8), the
+flow of R8, the spaced select-line buffers, the ECO's close round and a
+second read repeater halfway along long runs. Two earlier attempts on the
+same RTL were stopped after their final reports:
+
+* On 4af0788 the slew repairs of the ECO's func and shift rounds strung
+  BUFx2 buffers on a read net from deskew SRAM 3 (296 ps and 122 ps of
+  delay), and the final report read -118.1 ps of setup. The close round
+  (34c4025) repairs slew first and setup and hold after it.
+* On 6aaefb2 the close round met setup on its own estimates (+6.5 ps), but
+  the final report still read -149.0 ps on the same path. On the routed
+  block before the ECO, the read repeaters drove 270 to 290 um of M6 alone
+  and the flow's extraction read up to 532 ps of slew at the rebuild (91
+  pins over 320 ps), which no repair before the ECO had mended. Each run over
+  120 um now gets a second repeater halfway to its loads (592 of 1,872
+  repeaters in R9).
+
+The read paths of R9 at SS before the ECO, in the form of section 2.9:
+
+======  =======  =======  ==================================
+SRAM    Slack    Wire ps  Longest net, um by layer
+======  =======  =======  ==================================
+0       +137.8   70.0     M7 81, M6 55, M5 10, M4 4
+1       +175.5   74.3     M7 108, M6 49, M5 26, M4 25
+2       +66.5    60.0     M7 67, M6 56, M5 9, M4 1
+3       +45.4    80.7     M7 52, M6 68, M5 1
+4       +48.3    156.1    M7 34, M6 75, M5 29, M4 26
+======  =======  =======  ==================================
+
+The alignment compare had +45.2 ps and the pointer advance +100.9 ps. The
+flow's final report read +8.0 ps of setup and +16.8 ps of hold after the
+ECO, which took deskew SRAM 2's read to +18.8 ps on the final extraction.
+
+After the ECO the own checks counted 12,333 hold buffers, 5.62% of the cell
+area (scan chains 2.84%, other 2.05%, ports 0.67%, SRAM inputs 0.06%),
+against 2.77% in R8. Each of the ECO's first two rounds reported over 5,700
+ends that met hold "too narrowly for coupling and variation" and padded
+them (3,449 and 3,838 buffers), where R8's rounds added 886 and 911. The
+clk_core tree had 55.5 ps of skew among the flops against 28.6 ps in R8,
+and the clk_reg registers arrived at 192 ps at SS against 147 ps in R8,
+already at the tree stage. The cause of both was not read in this session.
+
+R9's whole sign-off (``signoff_r9.rst``) passed every check but one slew
+item, 344.1 ps at one buffer input at SS against 320 ps, where the flow's
+extraction read 251 ps. The project's own checks passed but for the clk_core
+insertion, 358.2 ps late at SS against 350 ps. The read-back of the views
+passed in both modes.
+
+2.11 R10, a wider slew margin in the ECO's last round
+-----------------------------------------------------
+
+R10 is the flow of cf283a7 on R9's RTL: the close round repaired slew with
+30% of each limit in hand, before its setup and hold repairs and again
+after them. It found 343 slew violations and added 194 buffers, and its own
+timing on the estimated wires of the new nets read +5.4 ps of setup. The
+final extraction read -89.4 ps (TNS -4.7 ns): the rerouted nets behind the
+new buffers came out slower than the estimate. The change was taken back
+(25f5b71), and the slew item stays open.
