@@ -721,25 +721,28 @@ The block must meet the targets below, at the slow corner (SS, 0.63 V, 100 C,
 with OCV) unless another corner is named. Results are entered as runs
 complete.
 
-====================================  ==========================================  ======
-Target                                Limit                                       Result
-====================================  ==========================================  ======
-Setup, modes func and shift           Slack at or above 0                         open
-Hold, modes func and shift            Slack at or above 0 at SS and at FF         open
+====================================  ==========================================  ==================
+Target                                Limit                                       Result, run R9
+====================================  ==========================================  ==================
+Setup, modes func and shift           Slack at or above 0                         +19.0 ps, met
+Hold, modes func and shift            Slack at or above 0 at SS and at FF         +14.1 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            open
-Skew outside the schedule             At most 80 ps                               open
-Scheduled offsets                     At most 150 ps, built within 15 ps          open
-Hold buffers                          At most 10% of cell area                    open
-Egress latency                        At most 11 cycles without contention        open
-Throughput                            1 cell per cycle each way (1,000 cells in   open
+clk_core insertion delay              At most 350 ps, offsets included            358.2 ps, missed
+Skew outside the schedule             At most 80 ps                               55.5 ps, met
+Scheduled offsets                     At most 150 ps, built within 15 ps          8.3 ps, met
+Hold buffers                          At most 10% of cell area                    5.62%, met
+Egress latency                        At most 11 cycles without contention        9 cycles, met
+Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
-SLVT cells                            At most 25% of cells                        open
-Static IR drop                        At most 3% per rail                         open
-Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     open
+SLVT cells                            At most 25% of cells                        1.42%, met
+Static IR drop                        At most 3% per rail                         1.95%, met
+Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     met
                                       register port 2.0 ns
-Starting utilization                  48%                                         open
-====================================  ==========================================  ======
+Starting utilization                  48%                                         48%, 51.4% final
+====================================  ==========================================  ==================
+
+The sign-off run of R9 also failed one slew item, 344.1 ps at one buffer
+input at SS against 320 ps. The README lists the open items.
 
 Known Risks
 ===========
