@@ -55,7 +55,7 @@ $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 
 $(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl tools/flow.mk \
   flow/port_regions.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/read_bus.tcl flow/clock_arrivals.tcl \
-  tools/read_bus_layers.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
+  flow/resize_pre.tcl flow/resize_post.tcl flow/mode_ports.tcl tools/read_bus_layers.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
 $(STAMPS)/place: $(STAMPS)/place.hash
 	$(run_place)
 	cp $< $@
@@ -113,7 +113,7 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 	cp $< $@
 
 $(eval $(call input_hash,eco,$(STAMPS)/route flow/config.mk $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl \
-  flow/clock_arrivals.tcl,$(STAMPS)/route))
+  flow/clock_arrivals.tcl flow/mode_ports.tcl tools/flow.mk,$(STAMPS)/route))
 $(STAMPS)/eco: $(STAMPS)/eco.hash
 	$(run_eco)
 	cp $< $@

@@ -99,8 +99,9 @@ export PLACE_DENSITY = 0.55
 
 # Repeaters at the deskew SRAM read pins, and halfway along runs of more
 # than READ_BUS_SPAN um, placed before the first repair, with the runs
-# behind them on M4 to M7
-export PRE_RESIZE_TCL  = $(FLOW_DIR)/read_bus.tcl
+# behind them on M4 to M7. The mode ports are free during that repair.
+export PRE_RESIZE_TCL  = $(FLOW_DIR)/resize_pre.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/resize_post.tcl
 export READ_BUS_MACRO  = fakeram7_64x256
 export READ_BUS_BUFFER = BUFx6f_ASAP7_75t_L
 export READ_BUS_LAYERS = M4-M7
@@ -125,9 +126,10 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(SDC_FILE)
 
+# CTS_TOOL_ARGS holds the layout tool's own options for the tree (tools/).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                   -buf_list "BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
-                             BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+                             BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" $(CTS_TOOL_ARGS)
 
 # The scan clock line to the root, the delay buffers that bring the clk_reg
 # tree level with clk_core for shift mode, and the extra hold uncertainty

@@ -14,6 +14,23 @@ set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 
 # ==========================================================================
+# Clock gates
+# ==========================================================================
+
+# The RTL's clock gates are RVT cells, and most registers sit behind one.
+# Their LVT twins, of the same footprint, take about 10 ps off each gated
+# branch at SS (R9's latest branch: 370.4 to 360.2 ps on the flow's
+# extraction), so the tree is built with those.
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9]+_ASAP7_75t)_R$} [[$inst getMaster] getName] -> stem]} {
+    $inst swapMaster [[ord::get_db] findMaster ${stem}_L]
+    incr swapped
+  }
+}
+puts "Clock gates to LVT: $swapped"
+
+# ==========================================================================
 # Clock mux at the clock root
 # ==========================================================================
 

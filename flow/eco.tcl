@@ -276,6 +276,14 @@ if {$mode eq "shift"} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
+# Slew and load are repaired with the mode ports free (mode_ports.tcl).
+source [file join [file dirname [info script]] mode_ports.tcl]
+proc repair_slew {} {
+  set held [free_mode_ports]
+  repair_design_helper
+  hold_mode_ports $held
+}
+
 # Setup misses that only the extracted wires show, mostly long SRAM output
 # wires to the rebuild, are repaired before hold, so that no hold buffer
 # lands on a path that the setup repair then changes. Hold buffers on long
@@ -287,7 +295,7 @@ unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 # -118 ps on a read path behind two such buffers). The close round therefore
 # repairs slew first and setup and hold after it.
 if {$mode eq "close"} {
-  repair_design_helper
+  repair_slew
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 } else {
@@ -295,7 +303,7 @@ if {$mode eq "close"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-  repair_design_helper
+  repair_slew
 }
 
 # Unchanged cells are locked while the new ones are legalised, so that the
