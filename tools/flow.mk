@@ -20,12 +20,19 @@ ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it,
+# and its bound holds a reserve for routing. R9's tree had 34 ps of skew
+# at SS when built and 55 ps once routed, with the latest register 8 ps
+# past the 350 ps insertion limit; R8's routed tree had 29 ps.
+CTS_TOOL_ARGS := -max_skew 30
+
 # The stock flow runs with laypnr as its OpenROAD.
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) \
        OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
-       READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl)
+       READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl) \
+       CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
 
 # A layout database goes out as DEF and Verilog, which every other tool reads.
 EXPORT = $(PINNED) $(LAYOUT_TOOL) -exit -no_init flow/export.tcl
