@@ -173,10 +173,11 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 # ECO on the routed block
 # ==========================================================================
 
-# Hold margin in ps of the repair on extracted wires. The repair pads every
-# end under the margin, so a small one keeps the edits, and the wires they
-# break, few.
-export ECO_HOLD_MARGIN = 2
+# Hold margin in ps of the repair on extracted wires. Only ends under it
+# are padded (ECO_HOLD_OPTIONS from the tool settings), so that the edits,
+# and the wires they break, stay few. On R9's worst hold ends at FF,
+# sign-off read 0.5 to 1.1 ps less than the flow's extraction.
+export ECO_HOLD_MARGIN = 5
 
 # Setup margin in ps of the repair on extracted wires, a little over the
 # difference seen between the flow's extraction and sign-off's

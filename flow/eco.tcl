@@ -276,6 +276,10 @@ if {$mode eq "shift"} {
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 
+# ECO_HOLD_OPTIONS holds the layout tool's own options for hold repair
+# (tools/). Ends that meet the margin get no padding: R11's rounds padded
+# 3,439 and 340 buffers where no end missed hold.
+#
 # Slew and load are repaired with the mode ports free (mode_ports.tcl).
 source [file join [file dirname [info script]] mode_ports.tcl]
 proc repair_slew {} {
@@ -297,12 +301,12 @@ proc repair_slew {} {
 if {$mode eq "close"} {
   repair_slew
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
 } else {
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
   repair_slew
 }
 
