@@ -164,6 +164,11 @@ define run_route
 	@grep -c violation $(ROUTED_DIR)/drc.rpt || true
 endef
 
+# laypnr's hold repair also pads ends that meet the margin narrowly;
+# -hold_missed_only pads only the ends under it. R11's func and close rounds
+# padded 3,439 and 340 buffers with no end missing hold.
+ECO_HOLD_OPTIONS := -hold_missed_only
+
 # The ECO starts from the routed database each time. Each round, in mode
 # func, then shift, then func again to close, reads the parasitics extracted
 # from the database before it in a session of its own.
@@ -172,7 +177,7 @@ define eco_round
 	  SPEF_OUT=$(abspath $(ECO_DIR))/$(1).spef > $(ECO_DIR)/extract_$(1).log 2>&1
 	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=$(1) \
 	  ECO_SPEF=$(abspath $(ECO_DIR))/$(1).spef SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
-	  > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(1).log; exit 1; }
+	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' > $(ECO_DIR)/eco_$(1).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(1).log; exit 1; }
 	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco_$(1).log
 	@grep "Number of violations" $(ECO_DIR)/eco_$(1).log | tail -1
 endef
