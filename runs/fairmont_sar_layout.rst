@@ -29,6 +29,7 @@ R7   309 / 322
 R8   315 / 330
 R9   311 / 343
 R10  --
+R11  297 / 322
 ===  =========
 
 R4 used 28.2% of the tracks, its fullest gcell stood at 114% of the router's
@@ -376,3 +377,73 @@ timing on the estimated wires of the new nets read +5.4 ps of setup. The
 final extraction read -89.4 ps (TNS -4.7 ns): the rerouted nets behind the
 new buffers came out slower than the estimate. The change was taken back
 (25f5b71), and the slew item stays open.
+
+2.12 R11, slew on the mode nets, a bounded tree and LVT clock gates
+-------------------------------------------------------------------
+
+R11 is the flow of 06e4470 on R9's RTL, run in the development build to the
+final report, then sign-off's slack and electrical groups and the own
+checks. It takes up the three causes read on R9's database:
+
+* **Slew at load_slew22811/A.** The buffer sits on scan_mode's net, which
+  both modes hold by case analysis. On R9's final database and the flow's
+  own extraction, OpenROAD's timer (sign-off's) read 371.3 ps at that pin
+  and the flow's timer 251.3 ps, and at its driver's input 210.7 ps
+  against 95.7 ps. Of the 1,911 pins that both timers read over 180 ps,
+  all but two agreed within 1% (one read 4.4% lower by OpenROAD's, and this
+  pin); the 27 that only OpenROAD's timer read over 180 ps were buffers,
+  scan port gates and select pins behind scan_mode, and one gate output.
+  The net's resistance and capacitance were within 10% of sign-off's
+  extraction (6.05 kOhm and 36.4 fF at sign-off, 5.95 kOhm and 39.9 fF in
+  the flow). With scan_mode's case analysis taken off, the flow's timer
+  read 371.7 ps, and one repair round mended the pin. The placement repair
+  and every ECO round now repair slew and load with scan_mode and scan_en
+  free and hold them again after (``flow/mode_ports.tcl``).
+* **clk_core insertion.** Between the tree's estimate and R9's final
+  extraction the 128 flops behind ``g_tx[2].u_tx_plane.u_data_gate`` came
+  51 ps later (261 to 312 ps, mean early arrival at SS), the other gated
+  groups 11 to 30 ps. The net from that gate's first buffer to its four
+  leaf buffers, 24 um by estimate, was routed over 113 um: up M7 from
+  y = 6 um to y = 22 um, along M6 and back. In x = 270 to 300 um,
+  y = 5 to 22 um, the routed signal nets used 70% of the M6 track length
+  (before the power straps' share) and 78% of M4's, nearly all with long
+  nets, and global routing had reported the south edge over its adjusted
+  capacity. The tree is now built with the layout tool's skew bound of
+  30 ps, which keeps a reserve for routing, and with the RTL's clock gates
+  swapped to their LVT twins (10.2 ps less at R9's latest register,
+  measured on R9's database).
+* **Hold padding.** The ECO's hold repair padded ends that met the margin;
+  R11's func round reported no hold violation and still inserted 3,439
+  buffers, the close round 340. A scratch func round on R11's routed block
+  with the tool's option for missed ends only inserted none and rerouted
+  28 nets. This went into the next run (65e5161), not into R11.
+
+=================================  ==============  ==============
+Figure                             R9              R11
+=================================  ==============  ==============
+clk_core at the tree, SS mean/last 292.2 / 309.6   284.0 / 297.3
+Register spread at the tree, SS    34.2            23.1
+clk_core final, SS mean/last       310.6 / 342.6   297.4 / 321.6
+Register spread final, SS          55.4            41.7
+Own check: insertion / skew        358.2 / 55.5    332.9 / 38.2
+Setup, flow / sign-off             +8.0 / +19.0    +11.7 / +14.1
+Hold, flow / sign-off              +16.8 / +14.1   +9.9 / +14.3
+Sign-off slew misses               1               0
+Hold buffers, share of area        5.62%           4.56%
+Standard cells                     95,401          92,071
+=================================  ==============  ==============
+
+All own checks passed on R11 (clock tree, hold buffers 4.56% with scan
+chains 2.00%, SLVT 1.28%, utilisation 51.1%, reset and scan shift).
+Sign-off's electrical group failed only because nothing was left under the
+two pending slew rows, which were then taken off.
+
+Global routing still leaves many gcell edges over the router's adjusted
+capacity, though none short of tracks: 6,554 edges in R11 and 7,096 in R9
+(1,017 in R8), 3.1% of the die above 100% of what detailed routing can fill,
+rising to 12,916 edges after the repairs at global route. They lie along the
+south edge from x = 200 to 350 um and in the channel at x = 300 to 350 um
+between the reassembly SRAMs, where the nets of cin_data and the read bus
+of deskew SRAMs 3 and 4 cross. Detailed routing ends clean, with detours
+such as the clock net above. The cause of the rise from R8 to R9 was not
+read.

@@ -39,6 +39,7 @@ R7     a73e3e4   GDS, sign-off    +3.5      0          +11.7     0         0    
 R8     bf55162   GDS, slack       +39.2     0          +10.7     0         0      14,237
 R9     cac1d61   GDS, sign-off    +8.0      0          +16.8     0         0      14,773
 R10    cf283a7   GDS              -89.4     -4,733     +1.2      0         0      14,786
+R11    06e4470   GDS, slack       +11.7     0          +9.9      0         0      14,608
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -46,11 +47,12 @@ the rebuild. R3's setup figure is sign-off's. R2 and R3 ran with flow
 scripts that were then in work and are committed in 1f56e69, and the commits
 of C1, C2, R1, R4 and R5 were not kept. From R4 on, global routing left some
 gcells over the router's adjusted capacity (0.3% of the die in R4, 1,017
-edges in R7 and R8), each with free tracks left, and none over the real
-capacity. "GDS, slack" is a run whose sign-off ran the timing and
+edges in R7 and R8, 7,096 in R9 and 6,554 in R11), each with free tracks
+left, and none over the real capacity. "GDS, slack" is a run whose sign-off ran the timing and
 electrical groups alone. R9 is the release run, ``make signoff`` from a
 fresh clone; its sign-off read +19.0 ps of setup and +14.1 ps of hold
-(``signoff_r9.rst``).
+(``signoff_r9.rst``). R11 ran in the development build; its sign-off slack
+group read +14.1 ps of setup and +14.3 ps of hold.
 
 2. Records
 ==========
