@@ -107,6 +107,11 @@ proc port_buffer {port_name buffer_master} {
   $buffer setLocation [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
     [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
   $buffer setPlacementStatus PLACED
+
+  # The repairs would take the buffer out, since functional mode times no
+  # path through it. In R12 scan_in[15] met its gate with no buffer, which
+  # sign-off fails.
+  $buffer setDoNotTouch 1
 }
 
 # scan_in reaches the first flop through a gate that scan_mode opens, so
