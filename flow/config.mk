@@ -126,8 +126,12 @@ export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(SDC_FILE)
 
-# CTS_TOOL_ARGS holds the layout tool's own options for the tree (tools/).
+# Leaf clusters of up to 30 sinks within 60 um take a level off the large
+# gated groups (518 egress flops over 160 x 96 um behind one gate), which
+# set the tree's latency. CTS_TOOL_ARGS holds the layout tool's own options
+# for the tree (tools/).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
                   -buf_list "BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                              BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL" $(CTS_TOOL_ARGS)
 
