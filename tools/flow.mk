@@ -21,10 +21,12 @@ ORFS_REPORTS := $(ORFS_WORK)/reports/asap7/$(TOP)/base
 ORFS_LOGS    := $(ORFS_WORK)/logs/asap7/$(TOP)/base
 
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it,
-# and its bound holds a reserve for routing. R9's tree had 34 ps of skew
-# at SS when built and 55 ps once routed, with the latest register 8 ps
-# past the 350 ps insertion limit; R8's routed tree had 29 ps.
-CTS_TOOL_ARGS := -max_skew 30
+# and its bound holds a reserve for routing (47 ps here). R9's tree had
+# 34 ps of skew at SS when built and 55 ps once routed. A bound of 30 ps,
+# below the reserve, made R13's tree 27 ps later than a bound of 56 ps did
+# on the same placement (336.8 against 313.9 ps at the latest register at
+# SS), which the builder names as the bound that leaves room.
+CTS_TOOL_ARGS := -max_skew 56
 
 # The stock flow runs with laypnr as its OpenROAD.
 ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
