@@ -30,6 +30,9 @@ R8   315 / 330
 R9   311 / 343
 R10  --
 R11  297 / 322
+R12  297 / 322
+R13  336 / 378
+R14  305 / 332
 ===  =========
 
 R4 used 28.2% of the tracks, its fullest gcell stood at 114% of the router's
@@ -439,11 +442,104 @@ Sign-off's electrical group failed only because nothing was left under the
 two pending slew rows, which were then taken off.
 
 Global routing still leaves many gcell edges over the router's adjusted
-capacity, though none short of tracks: 6,554 edges in R11 and 7,096 in R9
+capacity, though none short of tracks: 6,401 edges in R11 and 6,882 in R9
 (1,017 in R8), 3.1% of the die above 100% of what detailed routing can fill,
-rising to 12,916 edges after the repairs at global route. They lie along the
-south edge from x = 200 to 350 um and in the channel at x = 300 to 350 um
-between the reassembly SRAMs, where the nets of cin_data and the read bus
-of deskew SRAMs 3 and 4 cross. Detailed routing ends clean, with detours
+and an overflow of 12,916 tracks after the repairs at global route. They
+lie along the south edge from x = 200 to 350 um and in a column at x = 300
+to 350 um over the easternmost reassembly SRAM and its channel, where the
+nets of cin_data and the read bus of deskew SRAMs 3 and 4 cross. Detailed routing ends clean, with detours
 such as the clock net above. The cause of the rise from R8 to R9 was not
 read.
+
+2.13 R12, a release attempt
+---------------------------
+
+R12 is ``make signoff`` on a fresh clone of 3c404ba with an empty build
+folder: R11's flow with the ECO's hold repair padding only the ends under
+its margin, now 5 ps (65e5161). Up to the routed block it repeated R11
+exactly. The ECO then inserted 1 hold buffer in its func round, 372 in its
+shift round (181 ends missed hold there) and none in its close round,
+against 3,439, 1,523 and 340 in R11. The flow's final report read +19.5 ps
+of setup and +6.2 ps of hold, with 87,139 cells and hold buffers at 2.61%
+of the cell area (scan chains 0.76%).
+
+Sign-off's electrical group failed on one item:
+
+.. code-block:: text
+
+   FAIL  electrical   12 of 13 items passed, 729 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[15]
+
+The scan stitch puts a buffer at each scan port, but the placement repairs
+had taken out those of scan_in[0], [1] and [15], as functional mode times no
+path through them. In R9 a hold buffer from the ECO's padding stood in front
+of each of the three, which hid this. The buffers are now dont_touch
+(a3ffbe3). Sign-off was stopped once 23 of its groups had ended (22
+passed, electrical failed), to free the machine for the next run, so
+antenna, clocks, SDC, exceptions and the project groups gave no result and
+no report was written. The steps after it ran: the view read-back, the read
+paths, the own checks (all passed: clk_core insertion 332.9 ps at SS, skew
+38.3 ps, hold buffers 2.61%, SLVT 1.36%) and all twenty trace runs.
+
+A read of R12's shift-mode view SDC in OpenSTA found hold at the SE pins
+of 32 plane 0 flops, fed from scan_en through one buffer, at -19.5 ps at FF
+and -2.3 ps at SS. The view SDC leaves scan_en free with an input delay,
+where sign-off's shift mode holds it at 1, and the read-back step reports
+slack without judging it.
+
+2.14 R13, scan port buffers kept, and a later tree
+--------------------------------------------------
+
+R13 is the flow of a3ffbe3, on a fresh clone with an empty build folder:
+R12's flow with the scan port buffers held through the repairs. Every scan
+port now has its buffer, and sign-off's electrical group passed. The tree,
+however, came out 38 ps later than R12's at the tree stage, and later
+still once routed:
+
+=================================  ==============  ==============
+Figure                             R12             R13
+=================================  ==============  ==============
+clk_core at the tree, SS mean/last 284.0 / 297.3   322.5 / 336.6
+clk_core final, SS mean/last       297.4 / 321.6   335.6 / 378.4
+Register spread final, SS          41.7            56.0
+Setup / hold, final report         +19.5 / +6.2    +11.3 / +13.1
+=================================  ==============  ==============
+
+The large gated groups set the tree's latency. The egress gates hold 518
+flops each over 160 x 96 um, 118 to 127 ps below the gate at SS, and the
+tree reached the earliest of them at 139.9 ps in R12 and at 171.5 ps in
+R13, through one more buffer level. The builder warned that its reserve for
+routing (47 ps) took up the whole skew bound of 30 ps. Six runs of the tree
+stage alone on R13's placement, with the same inputs, gave:
+
+=====  ==============================================  ===========  ======
+Trial  Tree settings beyond the flow's                 Mean / last  Spread
+=====  ==============================================  ===========  ======
+T0     skew bound 30 ps (R13)                          322.6/336.8  25.9
+T1     no skew bound (as R9)                           288.5/312.0  34.3
+T2     skew bound 56 ps                                295.3/313.9  27.2
+T3     bound 30 ps, clock gates may be copied          322.6/336.8  25.9
+T4     bound 56 ps, clusters of 30 sinks within 60 um  288.3/306.6  30.6
+T5     bound 56 ps, clusters of 40 sinks within 80 um  290.3/314.9  40.0
+=====  ==============================================  ===========  ======
+
+T0 repeated R13's tree with four threads instead of eight. The builder made
+no copy of a gate in T3. T4 went into the next run (c3e7e53, 8535977).
+
+R13's sign-off was stopped after 21 groups to free the machine for R14;
+all passed but slack, which failed on one hold item:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 629 s
+           fail hold/shift/FF: -0.002693 ns (at least 0),
+           u_reg_bridge.request_wdata[1]$_DFF_P_/QN to u_reg_bridge.acc_wdata[1]$_DFF_P_/D;
+           1 of 43314 endpoints miss, by 0.002693 ns in all
+
+In mode shift the clk_reg registers reach clk_scan through fourteen delay
+buffers and their own mux, the clk_core registers through the scan clock
+line and the clk_core tree, 134 ps later at FF on this path. The flow's
+timer read +3.6 ps on the same path on R13's final extraction (launch clock
+218.4 ps against sign-off's 215.6 ps, data 135.6 ps against 132.7 ps, with
+two HB4 delay cells), and the ECO's shift round had aimed at 5 ps. The own
+checks and the trace runs did not run on R13.

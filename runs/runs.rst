@@ -40,6 +40,9 @@ R8     bf55162   GDS, slack       +39.2     0          +10.7     0         0    
 R9     cac1d61   GDS, sign-off    +8.0      0          +16.8     0         0      14,773
 R10    cf283a7   GDS              -89.4     -4,733     +1.2      0         0      14,786
 R11    06e4470   GDS, slack       +11.7     0          +9.9      0         0      14,608
+R12    3c404ba   GDS, sign-off    +19.5     0          +6.2      0         0      14,325
+R13    a3ffbe3   GDS, sign-off    +11.3     0          +13.1     0         0      14,422
+R14    8535977   GDS, sign-off    +28.6     0          +11.2     0         0      14,374
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -47,8 +50,9 @@ the rebuild. R3's setup figure is sign-off's. R2 and R3 ran with flow
 scripts that were then in work and are committed in 1f56e69, and the commits
 of C1, C2, R1, R4 and R5 were not kept. From R4 on, global routing left some
 gcells over the router's adjusted capacity (0.3% of the die in R4, 1,017
-edges in R7 and R8, 7,096 in R9 and 6,554 in R11), each with free tracks
-left, and none over the real capacity. "GDS, slack" is a run whose sign-off ran the timing and
+edges in R7 and R8, 6,882 in R9, 6,401 in R11 and R12, 7,946 in R13 and
+6,637 in R14), each with free tracks left, and none over the real
+capacity. "GDS, slack" is a run whose sign-off ran the timing and
 electrical groups alone. R9 is the release run, ``make signoff`` from a
 fresh clone; its sign-off read +19.0 ps of setup and +14.1 ps of hold
 (``signoff_r9.rst``). R11 ran in the development build; its sign-off slack

@@ -60,8 +60,9 @@ Line coverage               100%        99.7%
 Mutants caught, control     20 of 20    19 of 20
 ==========================  ==========  ==========
 
-The failing item is one buffer input on a net of the rebuild, at SS in both
-modes. The flow's extraction read 251 ps there, against 344 ps in sign-off's,
+The failing item is one buffer input on scan_mode's net (first taken for a
+net of the rebuild; read in ``fairmont_sar_layout.rst``, section 2.12), at
+SS in both modes. The flow's extraction read 251 ps there, against 344 ps in sign-off's,
 so the ECO's slew repair, which keeps 10% of the limit in hand, saw nothing
 to do. A run with 30% in hand in the ECO's last round (R10, cf283a7) added
 194 buffers and missed setup by 89.4 ps on its final extraction, and was
