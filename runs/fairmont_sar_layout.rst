@@ -543,3 +543,38 @@ timer read +3.6 ps on the same path on R13's final extraction (launch clock
 218.4 ps against sign-off's 215.6 ps, data 135.6 ps against 132.7 ps, with
 two HB4 delay cells), and the ECO's shift round had aimed at 5 ps. The own
 checks and the trace runs did not run on R13.
+
+2.15 R14, the release run
+-------------------------
+
+R14 is a fresh clone of 8535977 with an empty build folder: R13's flow
+with the tree of trial T4 (skew bound 56 ps, leaf clusters of up to 30
+sinks within 60 um). ``make final`` built it from synthesis to GDS, and
+``make signoff`` went on from it. Up to the tree stage it repeated R13, and
+the tree stage gave T4's figures exactly.
+
+=================================  ==============  ==============  ==============
+Figure                             R9              R12             R14
+=================================  ==============  ==============  ==============
+clk_core at the tree, SS mean/last 292.2 / 309.6   284.0 / 297.3   288.3 / 306.6
+clk_core final, SS mean/last       310.6 / 342.6   297.4 / 321.6   305.0 / 332.4
+Own check: insertion / skew        358.2 / 55.5    332.9 / 38.3    344.5 / 39.6
+Setup, flow / sign-off             +8.0 / +19.0    +19.5 / --      +28.6 / +38.9
+Hold, flow / sign-off              +16.8 / +14.1   +6.2 / --       +11.2 / +2.8
+Hold buffers, share of area        5.62%           2.61%           2.83%
+Placed cells                       95,401          87,139          87,599
+=================================  ==============  ==============  ==============
+
+The ECO inserted no hold buffer in mode func and 332 in mode shift, where
+168 ends missed its margin, and its slew repair, with the mode ports free,
+buffered 6 nets in the func round. The read paths at SS before the ECO, in the
+form of section 2.9, had +158.9, +191.9, +78.1, +45.5 and +47.5 ps for
+deskew SRAMs 0 to 4, the alignment compare +41.6 ps and the pointer advance
++91.3 ps.
+
+Sign-off ended in SIGNOFF PASS (``signoff_r14.rst``), and the own checks,
+the view read-back and the twenty trace runs passed. The worst hold of the
+sign-off run, +2.8 ps in mode shift at FF, is on the class of path that
+R13 missed (section 2.14). The read of the view SDC in mode shift that
+found scan_en hold misses on R12 is repeated on R14 in the integration
+notes.
