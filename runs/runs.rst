@@ -53,10 +53,14 @@ gcells over the router's adjusted capacity (0.3% of the die in R4, 1,017
 edges in R7 and R8, 6,882 in R9, 6,401 in R11 and R12, 7,946 in R13 and
 6,637 in R14), each with free tracks left, and none over the real
 capacity. "GDS, slack" is a run whose sign-off ran the timing and
-electrical groups alone. R9 is the release run, ``make signoff`` from a
-fresh clone; its sign-off read +19.0 ps of setup and +14.1 ps of hold
-(``signoff_r9.rst``). R11 ran in the development build; its sign-off slack
-group read +14.1 ps of setup and +14.3 ps of hold.
+electrical groups alone. R9 is the run of release 1.0, ``make signoff``
+from a fresh clone; its sign-off read +19.0 ps of setup and +14.1 ps of
+hold (``signoff_r9.rst``). R11 ran in the development build; its sign-off
+slack group read +14.1 ps of setup and +14.3 ps of hold. The sign-off runs
+of R12 and R13 were stopped before their end (``fairmont_sar_layout.rst``).
+R14 is the run of release 1.1, ``make final`` and then ``make signoff`` on
+a fresh clone; its sign-off ended in SIGNOFF PASS with +38.9 ps of setup
+and +2.8 ps of hold (``signoff_r14.rst``).
 
 2. Records
 ==========
