@@ -79,10 +79,13 @@ Pins
 
 .. include:: integration_pins.rst
 
-The pins of each plane lie together in plane order from west to east,
-except on plane 2, whose transmit pins lie west of the clock pin and its
-receive pins east of it, on either side of the reassembly block.
-``make pin-table`` writes the tables above again from the abstract.
+The abstract of R12 is the same file as that of R9 (same SHA-256), so no
+pin has moved since the release 1.0 views. The pins of each plane lie
+together, in plane order from west to east. The clock pin and
+``rst_core_n`` lie between planes 1 and 2 at x = 258 um. Plane 2 spreads
+over 273.8 to 397.9 um, with its receive pins mostly in the western part and
+its transmit pins in the eastern part. ``make pin-table`` writes the tables
+above again from the abstract.
 
 The abstract blocks M1 to M9 over the whole outline, so the top routes no
 signal over the block. The top's M9 supply mesh must meet the block's M9
