@@ -20,11 +20,12 @@ are specified in the interface specification, and this document gives what
 the top needs to place the block, time it and connect its supplies, resets
 and scan chains.
 
-Every figure below comes from the routed run R9, the release run of commit
-cac1d61, unless another source is named. The block is not signed off,
-because one slew item of the sign-off run and the clk_core insertion miss
-their limits (section on open items). Figures that rest on the typical-only
-SRAM views are marked as estimates.
+Every figure below comes from the routed run R12, ``make signoff`` on a
+fresh clone of commit 3c404ba with an empty build folder, unless another
+source is named. The block is not signed off. The sign-off run of R12 was
+stopped before it wrote its report, so it gave no SIGNOFF verdict, and one
+of the checks that did report failed (section on open items). Figures that
+rest on the typical-only SRAM views are marked as estimates.
 
 Hand-off Views
 ==============
@@ -73,6 +74,9 @@ SDCs call a procedure of the sign-off installation, they propagate every
 clock, and their header gives the run, the database checksum and the
 arrivals that chose the reference pins. A script (``flow/views_sdc.tcl``)
 writes them from the routed database in a session that loads both corners.
+The view SDCs of R12 name run R9 in that header, because the run name of the
+build still read R9 when R12 was made. Their checksum, 143b1a7674b8b57f, is
+that of the final database of R12.
 
 Pins
 ====
@@ -109,7 +113,7 @@ clk_scan   10 ns     Tester, west, through a mux in each domain   shift
 
 The clk_core insertion delays at the two corners are listed below, as
 rising-edge arrivals at the 20,332 clk_core flops in ps, midway between early
-and late. The first three columns come from the final report of R9, with
+and late. The first three columns come from the final report of R12, with
 the BUFx4_ASAP7_75t_R driver of the port budgets at the clock pin. The
 ideal-edge mean comes from the model sessions, and the latest late arrival
 from the project's own clock-tree check, which includes the SRAM offsets and
@@ -118,24 +122,29 @@ is held to 350 ps.
 ======  =====  =====  =====  ==================  ===================
 Corner  First  Mean   Last   Mean, ideal edge    Latest late arrival
 ======  =====  =====  =====  ==================  ===================
-SS      287.2  310.6  342.6  299.4               358.2
-FF      172.5  192.5  217.6  187.4               223.8
+SS      279.9  297.4  321.6  286.3               332.9
+FF      171.5  187.7  201.9  182.8               206.4
 ======  =====  =====  =====  ==================  ===================
 
 A neighbour whose tree should match the block balances its flops to the
 ideal-edge mean plus the delay that its own driver adds at the clk_core pin.
-The models give the earliest and latest sink arrival as tables over the input
-slew at the clock pin. At an
-ideal edge these are 276.0 and 331.4 ps at SS, and 167.4 and 212.6 ps at FF.
+With an ideal edge the model sessions read the earliest and latest flop
+arrival as 268.9 and 310.6 ps at SS, and 166.5 and 196.9 ps at FF. The
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the models
+span more, 225.2 to 319.5 ps at SS and 141.4 to 203.2 ps at FF for a rising
+edge at zero input slew. Which sinks and which delays set these table values
+was not read.
 
-The clk_reg tree reaches 90 flops. Their mean arrival is 192.3 ps at SS and
-119.8 ps at FF with the driver, and 183.1 ps and 115.5 ps with an ideal edge.
-In mode shift the clk_scan mean arrival is 467.1 ps at SS and 307.1 ps at
+The clk_reg tree reaches 90 flops. Their mean arrival is 197.6 ps at SS and
+124.0 ps at FF with the driver, and 188.5 ps and 119.8 ps with an ideal edge.
+In mode shift the clk_scan mean arrival is 444.7 ps at SS and 292.3 ps at
 FF with the driver, measured with clk_core and clk_reg held at 0.
 
-The latest late arrival of R9, 358.2 ps at SS, is over the 350 ps that the
-specification allows, at ``g_tx[2].u_tx_plane.link_data[9]``. A top that
-matches the block's tree should take the mean, not the latest arrival.
+The latest late arrival of R12, 332.9 ps at SS, lies at
+``g_rx[2].u_rx_plane.rx_data[71]`` and meets the 350 ps that the
+specification allows. The same check reads 38.3 ps of skew among the
+flops at SS against the limit of 80 ps. A top that matches the block's tree
+should take the mean, not the latest arrival.
 
 SRAM Offsets
 ------------
@@ -143,16 +152,17 @@ SRAM Offsets
 The 13 SRAM clock pins are the only scheduled offsets. The five deskew SRAMs
 are clocked 50 ps early at SS (27 ps planned at FF) against the mean flop
 arrival, and the eight reassembly SRAMs at the mean, as summarized below
-from the skew schedule (``runs/fairmont_sar_skew_schedule.rst``), in ps
-with the driver. The schedule names the paths that need each offset.
+from the skew schedule that R12 wrote (``fairmont_sar_skew_schedule.rst``
+among the views), in ps with the driver. The schedule names the paths that
+need each offset.
 
 ==========  ======  ============  ==================  ====================
 SRAMs       Corner  Plan          Built arrival       Advance built
 ==========  ======  ============  ==================  ====================
-deskew      SS      50 early      254.2 to 261.0      49.6 to 56.3
-deskew      FF      27 early      155.5 to 163.9      28.5 to 36.9
-reassembly  SS      at the mean   303.7 to 316.1      -5.6 to 6.9
-reassembly  FF      at the mean   191.2 to 199.5      -7.0 to 1.2
+deskew      SS      50 early      242.7 to 247.3      50.0 to 54.7
+deskew      FF      27 early      150.2 to 160.4      27.3 to 37.6
+reassembly  SS      at the mean   291.9 to 301.6      -4.2 to 5.5
+reassembly  FF      at the mean   183.2 to 190.3      -2.6 to 4.5
 ==========  ======  ============  ==================  ====================
 
 The arrivals at the SRAM pins depend on the typical-only SRAM views through
@@ -179,18 +189,19 @@ delay of 800 ps to their synchronizers instead. The scan ports carry a
 budget only in mode shift.
 
 The budgets count from the clock arrival at a reference flop of each clock,
-which lies at the mean arrival of the clock's flops at both corners, so a
-top whose tree is balanced to that mean sees exactly these budgets. The
-reference flops of R9 are listed below with the spread of the flops that a
-budgeted port reaches or is driven from, in ps at SS.
+which lies at the mean arrival of the clock's flops at both corners (within
+0.4 ps for clk_core and clk_scan and 1.6 ps for clk_reg in R12), so a top
+whose tree is balanced to that mean sees these budgets. The reference flops
+of R12 are listed below with the spread of the flops that a budgeted port
+reaches or is driven from, in ps at SS.
 
-=========  ==============================================  =========  ================
-Clock      Reference flop                                  Mean       Port flops
-=========  ==============================================  =========  ================
-clk_core   ``g_tx[4].u_tx_plane.beat_part[16]$_DFFE_PP_``     310.6      287.2 to 342.6
-clk_reg    ``u_reg_bridge.request$_DFFE_PP_``                 192.3      188.2 to 194.8
-clk_scan   ``g_tx[3].u_tx_plane.beat_part[22]$_DFFE_PP_``     467.1      443.7 to 499.1
-=========  ==============================================  =========  ================
+=========  ================================================  ======  ==============
+Clock      Reference flop                                    Mean    Port flops
+=========  ================================================  ======  ==============
+clk_core   ``g_tx[0].u_tx_plane.check_state[0]$_DFFE_PP_``   297.4   279.9 to 321.6
+clk_reg    ``u_reg_reset_sync.q$_DFF_P_``                    197.6   196.8 to 199.2
+clk_scan   ``g_tx[0].u_tx_plane.check_state[0]$_DFFE_PP_``   444.7   427.2 to 468.9
+=========  ================================================  ======  ==============
 
 Port paths start and end at flops only. No port reaches an SRAM pin without
 a flop between, so the port arcs do not rest on the SRAM views.
@@ -251,9 +262,9 @@ Scan
 The block has 16 scan chains, shifted by clk_scan at 100 MHz while
 ``scan_mode`` and ``scan_en`` are both high. Both must be tied low in mode
 func, where every ``scan_out`` bit is low. The SRAMs are outside the chains.
-The chains of R9 are listed below. An inverted chain delivers at
-``scan_out`` the complement of what entered at ``scan_in``, because the scan
-flops have only an inverted output.
+The chains of R12, which are those of R9, are listed below. An inverted
+chain delivers at ``scan_out`` the complement of what entered at
+``scan_in``, because the scan flops have only an inverted output.
 
 =========  ============  =============  =====  ===============  ========
 Chain      Input         Output         Flops  Flops of         Inverted
@@ -278,27 +289,32 @@ Chain      Input         Output         Flops  Flops of         Inverted
 
 A full load of the longest chain takes 1,356 shift cycles, or 13.6 us. The
 layout flow records the order of every chain, and the project's scan shift
-simulation flushes every chain on the routed netlist.
+simulation flushes every chain on the routed netlist, which it did without
+error for all 16 chains of R12.
 
 Power and IR Drop
 =================
 
-The sign-off run of R9 measured the static drop below, with the supply held
-ideal at every point of the block's M9 straps. The drop of the top up to
-those straps adds to it, so the top must keep its own share of the 3% per
-rail within what the block leaves.
+The sign-off run of R12 measured the static drop below, with the supply held
+ideal at every point of the block's M9 straps. The figures are read from the
+logs of its IR check, which passed before the run was stopped. The drop of
+the top up to those straps adds to it, so the top must keep its own share of
+the 3% per rail within what the block leaves.
 
 ======  ================  ======  ================
 Rail    Block drop        Limit   Left for the top
 ======  ================  ======  ================
-VDD     1.71% (12.0 mV)   3%      1.29%
-VSS     1.95% (13.6 mV)   3%      1.05%
+VDD     1.70% (11.9 mV)   3%      1.30%
+VSS     1.92% (13.4 mV)   3%      1.08%
 ======  ================  ======  ================
 
-The power behind these figures is 174.8 mW at TT for the workload run of the
-testbench in mode func. The SRAMs enter with their specified figures of 6 mW
-for each fakeram7_64x256 and 5 mW for each fakeram_256x128, 70 mW in all,
-so the power and the drop are estimates.
+The power behind these figures comes from the workload run of the testbench
+in mode func at TT. The power check of R12 passed, but its total was not
+written, because the run stopped before its report. The instance powers in
+its work files add up to 104.4 mW, against 104.8 mW in R9, whose reported
+total with the SRAMs added was 174.8 mW. The SRAMs enter with their
+specified figures of 6 mW for each fakeram7_64x256 and 5 mW for each
+fakeram_256x128, 70 mW in all, so the power and the drop are estimates.
 
 Read-back of the Views
 ======================
@@ -319,7 +335,7 @@ that corner, as a top balanced to the block would clock them, with the
 block's clock uncertainty and no derate. The abstract and the model agree
 on all 2,844 signal pins.
 
-The worst slacks of R9 are listed below in ps. A setup slack is the time
+The worst slacks of R12 are listed below in ps. A setup slack is the time
 that the top may spend between its flop and the block pin beyond one flop's
 clock-to-output. The two ignored address bits ``reg_addr[1:0]`` have no
 check, and the resets only a setup check.
@@ -327,14 +343,14 @@ check, and the resets only a setup check.
 =====================  ====  =====  ========  =======  ========  =======
 Ports                  Dir   Pins   SS setup  SS hold  FF setup  FF hold
 =====================  ====  =====  ========  =======  ========  =======
-``cin_``, ``cout_``    in    552    332.9     202.1    597.2     95.1
-``cin_``, ``cout_``    out   520    525.8     78.7     689.4     20.4
-``ptx``, ``prx``       in    825    388.8     175.5    635.4     83.3
-``ptx``, ``prx``       out   825    467.5     119.7    638.5     53.9
-``reg_``               in    50     3158.5    392.3    3550.6    183.9
-``reg_``               out   33     3366.5    367.3    3642.9    171.3
-``rst_core_n``         in    1      479.3     none     687.1     none
-``rst_reg_n``          in    1      3183.9    none     3562.0    none
+``cin_``, ``cout_``    in    552    386.4     170.5    621.3     77.9
+``cin_``, ``cout_``    out   520    553.9     80.6     729.9     22.6
+``ptx``, ``prx``       in    825    440.3     156.5    641.6     76.9
+``ptx``, ``prx``       out   825    463.7     114.6    635.4     49.9
+``reg_``               in    50     3419.5    273.2    3665.6    130.1
+``reg_``               out   33     3487.4    264.5    3700.0    116.0
+``rst_core_n``         in    1      525.7     none     699.0     none
+``rst_reg_n``          in    1      3425.6    none     3669.2    none
 =====================  ====  =====  ========  =======  ========  =======
 
 Both corners passed with all 2,807 connected pins timed. No port path
@@ -344,51 +360,77 @@ Constraints on the Routed Netlist
 ---------------------------------
 
 The script ``scripts/views_sdc_check.tcl`` reads each view SDC in OpenSTA
-with the routed netlist and the SPEF at both corners. The results of R9 are
-listed below in ps, beside the final report of the layout for mode func.
+with the routed netlist and the SPEF at both corners. The results of R12
+are listed below in ps, beside the final report of the layout for mode func.
 
 =====  ======  ========  =======  ==================================
-Mode   Corner  Setup     Hold     Final report of the layout, R9
+Mode   Corner  Setup     Hold     Final report of the layout, R12
 =====  ======  ========  =======  ==================================
-func   SS      13.5      45.2     setup 8.0, hold 45.2
-func   FF      222.8     18.1     hold 16.8
-shift  SS      2025.7    45.2     not reported
-shift  FF      3875.0    13.3     not reported
+func   SS      20.2      37.5     setup 19.5, hold 37.5
+func   FF      221.4     13.1     hold 6.2
+shift  SS      1975.9    -2.3     not reported
+shift  FF      3865.3    -19.5    not reported
 =====  ======  ========  =======  ==================================
 
-Both SDCs load without the sign-off installation, and every reference pin
-matches one pin. Both modes pass with no unconstrained endpoint. Sign-off's
-own extraction gave +19.0 ps of setup and +14.1 ps of hold on the same
-layout.
+Both SDCs load without the sign-off installation, every reference pin
+matches one pin, and neither mode has an unconstrained endpoint. The check
+judges these points and not the slack, so it passed in mode shift with the
+negative hold slacks above. On the same layout, the timing reports of
+sign-off's slack check, which passed, read a setup slack of 30.1 ps (func,
+SS) and a hold slack of 5.8 ps (shift, FF) with sign-off's own extraction.
 
 OpenSTA passes no rising edge through the ICGx1_ASAP7_75t_R clock gates when
 their SE input is held at 1, which would leave every gated flop untimed in
 mode shift. The shift view SDC therefore leaves ``scan_en`` free, unlike the
 project's shift SDC. It then times the functional inputs of the flops in
-mode shift as well, which the tester's shift never uses, and the hold
-figures of mode shift above include those paths.
+mode shift as well, which the tester's shift never uses, and the paths from
+the ``scan_en`` port to the SE pins of the flops.
+
+The negative hold slacks of mode shift are all on these ``scan_en`` paths,
+as a report of the worst hold ends on the same views in OpenSTA showed. At
+FF, 32 flops of plane 0 miss hold by 11.7 to 19.5 ps (20 ``rx_data``, 9
+``rx_hdr`` and ``link_up`` of ``g_rx[0]``, and 2 ``link_data`` bits of
+``g_tx[0]``), and at SS the two ``g_tx[0]`` flops miss by 1.7 and 2.3 ps.
+The worst path runs from the port through one buffer (``rebuffer2823``),
+and counts from a minimum input delay of 0 at the reference flop. A top
+that times mode shift with the view SDC must therefore hold ``scan_en`` for
+at least 19.5 ps after that clk_scan edge. The functional D inputs meet hold
+in mode shift at both corners. In R9 every end of mode shift met hold, with
+13.3 ps at worst.
 
 Known Weaknesses and Open Items
 ===============================
 
-The items below were open at the release of the R9 views:
+The items below are open for the views of R12:
 
-* The block is not signed off. One buffer input has 344.1 ps of slew at SS
-  in sign-off's extraction, against 320 ps, and the clk_core insertion is
-  358.2 ps late at SS against 350 ps (``signoff/pending``).
+* The block is not signed off. The sign-off run of R12 was stopped (make
+  reported exit status 143) after 23 of its checks had reported, the last
+  at 2,340 s. The clocks, sdc, constrained, exceptions and goals checks never
+  reported, and the run wrote neither its report nor a verdict, so its
+  figures were not recorded either.
+* Of the checks that reported, electrical failed on one item:
+  ``scan_in[15]`` meets logic with no buffer between. The port drives its
+  scan gate (``scan_in_15__gate``, an AND2x4_ASAP7_75t_L) directly. In R9 a
+  hold buffer stood on that net. In R12, whose ECO pads only ends that
+  miss hold, none stands there. The slew items of the same check passed,
+  with 280.0 ps at worst at SS against 320 ps.
+* In mode shift the view SDC shows ``scan_en`` missing hold at the SE pins
+  of 32 flops of plane 0, by up to 19.5 ps at FF (section on the read-back).
+  The project's own read-back does not judge slack, so it passed.
+* The view SDCs of R12 name run R9 in their header (section on the hand-off
+  views).
 * With a silent plane beside a lasting erasure, full rate holds only while
   S + R + 12 + L <= 128 cycles, where L is the silent plane's lag bound
   (interface specification, and ``doc/design_review.rst``, AR-1).
 * The SRAM views are typical-only and derated by 10%. The SRAM read paths,
   the SRAM clock arrivals, the power and the IR drop are estimates.
-* Timers disagree by a few ps on the same layout. The SS setup slack is
-  8.0 ps in the layout tool's final report, 13.5 ps in OpenSTA on the same
-  SPEF and 19.0 ps in the sign-off run with its own extraction, and the SS
-  mean clk_core arrival is 310.6 ps in the final report and 298.7 ps in the
-  project's clock-tree check, which extracts afresh in OpenROAD. A top should
-  keep a few ps of margin when it matches the insertion.
-* The shift view SDC leaves ``scan_en`` free (previous section), so a top
-  that times mode shift with it sees the functional paths too.
+* Timers disagree by up to 11 ps on the same layout. The SS setup slack
+  is 19.5 ps in the layout tool's final report, 20.2 ps in OpenSTA on the
+  same SPEF and 30.1 ps in the sign-off run with its own extraction. The FF
+  hold slack in mode func is 6.2, 13.1 and 10.2 ps in the same three. The
+  SS mean clk_core arrival is 297.4 ps in the final report and 287.6 ps in
+  the project's clock-tree check, which extracts afresh in OpenROAD. A top
+  should keep a few ps of margin when it matches the insertion.
 * The project's shift SDC times clk_core and clk_reg as tester inputs. The
   layout tool carries their input delay through the clock muxes into the
   clk_scan tree, so the view SDC measures clk_scan with both held at 0.
@@ -399,5 +441,6 @@ The items below were open at the release of the R9 views:
 * The abstract blocks M9 over the whole outline around the supply straps.
   Whether a top router can join the straps through that obstruction was not
   tried.
-* The block is larger than estimated, 69,150 synthesized cells and 95,401
-  placed standard cells at 32 flows against an estimate of 50,000 cells.
+* The block is larger than estimated. The synthesis of R12 gives 69,163
+  cells and the final layout 87,139 standard cells at 32 flows, against an
+  estimate of 50,000 cells.
