@@ -20,14 +20,14 @@ are specified in the interface specification, and this document gives what
 the top needs to place the block, time it and connect its supplies, resets
 and scan chains.
 
-Every figure below comes from the routed run R12, ``make signoff`` on a
-fresh clone of commit 3c404ba with an empty build folder, unless another
-source is named. The block is not signed off. The sign-off run of R12 was
-stopped before it wrote its report, so it gave no SIGNOFF verdict, and one
-of the checks that did report failed (section on open items). Every other
-step of ``make signoff`` passed: the views, their read-back, the SRAM read
-paths, the project's own checks and the twenty trace runs. Figures that
-rest on the typical-only SRAM views are marked as estimates.
+Every figure below comes from the routed run R14, ``make signoff`` on a
+fresh clone of commit 8535977 with an empty build folder, unless another
+source is named. The sign-off step of R14 and the steps after it had not
+ended when these notes were written. The figures of the sections on power
+and IR drop and on the read-back of the views, the sign-off slacks and the
+scan shift simulation are still those of run R12 (commit 3c404ba), and the
+block is not signed off. Figures that rest on the typical-only SRAM views
+are marked as estimates.
 
 Hand-off Views
 ==============
@@ -76,17 +76,17 @@ SDCs call a procedure of the sign-off installation, they propagate every
 clock, and their header gives the run, the database checksum and the
 arrivals that chose the reference pins. A script (``flow/views_sdc.tcl``)
 writes them from the routed database in a session that loads both corners.
-The view SDCs of R12 name run R9 in that header, because the run name of the
-build still read R9 when R12 was made. Their checksum, 143b1a7674b8b57f, is
-that of the final database of R12.
+The view SDCs of R14 name run R9 in that header, because the run name of the
+build still read R9 at commit 8535977. Their checksum, c7a42410e4015945, is
+that of the final database of R14.
 
 Pins
 ====
 
 .. include:: integration_pins.rst
 
-The abstract of R12 is the same file as that of R9 (same SHA-256), so no
-pin has moved since the release 1.0 views. The pins of each plane lie
+The abstract of R14 is the same file as those of R12 and R9 (same SHA-256),
+so no pin has moved since the release 1.0 views. The pins of each plane lie
 together, in plane order from west to east. The clock pin and
 ``rst_core_n`` lie between planes 1 and 2 at x = 258 um. Plane 2 spreads
 over 273.8 to 397.9 um, with its receive pins mostly in the western part and
@@ -115,7 +115,7 @@ clk_scan   10 ns     Tester, west, through a mux in each domain   shift
 
 The clk_core insertion delays at the two corners are listed below, as
 rising-edge arrivals at the 20,332 clk_core flops in ps, midway between early
-and late. The first three columns come from the final report of R12, with
+and late. The first three columns come from the final report of R14, with
 the BUFx4_ASAP7_75t_R driver of the port budgets at the clock pin. The
 ideal-edge mean comes from the model sessions, and the latest late arrival
 from the project's own clock-tree check, which includes the SRAM offsets and
@@ -124,29 +124,29 @@ is held to 350 ps.
 ======  =====  =====  =====  ==================  ===================
 Corner  First  Mean   Last   Mean, ideal edge    Latest late arrival
 ======  =====  =====  =====  ==================  ===================
-SS      279.9  297.4  321.6  286.3               332.9
-FF      171.5  187.7  201.9  182.8               206.4
+SS      288.8  305.0  332.4  293.7               344.5
+FF      174.5  190.4  204.7  185.3               208.4
 ======  =====  =====  =====  ==================  ===================
 
 A neighbour whose tree should match the block balances its flops to the
 ideal-edge mean plus the delay that its own driver adds at the clk_core pin.
 With an ideal edge the model sessions read the earliest and latest flop
-arrival as 268.9 and 310.6 ps at SS, and 166.5 and 196.9 ps at FF. The
+arrival as 277.5 and 321.1 ps at SS, and 169.5 and 199.6 ps at FF. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the models
-span more, 225.2 to 319.5 ps at SS and 141.4 to 203.2 ps at FF for a rising
+span more, 231.9 to 328.7 ps at SS and 147.1 to 203.8 ps at FF for a rising
 edge at zero input slew. Which sinks and which delays set these table values
 was not read.
 
-The clk_reg tree reaches 90 flops. Their mean arrival is 197.6 ps at SS and
-124.0 ps at FF with the driver, and 188.5 ps and 119.8 ps with an ideal edge.
-In mode shift the clk_scan mean arrival is 444.7 ps at SS and 292.3 ps at
+The clk_reg tree reaches 90 flops. Their mean arrival is 179.2 ps at SS and
+111.0 ps at FF with the driver, and 170.1 ps and 106.7 ps with an ideal edge.
+In mode shift the clk_scan mean arrival is 442.0 ps at SS and 284.6 ps at
 FF with the driver, measured with clk_core and clk_reg held at 0.
 
-The latest late arrival of R12, 332.9 ps at SS, lies at
-``g_rx[2].u_rx_plane.rx_data[71]`` and meets the 350 ps that the
-specification allows. The same check reads 38.3 ps of skew among the
-flops at SS against the limit of 80 ps. A top that matches the block's tree
-should take the mean, not the latest arrival.
+The latest late arrival of R14, 344.5 ps at SS, lies at
+``g_rx[2].u_rx_plane.rx_data[50]`` and meets the 350 ps that the
+specification allows with 5.5 ps to spare. The same check reads 39.6 ps of
+skew among the flops at SS against the limit of 80 ps. A top that matches
+the block's tree should take the mean, not the latest arrival.
 
 SRAM Offsets
 ------------
@@ -154,17 +154,17 @@ SRAM Offsets
 The 13 SRAM clock pins are the only scheduled offsets. The five deskew SRAMs
 are clocked 50 ps early at SS (27 ps planned at FF) against the mean flop
 arrival, and the eight reassembly SRAMs at the mean, as summarized below
-from the skew schedule that R12 wrote (``fairmont_sar_skew_schedule.rst``
+from the skew schedule that R14 wrote (``fairmont_sar_skew_schedule.rst``
 among the views), in ps with the driver. The schedule names the paths that
 need each offset.
 
 ==========  ======  ============  ==================  ====================
 SRAMs       Corner  Plan          Built arrival       Advance built
 ==========  ======  ============  ==================  ====================
-deskew      SS      50 early      242.7 to 247.3      50.0 to 54.7
-deskew      FF      27 early      150.2 to 160.4      27.3 to 37.6
-reassembly  SS      at the mean   291.9 to 301.6      -4.2 to 5.5
-reassembly  FF      at the mean   183.2 to 190.3      -2.6 to 4.5
+deskew      SS      50 early      249.6 to 254.9      50.2 to 55.5
+deskew      FF      27 early      155.9 to 163.3      27.1 to 34.5
+reassembly  SS      at the mean   297.7 to 309.3      -4.3 to 7.3
+reassembly  FF      at the mean   185.4 to 193.1      -2.7 to 5.0
 ==========  ======  ============  ==================  ====================
 
 The arrivals at the SRAM pins depend on the typical-only SRAM views through
@@ -192,17 +192,17 @@ budget only in mode shift.
 
 The budgets count from the clock arrival at a reference flop of each clock,
 which lies at the mean arrival of the clock's flops at both corners (within
-0.4 ps for clk_core and clk_scan and 1.6 ps for clk_reg in R12), so a top
-whose tree is balanced to that mean sees these budgets. The reference flops
-of R12 are listed below with the spread of the flops that a budgeted port
+2.0 ps for clk_core, 1.9 ps for clk_scan and 1.6 ps for clk_reg in R14), so
+a top whose tree is balanced to that mean sees these budgets. The reference flops
+of R14 are listed below with the spread of the flops that a budgeted port
 reaches or is driven from, in ps at SS.
 
 =========  ================================================  ======  ==============
 Clock      Reference flop                                    Mean    Port flops
 =========  ================================================  ======  ==============
-clk_core   ``g_tx[0].u_tx_plane.check_state[0]$_DFFE_PP_``   297.4   279.9 to 321.6
-clk_reg    ``u_reg_reset_sync.q$_DFF_P_``                    197.6   196.8 to 199.2
-clk_scan   ``g_tx[0].u_tx_plane.check_state[0]$_DFFE_PP_``   444.7   427.2 to 468.9
+clk_core   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      305.0   292.7 to 332.3
+clk_reg    ``u_reg_bridge.u_core_ready_sync.meta$_DFF_P_``   179.2   177.4 to 181.2
+clk_scan   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      442.0   428.1 to 469.3
 =========  ================================================  ======  ==============
 
 Port paths start and end at flops only. No port reaches an SRAM pin without
@@ -264,7 +264,8 @@ Scan
 The block has 16 scan chains, shifted by clk_scan at 100 MHz while
 ``scan_mode`` and ``scan_en`` are both high. Both must be tied low in mode
 func, where every ``scan_out`` bit is low. The SRAMs are outside the chains.
-The chains of R12, which are those of R9, are listed below. An inverted
+The chains of R14 are listed below. Their lengths and inversions are those of
+R12 and R9, while the order of the flops within them has changed. An inverted
 chain delivers at ``scan_out`` the complement of what entered at
 ``scan_in``, because the scan flops have only an inverted output.
 
@@ -388,22 +389,32 @@ project's shift SDC. It then times the functional inputs of the flops in
 mode shift as well, which the tester's shift never uses, and the paths from
 the ``scan_en`` port to the SE pins of the flops.
 
-The negative hold slacks of mode shift are all on these ``scan_en`` paths,
-as a report of the worst hold ends on the same views in OpenSTA showed. At
-FF, 32 flops of plane 0 miss hold by 11.7 to 19.5 ps (20 ``rx_data``, 9
-``rx_hdr`` and ``link_up`` of ``g_rx[0]``, and 2 ``link_data`` bits of
-``g_tx[0]``), and at SS the two ``g_tx[0]`` flops miss by 1.7 and 2.3 ps.
-The worst path runs from the port through one buffer (``rebuffer2823``),
-and counts from a minimum input delay of 0 at the reference flop. A top
-that times mode shift with the view SDC must therefore hold ``scan_en`` for
-at least 19.5 ps after that clk_scan edge. The functional D inputs meet hold
-in mode shift at both corners. In R9 every end of mode shift met hold, with
-13.3 ps at worst.
+A report of the worst hold ends on the views of R14 in OpenSTA shows every
+end of mode shift meeting hold at both corners. The worst slack of each kind
+of flop input at each corner is listed below in ps, with the end that sets
+it at FF.
+
+==========================  ==============================================  ======  ======
+Input                       Worst end at FF                                 FF      SS
+==========================  ==============================================  ======  ======
+SE, from ``scan_en``        ``g_rx[0].u_rx_plane.rx_data[68]``              3.1     52.8
+D, functional               ``u_reg_bridge.request_addr[14]``               6.5     41.4
+SI, scan chain              ``u_reg_bridge.request_in``                     9.2     40.0
+==========================  ==============================================  ======  ======
+
+The ``scan_en`` paths are the closest. In R12 the same end missed hold by
+19.5 ps at FF, and 32 flops of plane 0 missed in all. The path of R14 runs
+from the port through a hold buffer (HB1xp67_ASAP7_75t_R) and one
+BUFx6f_ASAP7_75t_R, and counts from a minimum input delay of 0 at the
+reference flop. A top that times mode shift with the view SDC must
+therefore keep ``scan_en`` stable until that clk_scan edge, and has 3.1 ps
+in hand at FF. The worst functional input is fed by ``reg_addr[14]``
+through four hold buffers.
 
 Known Weaknesses and Open Items
 ===============================
 
-The items below are open for the views of R12:
+The items below are open for the views of R14:
 
 * The block is not signed off. The sign-off run of R12 was stopped (make
   reported exit status 143) after 23 of its checks had reported, the last
@@ -416,10 +427,11 @@ The items below are open for the views of R12:
   hold buffer stood on that net. In R12, whose ECO pads only ends that
   miss hold, none stands there. The slew items of the same check passed,
   with 280.0 ps at worst at SS against 320 ps.
-* In mode shift the view SDC shows ``scan_en`` missing hold at the SE pins
-  of 32 flops of plane 0, by up to 19.5 ps at FF (section on the read-back).
-  The project's own read-back does not judge slack, so it passed.
-* The view SDCs of R12 name run R9 in their header (section on the hand-off
+* In mode shift the view SDC of R14 shows ``scan_en`` meeting hold at the SE
+  pins of plane 0 with 3.1 ps at FF, where R12 missed by 19.5 ps (section on
+  the read-back). The project's own read-back does not judge slack, so it
+  would pass a miss here too.
+* The view SDCs of R14 name run R9 in their header (section on the hand-off
   views).
 * With a silent plane beside a lasting erasure, full rate holds only while
   S + R + 12 + L <= 128 cycles, where L is the silent plane's lag bound
@@ -430,7 +442,7 @@ The items below are open for the views of R12:
   is 19.5 ps in the layout tool's final report, 20.2 ps in OpenSTA on the
   same SPEF and 30.1 ps in the sign-off run with its own extraction. The FF
   hold slack in mode func is 6.2, 13.1 and 10.2 ps in the same three. The
-  SS mean clk_core arrival is 297.4 ps in the final report and 287.6 ps in
+  SS mean clk_core arrival is 305.0 ps in the final report and 295.4 ps in
   the project's clock-tree check, which extracts afresh in OpenROAD. A top
   should keep a few ps of margin when it matches the insertion.
 * The project's shift SDC times clk_core and clk_reg as tester inputs. The
@@ -443,6 +455,6 @@ The items below are open for the views of R12:
 * The abstract blocks M9 over the whole outline around the supply straps.
   Whether a top router can join the straps through that obstruction was not
   tried.
-* The block is larger than estimated. The synthesis of R12 gives 69,163
-  cells and the final layout 87,139 standard cells at 32 flows, against an
+* The block is larger than estimated. The synthesis of R14 gives 69,163
+  cells and the final layout 87,599 standard cells at 32 flows, against an
   estimate of 50,000 cells.
