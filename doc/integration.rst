@@ -22,12 +22,14 @@ and scan chains.
 
 Every figure below comes from the routed run R14, ``make signoff`` on a
 fresh clone of commit 8535977 with an empty build folder, unless another
-source is named. The sign-off step of R14 and the steps after it had not
-ended when these notes were written. The figures of the sections on power
-and IR drop and on the read-back of the views, the sign-off slacks and the
-scan shift simulation are still those of run R12 (commit 3c404ba), and the
-block is not signed off. Figures that rest on the typical-only SRAM views
-are marked as estimates.
+source is named. The sign-off run of R14 gave the verdict PASS: 28 checks
+passed, none failed, and six (frozen, antenna, rebuilt, levels, faults and
+record) had nothing to judge. It ran without the release bars, so its
+report gives release as false. The views, their read-back, the SRAM read
+paths and the project's own checks (clock tree, hold buffers, cell mix,
+reset X and scan shift) passed as well. The self-tests of those checks and
+the protocol model traces had not ended when these notes were written.
+Figures that rest on the typical-only SRAM views are marked as estimates.
 
 Hand-off Views
 ==============
@@ -293,31 +295,36 @@ Chain      Input         Output         Flops  Flops of         Inverted
 A full load of the longest chain takes 1,356 shift cycles, or 13.6 us. The
 layout flow records the order of every chain, and the project's scan shift
 simulation flushes every chain on the routed netlist, which it did without
-error for all 16 chains of R12.
+error for all 16 chains of R14.
 
 Power and IR Drop
 =================
 
-The sign-off run of R12 measured the static drop below, with the supply held
-ideal at every point of the block's M9 straps. The figures are read from the
-logs of its IR check, which passed before the run was stopped. The drop of
-the top up to those straps adds to it, so the top must keep its own share of
-the 3% per rail within what the block leaves.
+The sign-off run of R14 measured the static drop below, with the supply held
+ideal at every point of the block's M9 straps. The drop of the top up to
+those straps adds to it, so the top must keep its own share of the 3% per
+rail within what the block leaves.
 
 ======  ================  ======  ================
 Rail    Block drop        Limit   Left for the top
 ======  ================  ======  ================
-VDD     1.70% (11.9 mV)   3%      1.30%
-VSS     1.92% (13.4 mV)   3%      1.08%
+VDD     1.95% (13.6 mV)   3%      1.05%
+VSS     1.96% (13.7 mV)   3%      1.04%
 ======  ================  ======  ================
 
+The worst VDD drop lies at the clock buffer ``clkbuf_2_0_0__045202_`` near
+the middle of the strip, and the worst VSS drop at the input buffer
+``input232`` by the north edge.
+
 The power behind these figures comes from the workload run of the testbench
-in mode func at TT. The power check of R12 passed, but its total was not
-written, because the run stopped before its report. The instance powers in
-its work files add up to 104.4 mW, against 104.8 mW in R9, whose reported
-total with the SRAMs added was 174.8 mW. The SRAMs enter with their
-specified figures of 6 mW for each fakeram7_64x256 and 5 mW for each
-fakeram_256x128, 70 mW in all, so the power and the drop are estimates.
+in mode func at TT. The power check of R14 passed with a total of 174.9 mW.
+That total counts the SRAMs twice. The instance powers in its work files
+add up to 104.9 mW, of which 40.4 mW is the SRAMs' own Liberty power, and the
+check adds the specified figures of 6 mW for each fakeram7_64x256 and 5 mW
+for each fakeram_256x128, 70 mW in all, on top. The IR check loads each SRAM
+with the sum of both as well. With the specified figures alone the total
+would be 134.5 mW. The power and the drop are therefore pessimistic
+estimates.
 
 Read-back of the Views
 ======================
@@ -338,7 +345,7 @@ that corner, as a top balanced to the block would clock them, with the
 block's clock uncertainty and no derate. The abstract and the model agree
 on all 2,844 signal pins.
 
-The worst slacks of R12 are listed below in ps. A setup slack is the time
+The worst slacks of R14 are listed below in ps. A setup slack is the time
 that the top may spend between its flop and the block pin beyond one flop's
 clock-to-output. The two ignored address bits ``reg_addr[1:0]`` have no
 check, and the resets only a setup check.
@@ -346,14 +353,14 @@ check, and the resets only a setup check.
 =====================  ====  =====  ========  =======  ========  =======
 Ports                  Dir   Pins   SS setup  SS hold  FF setup  FF hold
 =====================  ====  =====  ========  =======  ========  =======
-``cin_``, ``cout_``    in    552    386.4     170.5    621.3     77.9
-``cin_``, ``cout_``    out   520    553.9     80.6     729.9     22.6
-``ptx``, ``prx``       in    825    440.3     156.5    641.6     76.9
-``ptx``, ``prx``       out   825    463.7     114.6    635.4     49.9
-``reg_``               in    50     3419.5    273.2    3665.6    130.1
-``reg_``               out   33     3487.4    264.5    3700.0    116.0
-``rst_core_n``         in    1      525.7     none     699.0     none
-``rst_reg_n``          in    1      3425.6    none     3669.2    none
+``cin_``, ``cout_``    in    552    394.4     171.5    635.8     73.1
+``cin_``, ``cout_``    out   520    508.0     92.9     695.3     29.3
+``ptx``, ``prx``       in    825    381.3     158.3    626.0     77.3
+``ptx``, ``prx``       out   825    454.4     113.5    649.5     50.1
+``reg_``               in    50     3448.1    253.7    3678.0    120.1
+``reg_``               out   33     3530.6    227.5    3720.8    98.0
+``rst_core_n``         in    1      517.2     none     702.1     none
+``rst_reg_n``          in    1      3463.1    none     3684.5    none
 =====================  ====  =====  ========  =======  ========  =======
 
 Both corners passed with all 2,807 connected pins timed. No port path
@@ -363,24 +370,24 @@ Constraints on the Routed Netlist
 ---------------------------------
 
 The script ``scripts/views_sdc_check.tcl`` reads each view SDC in OpenSTA
-with the routed netlist and the SPEF at both corners. The results of R12
+with the routed netlist and the SPEF at both corners. The results of R14
 are listed below in ps, beside the final report of the layout for mode func.
 
 =====  ======  ========  =======  ==================================
-Mode   Corner  Setup     Hold     Final report of the layout, R12
+Mode   Corner  Setup     Hold     Final report of the layout, R14
 =====  ======  ========  =======  ==================================
-func   SS      20.2      37.5     setup 19.5, hold 37.5
-func   FF      221.4     13.1     hold 6.2
-shift  SS      1975.9    -2.3     not reported
-shift  FF      3865.3    -19.5    not reported
+func   SS      29.0      40.4     setup 28.6, hold 40.3
+func   FF      237.8     13.4     hold 11.2
+shift  SS      1782.8    40.0     not reported
+shift  FF      3802.1    3.1      not reported
 =====  ======  ========  =======  ==================================
 
 Both SDCs load without the sign-off installation, every reference pin
 matches one pin, and neither mode has an unconstrained endpoint. The check
-judges these points and not the slack, so it passed in mode shift with the
-negative hold slacks above. On the same layout, the timing reports of
-sign-off's slack check, which passed, read a setup slack of 30.1 ps (func,
-SS) and a hold slack of 5.8 ps (shift, FF) with sign-off's own extraction.
+judges these points and not the slack, so it would pass a negative slack as
+well. On the same layout, sign-off's slack check, which passed, reads a
+setup slack of 38.9 ps (func, SS) and a hold slack of 2.8 ps (shift, FF)
+with its own extraction.
 
 OpenSTA passes no rising edge through the ICGx1_ASAP7_75t_R clock gates when
 their SE input is held at 1, which would leave every gated flop untimed in
@@ -394,13 +401,13 @@ end of mode shift meeting hold at both corners. The worst slack of each kind
 of flop input at each corner is listed below in ps, with the end that sets
 it at FF.
 
-==========================  ==============================================  ======  ======
-Input                       Worst end at FF                                 FF      SS
-==========================  ==============================================  ======  ======
-SE, from ``scan_en``        ``g_rx[0].u_rx_plane.rx_data[68]``              3.1     52.8
-D, functional               ``u_reg_bridge.request_addr[14]``               6.5     41.4
-SI, scan chain              ``u_reg_bridge.request_in``                     9.2     40.0
-==========================  ==============================================  ======  ======
+=====================  ==================================  =====  =====
+Input                  Worst end at FF                     FF     SS
+=====================  ==================================  =====  =====
+SE, from ``scan_en``   ``g_rx[0].u_rx_plane.rx_data[68]``  3.1    52.8
+D, functional          ``u_reg_bridge.request_addr[14]``   6.5    41.4
+SI, scan chain         ``u_reg_bridge.request_in``         9.2    40.0
+=====================  ==================================  =====  =====
 
 The ``scan_en`` paths are the closest. In R12 the same end missed hold by
 19.5 ps at FF, and 32 flops of plane 0 missed in all. The path of R14 runs
@@ -416,17 +423,20 @@ Known Weaknesses and Open Items
 
 The items below are open for the views of R14:
 
-* The block is not signed off. The sign-off run of R12 was stopped (make
-  reported exit status 143) after 23 of its checks had reported, the last
-  at 2,340 s. The clocks, sdc, constrained, exceptions and goals checks never
-  reported, and the run wrote neither its report nor a verdict, so its
-  figures were not recorded either.
-* Of the checks that reported, electrical failed on one item:
-  ``scan_in[15]`` meets logic with no buffer between. The port drives its
-  scan gate (``scan_in_15__gate``, an AND2x4_ASAP7_75t_L) directly. In R9 a
-  hold buffer stood on that net. In R12, whose ECO pads only ends that
-  miss hold, none stands there. The slew items of the same check passed,
-  with 280.0 ps at worst at SS against 320 ps.
+* The sign-off run of R14 passed without the release bars. A sign-off run
+  with them was not made.
+* Sign-off's worst hold is in mode shift at FF, 2.8 ps from
+  ``u_reg_bridge.request_wdata[10]``, a flop of the clk_reg domain (chain
+  15), to ``u_reg_bridge.acc_wdata[10]``, a flop of the clk_core domain
+  (chain 0). The five worst hold paths of that mode and corner are all such
+  paths from the request to the access registers of ``u_reg_bridge``, with
+  2.8 to 5.3 ps. In mode func they cross between asynchronous clocks and
+  are not timed, but in mode shift both ends run on clk_scan. The launch
+  clock reaches ``request_wdata[10]`` at 196.6 ps through the balance
+  buffers of the clk_reg side, the capture clock reaches ``acc_wdata[10]``
+  at 305.8 ps through the clk_core tree, and two hold buffers cover the
+  difference. OpenSTA reads 12.3 ps on the same path with the view SDC and
+  the SPEF of the views.
 * In mode shift the view SDC of R14 shows ``scan_en`` meeting hold at the SE
   pins of plane 0 with 3.1 ps at FF, where R12 missed by 19.5 ps (section on
   the read-back). The project's own read-back does not judge slack, so it
@@ -437,14 +447,18 @@ The items below are open for the views of R14:
   S + R + 12 + L <= 128 cycles, where L is the silent plane's lag bound
   (interface specification, and ``doc/design_review.rst``, AR-1).
 * The SRAM views are typical-only and derated by 10%. The SRAM read paths,
-  the SRAM clock arrivals, the power and the IR drop are estimates.
-* Timers disagree by up to 11 ps on the same layout. The SS setup slack
-  is 19.5 ps in the layout tool's final report, 20.2 ps in OpenSTA on the
-  same SPEF and 30.1 ps in the sign-off run with its own extraction. The FF
-  hold slack in mode func is 6.2, 13.1 and 10.2 ps in the same three. The
-  SS mean clk_core arrival is 305.0 ps in the final report and 295.4 ps in
-  the project's clock-tree check, which extracts afresh in OpenROAD. A top
-  should keep a few ps of margin when it matches the insertion.
+  the SRAM clock arrivals, the power and the IR drop are estimates. The
+  power check and the IR check count each SRAM at its Liberty power plus its
+  specified figure (section on power and IR drop).
+* Timers disagree by up to 10.3 ps on the same layout. The SS setup slack
+  is 28.6 ps in the layout tool's final report, 29.0 ps in OpenSTA on the
+  same SPEF and 38.9 ps in the sign-off run with its own extraction. The FF
+  hold slack in mode func is 11.2, 13.4 and 11.2 ps in the same three, and
+  the worst FF hold path of mode shift has 12.3 ps in OpenSTA and 2.8 ps in
+  sign-off. The SS mean clk_core arrival is 305.0 ps in the final report
+  and 295.4 ps in the project's clock-tree check, which extracts afresh in
+  OpenROAD. A top should keep a few ps of margin when it matches the
+  insertion.
 * The project's shift SDC times clk_core and clk_reg as tester inputs. The
   layout tool carries their input delay through the clock muxes into the
   clk_scan tree, so the view SDC measures clk_scan with both held at 0.
