@@ -25,11 +25,10 @@ fresh clone of commit 8535977 with an empty build folder, unless another
 source is named. The sign-off run of R14 gave the verdict PASS: 28 checks
 passed, none failed, and six (frozen, antenna, rebuilt, levels, faults and
 record) had nothing to judge. It ran without the release bars, so its
-report gives release as false. The views, their read-back, the SRAM read
-paths and the project's own checks (clock tree, hold buffers, cell mix,
-reset X and scan shift) passed as well. The self-tests of those checks and
-the protocol model traces had not ended when these notes were written.
-Figures that rest on the typical-only SRAM views are marked as estimates.
+report gives release as false. Every other step of ``make signoff`` passed
+as well: the views, their read-back, the SRAM read paths, the project's own
+checks with their self-tests and the twenty trace runs. Figures that rest
+on the typical-only SRAM views are marked as estimates.
 
 Hand-off Views
 ==============
@@ -195,9 +194,9 @@ budget only in mode shift.
 The budgets count from the clock arrival at a reference flop of each clock,
 which lies at the mean arrival of the clock's flops at both corners (within
 2.0 ps for clk_core, 1.9 ps for clk_scan and 1.6 ps for clk_reg in R14), so
-a top whose tree is balanced to that mean sees these budgets. The reference flops
-of R14 are listed below with the spread of the flops that a budgeted port
-reaches or is driven from, in ps at SS.
+a top whose tree is balanced to that mean sees these budgets. The reference
+flops of R14 are listed below with the spread of the flops that a budgeted
+port reaches or is driven from, in ps at SS.
 
 =========  ================================================  ======  ==============
 Clock      Reference flop                                    Mean    Port flops
