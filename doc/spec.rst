@@ -722,27 +722,27 @@ with OCV) unless another corner is named. Results are entered as runs
 complete.
 
 ====================================  ==========================================  ==================
-Target                                Limit                                       Result, run R9
+Target                                Limit                                       Result, run R14
 ====================================  ==========================================  ==================
-Setup, modes func and shift           Slack at or above 0                         +19.0 ps, met
-Hold, modes func and shift            Slack at or above 0 at SS and at FF         +14.1 ps, met
+Setup, modes func and shift           Slack at or above 0                         +38.9 ps, met
+Hold, modes func and shift            Slack at or above 0 at SS and at FF         +2.8 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            358.2 ps, missed
-Skew outside the schedule             At most 80 ps                               55.5 ps, met
-Scheduled offsets                     At most 150 ps, built within 15 ps          8.3 ps, met
-Hold buffers                          At most 10% of cell area                    5.62%, met
+clk_core insertion delay              At most 350 ps, offsets included            344.5 ps, met
+Skew outside the schedule             At most 80 ps                               39.6 ps, met
+Scheduled offsets                     At most 150 ps, built within 15 ps          5.9 ps, met
+Hold buffers                          At most 10% of cell area                    2.83%, met
 Egress latency                        At most 11 cycles without contention        9 cycles, met
 Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
-SLVT cells                            At most 25% of cells                        1.42%, met
-Static IR drop                        At most 3% per rail                         1.95%, met
+SLVT cells                            At most 25% of cells                        1.72%, met
+Static IR drop                        At most 3% per rail                         1.96%, met
 Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     met
                                       register port 2.0 ns
-Starting utilization                  48%                                         48%, 51.4% final
+Starting utilization                  48%                                         48%, 50.8% final
 ====================================  ==========================================  ==================
 
-The sign-off run of R9 also failed one slew item, 344.1 ps at one buffer
-input at SS against 320 ps. The README lists the open items.
+The sign-off run of R14 ended in SIGNOFF PASS. The README lists what stays
+open at the release.
 
 Known Risks
 ===========
