@@ -179,9 +179,16 @@ export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_
 
 # Hold margin in ps of the repair on extracted wires. Only ends under it
 # are padded (ECO_HOLD_OPTIONS from the tool settings), so that the edits,
-# and the wires they break, stay few. On R9's worst hold ends at FF,
-# sign-off read 0.5 to 1.1 ps less than the flow's extraction.
-export ECO_HOLD_MARGIN = 5
+# and the wires they break, stay few. On R9's worst func hold ends at FF,
+# sign-off read 0.5 to 1.1 ps less than the flow. In shift mode the
+# clk_reg registers reach clk_scan through a line of delay buffers and the
+# clk_core registers through the scan clock line, and on R13's worst shift
+# path at FF (request_wdata[1] to acc_wdata[1]) sign-off read 6.3 ps less
+# than the flow (-2.7 against +3.6 ps), so the shift round keeps more. On
+# R14's routed block this took sign-off's shift hold at FF from +2.8 to
+# +12.2 ps for 34 more buffers (R15).
+export ECO_HOLD_MARGIN       = 5
+export ECO_SHIFT_HOLD_MARGIN = 14
 
 # Setup margin in ps of the repair on extracted wires, a little over the
 # difference seen between the flow's extraction and sign-off's

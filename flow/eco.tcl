@@ -298,15 +298,16 @@ proc repair_slew {} {
 # SRAM read net, and the shift round cannot see the functional setup (R9:
 # -118 ps on a read path behind two such buffers). The close round therefore
 # repairs slew first and setup and hold after it.
+set hold_margin [expr {$mode eq "shift" ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 if {$mode eq "close"} {
   repair_slew
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
 } else {
   if {$mode eq "func"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS) -verbose
+  repair_timing -hold -hold_margin $hold_margin {*}$::env(ECO_HOLD_OPTIONS) -verbose
   repair_slew
 }
 

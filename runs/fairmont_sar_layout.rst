@@ -578,3 +578,26 @@ sign-off run, +2.8 ps in mode shift at FF, is on the class of path that
 R13 missed (section 2.14). The read of the view SDC in mode shift that
 found scan_en hold misses on R12 is repeated on R14 in the integration
 notes.
+
+2.16 R15, a larger hold margin for the ECO's shift round
+--------------------------------------------------------
+
+R15 reran the ECO and the final stage alone on a copy of R14's routed
+block, with the shift round's hold margin at 14 ps instead of 5 ps, and ran
+sign-off's slack and electrical groups on the result. The shift round
+padded 182 ends with 366 buffers (R14: 168 ends, 332 buffers), and the
+other rounds did as in R14.
+
+===========================  ==========  ==========
+Figure                       R14         R15
+===========================  ==========  ==========
+Setup, SS, sign-off          +38.9 ps    +38.9 ps
+Hold, shift, FF, sign-off    +2.8 ps     +12.2 ps
+Hold, func, FF, sign-off     +11.2 ps    +15.5 ps
+Hold, final report (func)    +11.2 ps    +14.9 ps
+Hold buffers, flow report    2.83%       2.85%
+===========================  ==========  ==========
+
+The margin went into the flow (ECO_SHIFT_HOLD_MARGIN). R15 has had no whole
+sign-off run and no run from a clean checkout, and its own checks were not
+run.
