@@ -165,9 +165,18 @@ route-pictures: $(STAMPS)/final
 	  CONGESTION_PICTURE=runs/$(TOP)_congestion.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/route_pictures.tcl
 
-# The whole sign-off of the routed block, on CPUs of its own
+# The whole sign-off of the routed block, on CPUs of its own, with the
+# wall time of the run and of each check group
+SIGNOFF_CPUS ?= 8-13
+SIGNOFF_JOBS ?= 6
+
 signoff-layout: $(STAMPS)/final
-	taskset -c 8-13 signoff run $(SIGNOFF_CONFIG) -j 6 --record --out build/signoff/full
+	@start=$$(date +%s); \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full; \
+	status=$$?; \
+	echo "sign-off run: $$(( ($$(date +%s) - start) / 60 )) minutes" | tee build/signoff/full/times.txt; \
+	python3 scripts/check_times.py build/signoff/full/report.json | tee -a build/signoff/full/times.txt; \
+	exit $$status
 
 # ==========================================================================
 # Checks
@@ -461,7 +470,9 @@ SIGNOFF_STEPS := views signoff-layout views-readback read-paths signoff-scripts 
 signoff: final
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	  echo "signoff: step $$step took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"

@@ -4,7 +4,15 @@
 
 include = "signoff/fairmont_sar.limits.toml"
 design  = "design.json"
-patience = 3
+
+# The timing audit of each mode searches from every one of the block's
+# 1,431 inputs twice, at about 1.3 s a search here, and runs on one thread.
+# R14 took 73 minutes for func and 65 for shift. A clean-checkout run of
+# the same commit on another machine of this kind took 179 minutes for
+# func and had not finished shift at 180. Each tool gets 270 minutes, which
+# still ends make signoff within six hours there (47 minutes to GDS, the
+# other steps about 75).
+patience = 4.5
 
 [files]
 synth = "build/flow/synth/fairmont_sar.v"
