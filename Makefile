@@ -130,7 +130,7 @@ $(STAMPS)/final: $(STAMPS)/final.hash
 VIEWS_DIR := build/views
 
 # Layout run that the build folder holds, named in the written views
-LAYOUT_RUN ?= R14
+LAYOUT_RUN ?= R16
 
 .PHONY: views
 views: $(STAMPS)/views
