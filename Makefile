@@ -251,13 +251,37 @@ traces:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
-# What every landing runs: the function checks, the flow through global
-# placement, equivalence of its netlist, the early sign-off on its DEF and
-# the floorplan check with its self-test.
-ci: function-check place equivalence early floorplan-check floorplan-check-selftest
+# What every landing runs: the function checks of the release and of
+# revision 2, the flow through global placement, equivalence of its netlist,
+# the early sign-off on its DEF and the floorplan check with its self-test.
+ci: function-check function-check-rev2 place equivalence early floorplan-check floorplan-check-selftest
 	@echo "ci: every step passed"
 
 .PHONY: test traces function-check ci
+
+# ==========================================================================
+# Revision 2 ECO
+# ==========================================================================
+
+# Revision 2 is an ECO on the routed block of the release. Its RTL, model
+# and testbench changes are patches, applied to a copy of the sources.
+REV2_DIR     := build/rev2
+REV2_SRC     := $(REV2_DIR)/src
+REV2_PATCHES := $(sort $(wildcard eco/rev2/*.patch))
+REV2_CONFIG  := signoff/$(TOP)_rev2.toml
+
+.PHONY: rev2-source function-check-rev2 traces-rev2
+
+# The copy is made afresh at every call. Later stages compare its content.
+rev2-source:
+	python3 scripts/patched_copy.py --out $(REV2_SRC) $(REV2_PATCHES)
+
+function-check-rev2: rev2-source
+	signoff run $(REV2_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev2
+
+traces-rev2: rev2-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV2_DIR)/traces BENCH_FILES=$(REV2_SRC)/tb/files.f \
+	  BENCH_TESTS="$(TRACE_TESTS)"
 
 # ==========================================================================
 # Project checks of the routed block
