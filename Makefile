@@ -283,6 +283,34 @@ traces-rev2: rev2-source
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV2_DIR)/traces BENCH_FILES=$(REV2_SRC)/tb/files.f \
 	  BENCH_TESTS="$(TRACE_TESTS)"
 
+REV2_RTL       := $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_SYNTH_DIR := $(REV2_DIR)/synth
+REV2_FINAL_DIR := $(REV2_DIR)/final
+
+.PHONY: rev2-synth rev2-layout
+
+rev2-synth: $(STAMPS)/rev2_synth
+rev2-layout: $(STAMPS)/rev2_layout
+
+# The patched RTL is synthesised first, and its size set against the frozen
+# netlist's, so that the ECO's size is known before the layout is touched.
+$(eval $(call input_hash,rev2_synth,$(REV2_RTL) $(SDC_FUNC) tools/synth.tcl flow/config.mk,rev2-source))
+$(STAMPS)/rev2_synth: $(STAMPS)/rev2_synth.hash $(STAMPS)/synth
+	$(run_rev2_synth)
+	@python3 scripts/unit_cells.py --top $(TOP) $(NETLIST) | tail -1 | sed 's/^total/frozen   /' \
+	  > $(REV2_SYNTH_DIR)/size.txt
+	@python3 scripts/unit_cells.py --top $(TOP) $(REV2_SYNTH_DIR)/$(TOP).v | tail -1 | sed 's/^total/revision 2/' \
+	  >> $(REV2_SYNTH_DIR)/size.txt
+	@cat $(REV2_SYNTH_DIR)/size.txt
+	cp $< $@
+
+# The ECO script on the frozen routed block, then the final stage and GDS
+$(eval $(call input_hash,rev2_layout,$(STAMPS)/final $(STAMPS)/rev2_synth flow/config.mk tools/flow.mk \
+  eco/rev2/rev2.tcl flow/report_stage.tcl,$(STAMPS)/final $(STAMPS)/rev2_synth))
+$(STAMPS)/rev2_layout: $(STAMPS)/rev2_layout.hash
+	$(run_rev2_layout)
+	cp $< $@
+
 # ==========================================================================
 # Project checks of the routed block
 # ==========================================================================
