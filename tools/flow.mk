@@ -283,3 +283,49 @@ endef
 # ==========================================================================
 
 layout_lefs = $(shell $(ORFS) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //')
+
+# ==========================================================================
+# Revision 2 ECO
+# ==========================================================================
+
+# The patched RTL, synthesised as the frozen RTL was
+define run_rev2_synth
+	@mkdir -p $(REV2_SYNTH_DIR)
+	$(ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS \
+	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT > $(REV2_SYNTH_DIR)/flow_settings.txt
+	SYNTH_DIR=$(abspath $(REV2_SYNTH_DIR)) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_SOURCES="$(abspath $(REV2_RTL))" SYNTH_SDC=$(abspath $(SDC_FUNC)) \
+	SYNTH_SETTINGS=$(abspath $(REV2_SYNTH_DIR))/flow_settings.txt \
+	  $(PINNED) $(SYNTH_TOOL) tools/synth.tcl > $(REV2_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(REV2_SYNTH_DIR)/synth.log; exit 1; }
+	@! grep -E "nothing is named|names nothing" $(REV2_SYNTH_DIR)/synth.log
+endef
+
+# The ECO script runs on a copy of the frozen routed block in a work folder
+# of its own, followed by the stock final stage and GDS merge.
+REV2_ORFS_WORK    := $(abspath $(REV2_DIR))/orfs
+REV2_ORFS_RESULTS := $(REV2_ORFS_WORK)/results/asap7/$(TOP)/base
+REV2_ORFS_REPORTS := $(REV2_ORFS_WORK)/reports/asap7/$(TOP)/base
+REV2_ORFS = $(ORFS) WORK_HOME=$(REV2_ORFS_WORK) \
+            -o $(REV2_ORFS_RESULTS)/1_2_yosys.v -o $(REV2_ORFS_RESULTS)/1_2_yosys.sdc
+
+define run_rev2_layout
+	@mkdir -p $(REV2_ORFS_RESULTS) $(REV2_FINAL_DIR)
+	cp $(FINAL_DIR)/$(TOP).odb $(REV2_ORFS_RESULTS)/5_route.odb
+	cp $(ORFS_RESULTS)/5_route.sdc $(REV2_ORFS_RESULTS)/5_route.sdc
+	$(REV2_ORFS) run RUN_SCRIPT=$(abspath eco/rev2/rev2.tcl) REV2_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  > $(REV2_FINAL_DIR)/rev2.log 2>&1 || { tail -20 $(REV2_FINAL_DIR)/rev2.log; exit 1; }
+	@grep -E "^Revision 2|^worst slack" $(REV2_FINAL_DIR)/rev2.log
+	@grep "Number of violations" $(REV2_FINAL_DIR)/rev2.log | tail -1
+	$(REV2_ORFS) do-finish do-gds > $(REV2_FINAL_DIR)/final.log 2>&1 || { tail -20 $(REV2_FINAL_DIR)/final.log; exit 1; }
+	cp $(REV2_ORFS_RESULTS)/6_final.odb $(REV2_FINAL_DIR)/$(TOP).odb
+	cp $(REV2_ORFS_RESULTS)/6_final.gds $(REV2_FINAL_DIR)/$(TOP).gds
+	cp $(REV2_ORFS_RESULTS)/6_final.v $(REV2_FINAL_DIR)/$(TOP).v
+	cp $(REV2_ORFS_RESULTS)/6_final.sdc $(REV2_FINAL_DIR)/$(TOP).sdc
+	cp $(REV2_ORFS_RESULTS)/6_final.spef $(REV2_FINAL_DIR)/$(TOP).spef
+	DB_IN=$(REV2_FINAL_DIR)/$(TOP).odb DEF_OUT=$(REV2_FINAL_DIR)/$(TOP).def $(EXPORT)
+	$(REV2_ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) STAGE_DB=6_final.odb \
+	  STAGE_SPEF=$(abspath $(REV2_FINAL_DIR))/$(TOP).spef STAGE_REPORT_FILE=$(abspath $(REV2_FINAL_DIR))/report.txt \
+	  SKEW_SCHEDULE_FILE=$(abspath $(REV2_FINAL_DIR))/skew_schedule.rst > $(REV2_FINAL_DIR)/report.log 2>&1
+	@cat $(REV2_FINAL_DIR)/report.txt
+endef
