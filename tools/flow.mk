@@ -303,9 +303,9 @@ endef
 
 # The ECO script runs on a copy of the frozen routed block in a work folder
 # of its own, followed by the stock final stage and GDS merge.
-REV2_ORFS_WORK    := $(abspath $(REV2_DIR))/orfs
-REV2_ORFS_RESULTS := $(REV2_ORFS_WORK)/results/asap7/$(TOP)/base
-REV2_ORFS_REPORTS := $(REV2_ORFS_WORK)/reports/asap7/$(TOP)/base
+REV2_ORFS_WORK     = $(abspath $(REV2_DIR))/orfs
+REV2_ORFS_RESULTS  = $(REV2_ORFS_WORK)/results/asap7/$(TOP)/base
+REV2_ORFS_REPORTS  = $(REV2_ORFS_WORK)/reports/asap7/$(TOP)/base
 REV2_ORFS = $(ORFS) WORK_HOME=$(REV2_ORFS_WORK) \
             -o $(REV2_ORFS_RESULTS)/1_2_yosys.v -o $(REV2_ORFS_RESULTS)/1_2_yosys.sdc
 
