@@ -284,6 +284,8 @@ traces-rev2: rev2-source
 	  BENCH_TESTS="$(TRACE_TESTS)"
 
 REV2_RTL       := $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_CHANGED   := --registers 'u_regs.g_counter[[]*].value[[]*]' --registers 'u_reg_bridge.hold_data[[]0]' \
+                  --registers 'u_reg_bridge.hold_data[[]1]'
 REV2_SYNTH_DIR := $(REV2_DIR)/synth
 REV2_FINAL_DIR := $(REV2_DIR)/final
 
@@ -301,6 +303,7 @@ $(STAMPS)/rev2_synth: $(STAMPS)/rev2_synth.hash $(STAMPS)/synth
 	  > $(REV2_SYNTH_DIR)/size.txt
 	@python3 scripts/unit_cells.py --top $(TOP) $(REV2_SYNTH_DIR)/$(TOP).v | tail -1 | sed 's/^total/revision 2/' \
 	  >> $(REV2_SYNTH_DIR)/size.txt
+	@python3 scripts/cone_cells.py $(REV2_CHANGED) $(NETLIST) $(REV2_SYNTH_DIR)/$(TOP).v >> $(REV2_SYNTH_DIR)/size.txt
 	@cat $(REV2_SYNTH_DIR)/size.txt
 	cp $< $@
 

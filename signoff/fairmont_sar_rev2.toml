@@ -4,7 +4,9 @@
 
 include = "signoff/fairmont_sar.limits.toml"
 design  = "build/rev2/src/design.json"
-patience = 3
+
+# As for the frozen block: the timing audit alone takes 65 to 180 minutes.
+patience = 4.5
 
 [files]
 synth = "build/rev2/synth/fairmont_sar.v"

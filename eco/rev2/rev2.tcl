@@ -283,9 +283,13 @@ foreach net [$block getNets] {
   }
 }
 
+# The new OR ahead of each counter bit lengthens the counter's carry path,
+# the longest in the register file. On R15's block the first trial of this
+# script, repaired to the flow's 5 ps, left that path 4.6 ps of setup slack
+# once extracted, so the new cells are repaired to 20 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -setup -setup_margin 20 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 foreach object $held {
