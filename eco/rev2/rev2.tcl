@@ -89,10 +89,13 @@ set new_cells {}
 set is_new    {}
 set serial    0
 
-# A cell of $master with its inputs on the nets given, and its output Y on a
-# new net, which it returns
+# A cell of $master (RVT unless named in full) with its inputs on the nets
+# given, and its output Y on a new net, which it returns
 proc gate {master args} {
-  set inst [odb::dbInst_create $::block [$::db findMaster ${master}_ASAP7_75t_R] rev2_[incr ::serial]]
+  if {![string match *_ASAP7_* $master]} {
+    set master ${master}_ASAP7_75t_R
+  }
+  set inst [odb::dbInst_create $::block [$::db findMaster $master] rev2_[incr ::serial]]
   foreach {pin net} $args {
     [$inst findITerm $pin] connect $net
   }
@@ -148,12 +151,12 @@ proc all_low {nets} {
 }
 
 # The register's D input goes through a new cell, whose other inputs are
-# given. Returns the new cell.
+# given, and the old D net enters on pin $pin. Returns the new cell.
 proc ahead_of_d {name master pin args} {
   set d [[register $name] findITerm D]
   set old [$d getNet]
   $d disconnect
-  set net [gate $master $pin $old {*}$args]
+  set net [gate $master {*}$args $pin $old]
   $d connect $net
   lindex $::new_cells end
 }
@@ -168,6 +171,12 @@ proc ahead_of_d {name master pin args} {
 set counters 14
 set lost     11
 
+# The counter's carry path from counter_hit is the longest in the register
+# file, and the new OR ahead of each D input adds about 40 ps to it at SS.
+# The ORs are LVT, since in a trial the timer found no path through an SLVT
+# OR. The late sum enters on the faster pin B, and each hit register feeds
+# the new cells through one buffer, so that its own net keeps its load.
+#
 # A counter saturates when its base, the written value on a write cycle and
 # its own value otherwise, plus the increment carries out of bit 31. Each
 # D input is then forced to one, except in reset, so the register holds
@@ -180,7 +189,7 @@ set wdata_ones    [gate AND2x2 A $wdata_top B [all_low [lrange $wdata_q 0 2]]]
 
 for {set counter 0} {$counter < $counters} {incr counter} {
   set value_q [bits u_regs.g_counter\[$counter\].value 0 31]
-  set hit_q   [inverted u_regs.counter_hit\[$counter\]]
+  set hit_q   [gate BUFx2 A [inverted u_regs.counter_hit\[$counter\]]]
   set hit     [gate INVx1 A $hit_q]
 
   if {$counter == $lost} {
@@ -202,7 +211,7 @@ for {set counter 0} {$counter < $counters} {incr counter} {
   }
 
   for {set bit 0} {$bit < 32} {incr bit} {
-    ahead_of_d u_regs.g_counter\[$counter\].value\[$bit\] OR2x2 A B $saturate
+    ahead_of_d u_regs.g_counter\[$counter\].value\[$bit\] OR2x2_ASAP7_75t_L B A $saturate
   }
 }
 
@@ -283,13 +292,9 @@ foreach net [$block getNets] {
   }
 }
 
-# The new OR ahead of each counter bit lengthens the counter's carry path,
-# the longest in the register file. On R15's block the first trial of this
-# script, repaired to the flow's 5 ps, left that path 4.6 ps of setup slack
-# once extracted, so the new cells are repaired to 20 ps.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
-repair_timing -setup -setup_margin 20 -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 foreach object $held {
