@@ -87,6 +87,7 @@ proc bits {name low high} {
 
 set new_cells {}
 set is_new    {}
+set placed    {}
 set serial    0
 
 # A cell of $master (RVT unless named in full) with its inputs on the nets
@@ -151,14 +152,20 @@ proc all_low {nets} {
 }
 
 # The register's D input goes through a new cell, whose other inputs are
-# given, and the old D net enters on pin $pin. Returns the new cell.
+# given, and the old D net enters on pin $pin. The cell starts on the
+# register, so that the old D net keeps its length and the new one is short.
 proc ahead_of_d {name master pin args} {
-  set d [[register $name] findITerm D]
+  set register [register $name]
+  set d [$register findITerm D]
   set old [$d getNet]
   $d disconnect
   set net [gate $master {*}$args $pin $old]
   $d connect $net
-  lindex $::new_cells end
+  set inst [lindex $::new_cells end]
+  $inst setLocation {*}[$register getLocation]
+  $inst setPlacementStatus PLACED
+  dict set ::placed $inst 1
+  return $inst
 }
 
 # ==========================================================================
@@ -232,16 +239,18 @@ ahead_of_d u_reg_bridge.hold_data\[1\] AO21x1 B A1 $id_read A2 [inverted u_reg_b
 # Placement of the new cells
 # ==========================================================================
 
-# Each new cell starts at the mean place of the cells that it connects to,
-# in the order made, so inputs come first. The routed cells are locked
+# Each new cell but those ahead of a D input starts at the mean place of
+# the cells that it connects to, in the order made, so inputs come first. The routed cells are locked
 # while the new ones are legalised, and none of them moves.
 proc centre {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-set placed {}
 foreach inst $new_cells {
+  if {[dict exists $placed $inst]} {
+    continue
+  }
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
