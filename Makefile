@@ -307,6 +307,37 @@ $(STAMPS)/rev2_synth: $(STAMPS)/rev2_synth.hash $(STAMPS)/synth
 	@cat $(REV2_SYNTH_DIR)/size.txt
 	cp $< $@
 
+# The sign-off of revision 2 on CPUs of its own, beside the frozen block's
+REV2_SIGNOFF_CPUS ?= 0-5
+
+.PHONY: signoff-layout-rev2 signoff-layouts signoff-scripts-rev2
+
+signoff-layout-rev2: $(STAMPS)/rev2_layout
+	@mkdir -p build/signoff/rev2; start=$$(date +%s); \
+	taskset -c $(REV2_SIGNOFF_CPUS) signoff run $(REV2_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/rev2; \
+	status=$$?; \
+	echo "sign-off run of revision 2: $$(( ($$(date +%s) - start) / 60 )) minutes" | tee build/signoff/rev2/times.txt; \
+	python3 scripts/check_times.py build/signoff/rev2/report.json | tee -a build/signoff/rev2/times.txt; \
+	exit $$status
+
+# Both sign-offs side by side. Revision 2's layout is made while the frozen
+# block's sign-off runs.
+signoff-layouts:
+	$(MAKE) --no-print-directory -j 2 signoff-layout signoff-layout-rev2
+
+# The project's own checks on the revision 2 database, with the patched RTL
+# for the reset simulation. Their self-tests run on the frozen block.
+REV2_SCRIPT_CHECKS := clock-tree-check hold-buffer-check cell-mix-check reset-x-check scan-shift-check
+
+signoff-scripts-rev2: $(STAMPS)/rev2_layout rev2-source
+	@failed=""; \
+	for target in $(REV2_SCRIPT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target FINAL_DIR=$(REV2_FINAL_DIR) CHECK_DIR=$(REV2_DIR)/checks \
+	    HOLD_TABLE=$(REV2_DIR)/checks/hold_buffers.rst RTL="$(REV2_RTL)" || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-scripts-rev2: failed:$$failed"; exit 1; fi; \
+	echo "signoff-scripts-rev2: every check passed"
+
 # The ECO script on the frozen routed block, then the final stage and GDS
 $(eval $(call input_hash,rev2_layout,$(STAMPS)/final $(STAMPS)/rev2_synth flow/config.mk tools/flow.mk \
   eco/rev2/rev2.tcl flow/report_stage.tcl,$(STAMPS)/final $(STAMPS)/rev2_synth))
@@ -517,10 +548,12 @@ pin-table: $(STAMPS)/views
 include model/model.mk
 
 # Every level from a clean checkout to GDS and the hand-off views, the
-# sign-off command with its figures recorded in runs/signoff.csv, the
-# read-back of the views, the read paths, the project's own checks and the
-# protocol model traces. Every step runs even after one has failed.
-SIGNOFF_STEPS := views signoff-layout views-readback read-paths signoff-scripts traces
+# revision 2 ECO on the routed block, the sign-off command on both with
+# their figures recorded in runs/signoff.csv, the read-back of the views,
+# the read paths, the project's own checks and the protocol model traces on
+# both. Every step runs even after one has failed.
+SIGNOFF_STEPS := views signoff-layouts views-readback read-paths signoff-scripts signoff-scripts-rev2 \
+                 traces traces-rev2
 
 signoff: final
 	@failed=""; \
