@@ -112,3 +112,35 @@ name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
 input_ns  = [0.0, 0.364]
 output_ns = [0.0, 0.364]
+
+# ============================================================================
+# ECO size
+# ============================================================================
+
+# The patch adds saturation beside the frozen adders and moves, resizes and
+# removes nothing. By construction it makes 684 cells: per single-event
+# counter 47 (an OR at each of the 32 D inputs, 11 for the all-ones test, a
+# buffer, an inverter, the base select and the carry), 53 for LOST, 12
+# shared for the written value and 8 for the revision. Timing repair may
+# add up to 66 more.
+[[goal]]
+figure = "cells_added"
+max    = 750
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# Every new net (684 and the repair's), the 450 D nets that now end on a new
+# cell, and the 526 register outputs that the new cells read
+[[goal]]
+figure = "nets_rerouted"
+max    = 1800
