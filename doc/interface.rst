@@ -21,6 +21,10 @@ Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
+The document covers revisions 0x01 and 0x02 of the block. They differ only in
+the revision number that ID returns and in the behaviour of the event counters
+at 0xFFFF_FFFF (section 8.3).
+
 Ports
 =====
 
@@ -562,7 +566,7 @@ registers to their reset values.
 ================  ===============  ======  ===========  ==========================================
 Address           Name             Access  Reset        Content
 ================  ===============  ======  ===========  ==========================================
-0x0000            ID               RO      0x5341_5201  Block identifier and revision
+0x0000            ID               RO      0x5341_5202  Block identifier and revision
 0x0004            CONFIG           RO      0x0000_0820  Flow parameters, at NUM_FLOWS = 32
 0x0008            TX_MASK          RW      0            Transmit plane mask
 0x000C            RX_MASK          RW      0            Receive plane mask
@@ -582,8 +586,17 @@ ID holds the block identifier, "SAR" in ASCII, and the revision.
 Bits   Field     Access  Reset        Description
 =====  ========  ======  ===========  =========================================
 31:8   BLOCK     RO      0x534152     Block identifier
-7:0    REVISION  RO      0x01         Revision
+7:0    REVISION  RO      0x02         Revision number
 =====  ========  ======  ===========  =========================================
+
+Each revision reads back the ID value below.
+
+========  ===========  ===============================
+Revision  ID           Counters at 0xFFFF_FFFF
+========  ===========  ===============================
+0x01      0x5341_5201  Wrap modulo 2^32
+0x02      0x5341_5202  Saturate at 0xFFFF_FFFF
+========  ===========  ===============================
 
 CONFIG gives the flow parameters of the build.
 
@@ -650,9 +663,31 @@ TX_CELLS         A cell was accepted at ``cin``
 RX_CELLS         A cell was delivered at ``cout``
 ===============  ==============================================================
 
-Counters wrap. A write loads the written value, and an event in the same cycle
-is added to it (counter = written value + increment). Several events in one
-cycle are all counted, and LOST can rise by up to 4 for one group.
+Several events in one cycle are all counted, so an increment is 1 for each
+counter but LOST, which can rise by up to 4 for one group. A write loads any
+value, and an event in the same cycle is added to the written value.
+
+In revision 0x02 every counter saturates at 0xFFFF_FFFF. An increment that
+would carry the count past 0xFFFF_FFFF leaves it at 0xFFFF_FFFF, whatever the
+size of the increment, and the same limit applies to a written value plus the
+increment of an event in the same cycle. A saturated counter holds
+0xFFFF_FFFF through any further events, and every read returns 0xFFFF_FFFF. It
+leaves saturation only by a register write or a core reset. A read doesn't
+clear it, and software can't tell a saturated counter from one that has
+counted exactly 2^32 - 1 events.
+
+In revision 0x01 the counters wrap modulo 2^32 instead. The table below gives
+the next value of a counter that holds C, for a total increment n in one cycle
+and a written value W.
+
+=====================  ===========================  ===========================
+Case                   Revision 0x01                Revision 0x02
+=====================  ===========================  ===========================
+Event                  (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
+Write                  W                            W
+Write and event        (W + n) mod 2^32             min(W + n, 0xFFFF_FFFF)
+Core reset             0                            0
+=====================  ===========================  ===========================
 
 Resets
 ======
@@ -733,7 +768,9 @@ resource or port in the same cycle, or states that the order is free.
 +------------------------------------+----------------------------------------------------------+
 | Events                             | Outcome                                                  |
 +====================================+==========================================================+
-| Register write and counter event   | Counter = written value + increment                      |
+| Register write and counter event   | Counter = written value + increment. In revision 0x02    |
+|                                    | the sum stops at 0xFFFF_FFFF, also for a written value   |
+|                                    | of 0xFFFF_FFFF. In revision 0x01 it wraps modulo 2^32    |
 +------------------------------------+----------------------------------------------------------+
 | Register read and counter event    | The read returns the value before the event              |
 +------------------------------------+----------------------------------------------------------+
