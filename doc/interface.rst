@@ -22,8 +22,8 @@ transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
 The document covers revisions 0x01 and 0x02 of the block. They differ only in
-the revision number that ID returns and in the behaviour of the event counters
-at 0xFFFF_FFFF (section 8.3).
+the revision number that ID returns and in the next value of an event counter
+whose count would pass 0xFFFF_FFFF (section 8.3).
 
 Ports
 =====
@@ -566,7 +566,7 @@ registers to their reset values.
 ================  ===============  ======  ===========  ==========================================
 Address           Name             Access  Reset        Content
 ================  ===============  ======  ===========  ==========================================
-0x0000            ID               RO      0x5341_5202  Block identifier and revision
+0x0000            ID               RO      see below    Block identifier and revision
 0x0004            CONFIG           RO      0x0000_0820  Flow parameters, at NUM_FLOWS = 32
 0x0008            TX_MASK          RW      0            Transmit plane mask
 0x000C            RX_MASK          RW      0            Receive plane mask
@@ -586,17 +586,17 @@ ID holds the block identifier, "SAR" in ASCII, and the revision.
 Bits   Field     Access  Reset        Description
 =====  ========  ======  ===========  =========================================
 31:8   BLOCK     RO      0x534152     Block identifier
-7:0    REVISION  RO      0x02         Revision number
+7:0    REVISION  RO      see below    Revision number
 =====  ========  ======  ===========  =========================================
 
 Each revision reads back the ID value below.
 
-========  ===========  ===============================
-Revision  ID           Counters at 0xFFFF_FFFF
-========  ===========  ===============================
-0x01      0x5341_5201  Wrap modulo 2^32
-0x02      0x5341_5202  Saturate at 0xFFFF_FFFF
-========  ===========  ===============================
+========  ===========  ==========================================
+Revision  ID           Counter whose count would pass 0xFFFF_FFFF
+========  ===========  ==========================================
+0x01      0x5341_5201  Wraps (section 8.3)
+0x02      0x5341_5202  Saturates (section 8.3)
+========  ===========  ==========================================
 
 CONFIG gives the flow parameters of the build.
 
@@ -663,31 +663,27 @@ TX_CELLS         A cell was accepted at ``cin``
 RX_CELLS         A cell was delivered at ``cout``
 ===============  ==============================================================
 
-Several events in one cycle are all counted, so an increment is 1 for each
-counter but LOST, which can rise by up to 4 for one group. A write loads any
-value, and an event in the same cycle is added to the written value.
+Several events in one cycle are all counted, so an increment n is 0 or 1 for
+each counter but LOST. All LOST events of one group, its dropped cells and its
+cells of a flow from NUM_FLOWS to 62, are counted in the same cycle, and LOST
+rises by at most 4 in a cycle.
 
-In revision 0x02 every counter saturates at 0xFFFF_FFFF. An increment that
-would carry the count past 0xFFFF_FFFF leaves it at 0xFFFF_FFFF, whatever the
-size of the increment, and the same limit applies to a written value plus the
-increment of an event in the same cycle. A saturated counter holds
-0xFFFF_FFFF through any further events, and every read returns 0xFFFF_FFFF. It
-leaves saturation only by a register write or a core reset. A read doesn't
-clear it, and software can't tell a saturated counter from one that has
-counted exactly 2^32 - 1 events.
+The table below gives the next value of a counter that holds C, for a total
+increment n in one cycle and a written value W, and is the only statement of
+these rules. In revision 0x02 a count that would pass 0xFFFF_FFFF stops there,
+and a saturated counter leaves 0xFFFF_FFFF only by a register write or a core
+reset. A read doesn't change it, and software can't tell a saturated counter
+from one that has counted exactly 2^32 - 1 events.
 
-In revision 0x01 the counters wrap modulo 2^32 instead. The table below gives
-the next value of a counter that holds C, for a total increment n in one cycle
-and a written value W.
-
-=====================  ===========================  ===========================
-Case                   Revision 0x01                Revision 0x02
-=====================  ===========================  ===========================
-Event                  (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
-Write                  W                            W
-Write and event        (W + n) mod 2^32             min(W + n, 0xFFFF_FFFF)
-Core reset             0                            0
-=====================  ===========================  ===========================
+===========================  ===========================  ===========================
+Case                         Revision 0x01                Revision 0x02
+===========================  ===========================  ===========================
+Event                        (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
+Write                        W                            W
+Write and event              (W + n) mod 2^32             min(W + n, 0xFFFF_FFFF)
+Core reset, with or without  0                            0
+a write or event
+===========================  ===========================  ===========================
 
 Resets
 ======
@@ -768,9 +764,8 @@ resource or port in the same cycle, or states that the order is free.
 +------------------------------------+----------------------------------------------------------+
 | Events                             | Outcome                                                  |
 +====================================+==========================================================+
-| Register write and counter event   | Counter = written value + increment. In revision 0x02    |
-|                                    | the sum stops at 0xFFFF_FFFF, also for a written value   |
-|                                    | of 0xFFFF_FFFF. In revision 0x01 it wraps modulo 2^32    |
+| Register write and counter event   | The written value plus the increment, as the table of    |
+|                                    | section 8.3 gives for each revision                      |
 +------------------------------------+----------------------------------------------------------+
 | Register read and counter event    | The read returns the value before the event              |
 +------------------------------------+----------------------------------------------------------+
