@@ -301,3 +301,79 @@ twelve bench runs. The mutants caught are 29 of 30 in all (the survivor in the
 oldest-head search, as before) and 19 of 20 in the control draw, where a
 mutant of the guess clear in ``sar_rx_plane`` survives. Neither gap is closed
 by a bench change in this revision.
+
+Revision 2 Review
+=================
+
+Revision 2 makes the fourteen event counters stop at 0xFFFF_FFFF and sets
+ID.REVISION to 0x02, as an ECO on the routed block. Before the testbench
+and the ECO script were written, the interface specification with the
+change was reviewed on its own, through the cases at the top of the counter
+range: a write and an event in the same cycle, LOST rising by 1 to 4 across
+the top, a core reset of a saturated counter, the clock-gate enable of a
+saturated counter, reads of a saturated counter and of ID in each
+revision.
+
+The table below lists the findings, each fixed in the specification before
+the testbench change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - Status
+   * - RV-1
+     - The register map and the ID field table gave 0x5341_5202 and
+       REVISION 0x02 with no revision, while the revision table gave
+       0x5341_5201 for revision 0x01, so a read of ID on revision 0x01 had
+       two expected values.
+     - Serious
+     - The map and the field table refer to the revision table, which alone
+       gives the ID value of each revision.
+     - registers (ID read back)
+     - passes
+   * - RV-2
+     - The write-and-event rule stood in three places and saturation in two
+       more. The copies agreed, but RV-1 shows how such copies drift.
+     - Minor
+     - The next-value table of the counters is the only statement of the
+       rules, and the other places refer to it.
+     - registers
+     - passes
+   * - RV-3
+     - LOST was bounded per group, not per cycle, so a write between two
+       parts of one group's count (W + 2, not W + 4) and the largest
+       increment in a cycle were open.
+     - Minor
+     - All LOST events of one group count in the same cycle, and LOST rises
+       by at most 4 in a cycle.
+     - registers (LOST by 1 to 4 across the top)
+     - passes
+   * - RV-4
+     - The revisions were said to differ only at 0xFFFF_FFFF, but from
+       0xFFFF_FFFD with LOST rising by 3 revision 0x01 gives 0 and revision
+       0x02 gives 0xFFFF_FFFF.
+     - Minor
+     - Both places say that the revisions differ where a count would pass
+       0xFFFF_FFFF.
+     - registers
+     - passes
+   * - RV-5
+     - A core reset in the same cycle as an event to a saturated counter
+       matched two rows of the next-value table, 0xFFFF_FFFF and 0.
+     - Minor
+     - The reset row covers a write or an event in the same cycle, and gives
+       0.
+     - none at the ports, where a core reset lasts 128 cycles or more
+     - no run reaches it
+
+The review found no fault in the other cases it worked: a write of
+0xFFFF_FFFF with an event, LOST by 1 to 4 from 0xFFFF_FFFD, a read of a
+saturated counter and a read in the cycle of an event that crosses the top.
+The specification states no clock-gating behaviour, so a saturated counter
+whose clock stays enabled shows nothing at the ports.
