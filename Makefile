@@ -325,6 +325,25 @@ signoff-layout-rev2: $(STAMPS)/rev2_layout
 signoff-layouts:
 	$(MAKE) --no-print-directory -j 2 signoff-layout signoff-layout-rev2
 
+# Sign-off's equivalence leaves two registers of the receive CRC undecided
+# on revision 2 (signoff/pending). This check stands in: outside the
+# changed registers, every fan-in cone of the ECO's netlist holds the same
+# cells and connections as the frozen netlist, which sign-off proved equal
+# to its RTL. The bad case leaves hold_data bits 0 and 1 out of the changed
+# registers, and must fail on the revision cells ahead of them.
+REV2_CONES = python3 scripts/unchanged_cones.py $(1) $(FINAL_DIR)/$(TOP).v $(REV2_FINAL_DIR)/$(TOP).v
+
+.PHONY: rev2-cones-check rev2-cones-selftest
+
+rev2-cones-check: $(STAMPS)/rev2_layout
+	@mkdir -p $(REV2_DIR)/checks
+	@$(call judged,unchanged cones,$(REV2_DIR)/checks/unchanged_cones.log,$(call REV2_CONES,$(subst --registers,--changed,$(REV2_CHANGED))),$(show_all))
+
+rev2-cones-selftest: $(STAMPS)/rev2_layout
+	@mkdir -p $(REV2_DIR)/checks
+	@$(call expect_failure,unchanged cones,$(REV2_DIR)/checks/unchanged_cones_selftest.log,$(call \
+	  REV2_CONES,--changed 'u_regs.g_counter[[]*].value[[]*]'),^FAIL unchanged cones: .* first rev2_)
+
 # The project's own checks on the revision 2 database, with the patched RTL
 # for the reset simulation. Their self-tests run on the frozen block.
 REV2_SCRIPT_CHECKS := clock-tree-check hold-buffer-check cell-mix-check reset-x-check scan-shift-check
@@ -334,6 +353,9 @@ signoff-scripts-rev2: $(STAMPS)/rev2_layout rev2-source
 	for target in $(REV2_SCRIPT_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target FINAL_DIR=$(REV2_FINAL_DIR) CHECK_DIR=$(REV2_DIR)/checks \
 	    HOLD_TABLE=$(REV2_DIR)/checks/hold_buffers.rst RTL="$(REV2_RTL)" || failed="$$failed $$target"; \
+	done; \
+	for target in rev2-cones-check rev2-cones-selftest; do \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-scripts-rev2: failed:$$failed"; exit 1; fi; \
 	echo "signoff-scripts-rev2: every check passed"
