@@ -166,9 +166,11 @@ route-pictures: $(STAMPS)/final
 	  openroad -exit -no_init flow/route_pictures.tcl
 
 # The whole sign-off of the routed block, on CPUs of its own, with the
-# wall time of the run and of each check group
+# wall time of the run and of each check group. R16's sign-off at six jobs
+# alone took up to about 25 GB. Two run side by side (signoff-layouts), at
+# four jobs each, to stay within the machine's 48 GB.
 SIGNOFF_CPUS ?= 8-13
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 4
 
 signoff-layout: $(STAMPS)/final
 	@start=$$(date +%s); \
