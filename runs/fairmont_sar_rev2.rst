@@ -1,0 +1,154 @@
+..
+   ----------------------------------------------------------------------------
+   fairmont_sar_rev2.rst : revision 2 ECO, saturating counters
+   ----------------------------------------------------------------------------
+
+=====================================
+Revision 2 ECO: saturating counters
+=====================================
+
+1. Testbench and model
+======================
+
+Revision 2 stops every event counter at 0xFFFF_FFFF and reads ID as
+0x5341_5202 (``doc/interface.rst``, sections 8.2 and 8.3). The reference model and the
+testbench follow it through ``eco/rev2/model.patch`` and
+``eco/rev2/bench.patch``, committed in 993b1f7 and df8dc3b, and the frozen
+model and testbench files are unchanged. The runs below were made on the
+patches of df8dc3b, with ``+seed=1`` where no seed is given, in copies that
+``make rev2-source`` or ``scripts/patched_copy.py`` built under ``build/``.
+
+1.1 What the registers run drives
+---------------------------------
+
+The model gained ``count_up``, which stops a count at 0xFFFF_FFFF, and its
+receive counters, the bench's TX and RX counts and the check errors of the
+link model all count through it. LOST takes the lost cells of a group as one
+increment. The ``registers`` run keeps its earlier steps, with the wrap of
+the traffic counters turned into a stop at the top and the write and
+read-back of 0xFFFF_FFFF extended from twelve counters to all fourteen. It
+then goes through the steps below, with the link and cin models only, at
+ports of the block.
+
+==========================  ===================================================
+Step                        Drive and check
+==========================  ===================================================
+Single events               All fourteen counters loaded with 0xFFFF_FFFE at
+                            rest, then one broken cell on each plane twice in
+                            traffic. Every counter is read against the model.
+LOST by 1 to 4              For each rise n, LOST loaded with 0xFFFF_FFFF - n
+                            and with 0xFFFF_FFFF - n + 1, and then left at the
+                            top, before one group whose dropped cells lose n
+                            data cells in one cycle. LOST must read 0xFFFF_FFFF.
+Writes in events            Ten writes of 0xFFFF_FFFE and ten of 0xFFFF_FFFF
+                            to each counter while its events run, each read
+                            back as 0xFFFF_FFFF. Every counter is then read
+                            against the model.
+Past bit 31                 All counters loaded with 0x7FFF_FFFF, then broken
+                            cells and a group that loses 3. Every counter and
+                            ID are read against the model.
+Core reset                  All counters loaded with 0xFFFF_FFFF, then a core
+                            reset. Every counter must read 0, and ID its value.
+==========================  ===================================================
+
+LOST rises by several cells in one cycle only when a released group has two
+or more erased planes (section 6.5 of the interface). The run drops the cells
+of plane 4 and one data plane for a rise of 1, and of n data planes for a rise
+of 2 to 4, and a clean group follows so that the dropped planes are seen
+ahead and erased at once.
+
+The events for the writes come from traffic at full rate. A masked plane
+whose every cell fails its check gives CHECK_ERR k, ERASED k and REBUILT
+events in every group, two masked data planes give LOST a rise of 2 in every
+group, and TX_CELLS and RX_CELLS count in nearly every cycle. A write lands
+one cycle after the access inside the block, and no port shows that cycle,
+so the run starts the ten writes of each value at the ten phases of clk_reg
+against a span of 44 clk_core cycles. A scratch copy of the patched sources,
+not kept, had a monitor on the ports of ``u_regs`` that counted the writes
+landing with an event. Sign-off does not let the bench itself reach inside
+the block. With seeds 1 to
+8, each of the twelve sparse counters met an event in 2 or 3 of its ten
+writes below the top and in 2 or 3 at the top, and TX_CELLS and RX_CELLS met
+one in every write.
+
+1.2 Unpatched and partly patched RTL
+------------------------------------
+
+A copy with the model and bench patches and without ``rtl.patch`` fails the
+run at its first read of ID::
+
+    python3 scripts/patched_copy.py --out build/rev2_unpatched/src eco/rev2/bench.patch eco/rev2/model.patch
+    make bench-build BENCH_DIR=build/rev2_unpatched/bench BENCH_FILES=build/rev2_unpatched/src/tb/files.f
+    build/rev2_unpatched/bench/verilator/fairmont_sar_tb +test=registers +seed=1 +verilator+seed+1 +verilator+quiet +period_ns=0.909
+
+    BENCH FAIL cycle 289: ID: register 0000 reads 53415201, expected 53415202
+
+The bench stops at its first failure, so two more copies were made in the
+same way to reach the counter checks. With only the ID hunk of
+``rtl.patch`` the counters wrap, and the run fails at the traffic counters.
+With the whole ``rtl.patch`` but saturation taken out of the write cycle
+(``sum[32] && !hit``), it fails at the first write at the top that met an
+event::
+
+    BENCH FAIL cycle 5411: TX_CELLS after 5 cells from FFFFFFFE: register 0068 reads 00000003, expected ffffffff
+    BENCH FAIL cycle 17939: CHECK_ERR0 after a write of ffffffff in its events: register 0020 reads 00000008, expected ffffffff
+
+1.3 Patched copy
+----------------
+
+``make rev2-source`` followed by ``make bench BENCH_DIR=build/rev2/bench
+BENCH_FILES=build/rev2/src/tb/files.f`` passed all twelve runs in Verilator,
+in 6.7 s together against 4.8 s for ``make bench`` on the frozen sources.
+The ``registers`` run also passed with seeds 2 to 8, and with seed 1 in the
+four-state simulator of ``tools/sim.mk`` (57,212 cycles, since that simulator
+draws its own phase of clk_reg). Its length in Verilator is compared below.
+
+=====================  ==================  ==================
+Figure                 Frozen sources      Patched copy
+=====================  ==================  ==================
+Runs passed            12 of 12            12 of 12
+registers, cycles      9,156               54,247
+registers, wall time   101 ms              853 ms
+=====================  ==================  ==================
+
+1.4 Coverage and mutants
+------------------------
+
+``make function-check-rev2`` ran ``signoff run signoff/fairmont_sar_rev2.toml
+--only lock,design,bench,mutants,coverage`` on the patched copy, and ``make
+function-check`` the same checks of the frozen configuration, whose
+testbench is unchanged. Both ended in SIGNOFF PARTIAL with every selected
+check passed. The lines of the revision 2 run are these::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        17 of 17 items passed, 224 s
+    PASS  coverage     4 of 4 items passed, 228 s
+    PASS  mutants      2 of 2 items passed, 442 s
+    SIGNOFF PARTIAL fairmont_sar_rev2 (not signed off): 5 passed; not run: gatesim, size, ...
+
+The figures of report.json in the two configurations are listed below.
+
+=========================  ==========================  ==========================
+Figure                     fairmont_sar.toml           fairmont_sar_rev2.toml
+=========================  ==========================  ==========================
+Bench runs                 12 pass                     12 pass
+Line coverage              100%, 772 of 772            100%, 774 of 774
+Branch coverage            100%, 300 of 300            100%, 301 of 301
+Mutants, all               30 of 30 caught             30 of 30 caught
+Mutants, control logic     20 of 20 caught             20 of 20 caught
+=========================  ==========================  ==========================
+
+No survivor was left. Of the fifty mutants drawn for revision 2, two fall in
+``sar_regs`` (a counter address bit and the write enable) and none on the
+saturation, so the checks of section 1.2 stand for it.
+
+1.5 Not run
+-----------
+
+Gate-level simulation, equivalence, the layout flow of the ECO and the
+whole sign-off were not run. The other eleven runs were not repeated with
+seeds other than 1, and the trace runs of ``make traces-rev2`` were not run.
+The bench does not see whether a write met an event, which only the scratch
+monitor measured. A write below the top that meets an event is checked only
+by its saturated result, since every later event gives the same reading.
