@@ -143,8 +143,8 @@ No survivor was left. Of the fifty mutants drawn for revision 2, two fall in
 ``sar_regs`` (a counter address bit and the write enable) and none on the
 saturation, so the checks of section 1.2 stand for it.
 
-1.5 Not run
------------
+1.5 Not run in the testbench work
+---------------------------------
 
 Gate-level simulation, equivalence, the layout flow of the ECO and the
 whole sign-off were not run. The other eleven runs were not repeated with
@@ -152,3 +152,59 @@ seeds other than 1, and the trace runs of ``make traces-rev2`` were not run.
 The bench does not see whether a write met an event, which only the scratch
 monitor measured. A write below the top that meets an event is checked only
 by its saturated result, since every later event gives the same reading.
+
+2. Size before the layout
+=========================
+
+The patched RTL was synthesized as the frozen RTL is (``make rev2-synth``)
+and set against the frozen netlist before the routed block was touched.
+Synthesis gives 185 cells more in all (69,335 against 69,150, both at 32
+flows), and the fan-in cones of the 450 changed registers (the fourteen
+counters and hold_data bits 0 and 1) grow from 2,364 to 2,502 cells.
+
+======================================  ==========  ===========
+Netlist                                 Cells       Cone cells
+======================================  ==========  ===========
+Frozen synthesis                        69,150      2,364
+Patched RTL, synthesized                69,335      2,502
+======================================  ==========  ===========
+
+A patch that keeps every routed cell cannot take synthesis's own adders,
+which would replace the frozen ones. It adds the saturation beside them,
+684 cells by construction (the count is worked in the ECO's sign-off
+configuration), and timing repair may add up to 66 more. The ECO's goals
+rest on these figures: at most 750 cells added, 1,800 nets routed again,
+and no cell moved, resized or removed.
+
+3. ECO trials on R15's block
+============================
+
+The ECO script was tried five times on the routed block of R15, which is
+the frozen block (R16 rebuilt it from a clean checkout with the same
+figures). Each trial ran the script, the final stage and the flow's report.
+Setup is the flow's at SS on its own extraction.
+
+=====  =================================================  =====  =======  ==========
+Trial  Change                                             Cells  Nets     Setup, SS
+=====  =================================================  =====  =======  ==========
+T1     OR at each counter D input, cells at the mean of   736    1,712    +4.6 ps
+       their connections, repair to 5 ps
+T2     As T1, repair to 20 ps                             671    1,647    -34.5 ps
+T3     LVT ORs with the sum on pin B, one buffer on each  703    1,679    +0.1 ps
+       hit register's net
+T4     Single-event counters lose their event at the top  269    829      -125.3 ps
+       of the range instead of an OR at each D input
+T5     As T3, each OR starts on its register              687    1,663    +21.5 ps
+=====  =================================================  =====  =======  ==========
+
+The worst path of every trial is a counter's carry path from its
+counter_hit register, the longest in the register file. The frozen block's
+worst setup path, +28.6 ps by the same measure, lies elsewhere. In T1 and T3 the OR sat halfway
+between the adder's last gate and the register, so that both drove a long
+wire, and the OR added 35 ps there. T2's repair stopped early, and the hit
+register's own net then carried the new loads, 31 ps on its clock-to-output
+time. In T4 the event entered the adder's carry chain 190 ps later than the
+base does. T5 places each OR on its register, and the adder's last gate
+drives the wire that it drove before. T5 is the script as committed. Hold
+stayed at +14.9 ps (FF) in every trial, and the clock arrivals at every
+register and SRAM were unchanged within 0.2 ps.
