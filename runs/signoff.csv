@@ -15,16 +15,16 @@ fairmont_sar,bench_skew_full_rate_rx_cells_per_kcycle,1000
 fairmont_sar,bench_sparse_worst_transit_cycles,71
 fairmont_sar,bench_tx_cells_per_kcycle,1000
 fairmont_sar,bench_tx_planes_peer_down_tx_cells_per_kcycle,1000
-fairmont_sar,cell_area_um2,14374
+fairmont_sar,cell_area_um2,14377.7
 fairmont_sar,core_area_um2,66236.9
 fairmont_sar,die_area_um2,69051.5
 fairmont_sar,excepted_endpoints,168
 fairmont_sar,exceptions,15
-fairmont_sar,hold_slack_ns,0.002821
+fairmont_sar,hold_slack_ns,0.012209
 fairmont_sar,max_delays_ns,0.8
 fairmont_sar,period_ns,0.909
-fairmont_sar,power_mw,174.894
+fairmont_sar,power_mw,174.89
 fairmont_sar,setup_slack_ns,0.038925
 fairmont_sar,synth_cells,69150
 fairmont_sar,timed_endpoints,89405
-fairmont_sar,wire_length_um,1.43835e+06
+fairmont_sar,wire_length_um,1.43818e+06
