@@ -421,20 +421,20 @@ checks. It takes up the three causes read on R9's database:
   with the tool's option for missed ends only inserted none and rerouted
   28 nets. This went into the next run (65e5161), not into R11.
 
-=================================  ==============  ==============
-Figure                             R9              R11
-=================================  ==============  ==============
-clk_core at the tree, SS mean/last 292.2 / 309.6   284.0 / 297.3
-Register spread at the tree, SS    34.2            23.1
-clk_core final, SS mean/last       310.6 / 342.6   297.4 / 321.6
-Register spread final, SS          55.4            41.7
-Own check: insertion / skew        358.2 / 55.5    332.9 / 38.2
-Setup, flow / sign-off             +8.0 / +19.0    +11.7 / +14.1
-Hold, flow / sign-off              +16.8 / +14.1   +9.9 / +14.3
-Sign-off slew misses               1               0
-Hold buffers, share of area        5.62%           4.56%
-Standard cells                     95,401          92,071
-=================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                R9              R11
+====================================  ==============  ==============
+clk_core at the tree, SS mean/last    292.2 / 309.6   284.0 / 297.3
+Register spread at the tree, SS       34.2            23.1
+clk_core final, SS mean/last          310.6 / 342.6   297.4 / 321.6
+Register spread final, SS             55.4            41.7
+Own check: insertion / skew           358.2 / 55.5    332.9 / 38.2
+Setup, flow / sign-off                +8.0 / +19.0    +11.7 / +14.1
+Hold, flow / sign-off                 +16.8 / +14.1   +9.9 / +14.3
+Sign-off slew misses                  1               0
+Hold buffers, share of area           5.62%           4.56%
+Standard cells                        95,401          92,071
+====================================  ==============  ==============
 
 All own checks passed on R11 (clock tree, hold buffers 4.56% with scan
 chains 2.00%, SLVT 1.28%, utilisation 51.1%, reset and scan shift).
@@ -601,3 +601,57 @@ Hold buffers, flow report    2.83%       2.85%
 The margin went into the flow (ECO_SHIFT_HOLD_MARGIN). R15 has had no whole
 sign-off run and no run from a clean checkout, and its own checks were not
 run.
+
+2.17 R16, release 1.2 and the time of a whole sign-off
+------------------------------------------------------
+
+A clean-checkout ``make signoff`` of 11d7d12, the flow with R15's margin,
+ran on another machine of this kind and rebuilt R15's block, but sign-off's
+timing audit of mode shift at SS had not finished after 180 minutes (the
+time-out at ``patience = 3``). Clocks, sdc, constrained and exceptions
+ended in ERROR, and the verdict was SIGNOFF FAIL. The audit of mode func
+took 179 minutes there, against 73 in R14 here.
+
+Sign-off audits the constraints of each mode in a session of its own at
+SS, on one thread. It searches the timing graph from every input and to
+every output, once with the path exceptions held back and once after
+them. In a session of the project's own on R14's database, with the func
+constraints, a search from an input took 1.0 to 1.9 s (cin_valid 1.3 s),
+one from cout_ready, whose fan-out reaches the whole egress pipeline,
+13.6 s, one from a pin held by case analysis (scan_mode) 15 s, and one to
+an output about 10 ms. The audit's own file of results, read every 10 s
+during a run of the sdc check alone on R14's block, grew at an even pace
+through the ports in both modes, about every 50 s, and never stood still
+for more than 101 s, so no single port took minutes. The block
+has 1,427 timed inputs in func and 1,443 in shift, so each audit makes some
+2,900 searches of about 1.3 s. Each search visits every timed endpoint of
+the block (89,405), whatever the port's own fan-out, so its time follows
+the size of the block and not the constraints, and no constraint of the
+project was found that makes a port slow without need.
+
+========================================  ==========  ==========
+Audit at SS, minutes                      func        shift
+========================================  ==========  ==========
+R14, whole sign-off, this machine         73          65
+R14's block, sdc check alone              73          76
+Other machine, clean checkout of 11d7d12  179         over 180
+R16, whole sign-off, this machine         83          77
+========================================  ==========  ==========
+
+The other machine ran the audit about 2.5 times slower. ``patience`` is
+now 4.5, which gives every tool 270 minutes, and the sign-off configuration
+gives the times it rests on. ``make signoff`` prints the wall time of each
+step, and of the sign-off run and each of its check groups
+(``scripts/check_times.py``).
+
+R16 is ``make signoff`` on a fresh clone of cc4105e, the release commit of
+1.2, with an empty build folder. The flow took 28 minutes from synthesis to
+GDS and rebuilt R15's block to the same figures (setup +28.6 ps, hold
++14.9 ps at the flow's extraction, 87,633 cells). The sign-off run took 93
+minutes and ended in SIGNOFF PASS (``signoff_r16.rst``): setup +38.9 ps,
+hold +12.2 ps in mode shift at FF and +15.5 ps in mode func.
+
+The disk of the machine filled up while R16's last steps ran, after the
+sign-off run and the read-back of the views had passed. The read paths,
+the project's own checks and the trace runs failed on it and were run again
+from the same build folder once room was made.

@@ -44,6 +44,7 @@ R12    3c404ba   GDS, sign-off    +19.5     0          +6.2      0         0    
 R13    a3ffbe3   GDS, sign-off    +11.3     0          +13.1     0         0      14,422
 R14    8535977   GDS, sign-off    +28.6     0          +11.2     0         0      14,374
 R15    --        GDS, slack       +28.6     0          +14.9     0         0      14,378
+R16    cc4105e   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -62,7 +63,11 @@ of R12 and R13 were stopped before their end (``fairmont_sar_layout.rst``).
 R14 is the run of release 1.1, ``make final`` and then ``make signoff`` on
 a fresh clone; its sign-off ended in SIGNOFF PASS with +38.9 ps of setup
 and +2.8 ps of hold (``signoff_r14.rst``). R15 reran the ECO alone on a copy of R14's
-routed block, with the flow change committed after it.
+routed block, with the flow change committed after it. R16 is the run of
+release 1.2, ``make signoff`` on a fresh clone; its sign-off ended in
+SIGNOFF PASS with +38.9 ps of setup and +12.2 ps of hold
+(``signoff_r16.rst``), and its global route left 6,637 edges over the
+adjusted capacity, as R14's did.
 
 2. Records
 ==========
