@@ -496,14 +496,14 @@ port now has its buffer, and sign-off's electrical group passed. The tree,
 however, came out 38 ps later than R12's at the tree stage, and later
 still once routed:
 
-=================================  ==============  ==============
-Figure                             R12             R13
-=================================  ==============  ==============
-clk_core at the tree, SS mean/last 284.0 / 297.3   322.5 / 336.6
-clk_core final, SS mean/last       297.4 / 321.6   335.6 / 378.4
-Register spread final, SS          41.7            56.0
-Setup / hold, final report         +19.5 / +6.2    +11.3 / +13.1
-=================================  ==============  ==============
+====================================  ==============  ==============
+Figure                                R12             R13
+====================================  ==============  ==============
+clk_core at the tree, SS mean/last    284.0 / 297.3   322.5 / 336.6
+clk_core final, SS mean/last          297.4 / 321.6   335.6 / 378.4
+Register spread final, SS             41.7            56.0
+Setup / hold, final report            +19.5 / +6.2    +11.3 / +13.1
+====================================  ==============  ==============
 
 The large gated groups set the tree's latency. The egress gates hold 518
 flops each over 160 x 96 um, 118 to 127 ps below the gate at SS, and the
