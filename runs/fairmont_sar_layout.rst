@@ -553,17 +553,17 @@ sinks within 60 um). ``make final`` built it from synthesis to GDS, and
 ``make signoff`` went on from it. Up to the tree stage it repeated R13, and
 the tree stage gave T4's figures exactly.
 
-=================================  ==============  ==============  ==============
-Figure                             R9              R12             R14
-=================================  ==============  ==============  ==============
-clk_core at the tree, SS mean/last 292.2 / 309.6   284.0 / 297.3   288.3 / 306.6
-clk_core final, SS mean/last       310.6 / 342.6   297.4 / 321.6   305.0 / 332.4
-Own check: insertion / skew        358.2 / 55.5    332.9 / 38.3    344.5 / 39.6
-Setup, flow / sign-off             +8.0 / +19.0    +19.5 / --      +28.6 / +38.9
-Hold, flow / sign-off              +16.8 / +14.1   +6.2 / --       +11.2 / +2.8
-Hold buffers, share of area        5.62%           2.61%           2.83%
-Placed cells                       95,401          87,139          87,599
-=================================  ==============  ==============  ==============
+====================================  ==============  ==============  ==============
+Figure                                R9              R12             R14
+====================================  ==============  ==============  ==============
+clk_core at the tree, SS mean/last    292.2 / 309.6   284.0 / 297.3   288.3 / 306.6
+clk_core final, SS mean/last          310.6 / 342.6   297.4 / 321.6   305.0 / 332.4
+Own check: insertion / skew           358.2 / 55.5    332.9 / 38.3    344.5 / 39.6
+Setup, flow / sign-off                +8.0 / +19.0    +19.5 / --      +28.6 / +38.9
+Hold, flow / sign-off                 +16.8 / +14.1   +6.2 / --       +11.2 / +2.8
+Hold buffers, share of area           5.62%           2.61%           2.83%
+Placed cells                          95,401          87,139          87,599
+====================================  ==============  ==============  ==============
 
 The ECO inserted no hold buffer in mode func and 332 in mode shift, where
 168 ends missed its margin, and its slew repair, with the mode ports free,
