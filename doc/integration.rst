@@ -20,15 +20,18 @@ are specified in the interface specification, and this document gives what
 the top needs to place the block, time it and connect its supplies, resets
 and scan chains.
 
-Every figure below comes from the routed run R14, ``make signoff`` on a
-fresh clone of commit 8535977 with an empty build folder, unless another
-source is named. The sign-off run of R14 gave the verdict PASS: 28 checks
+Every figure below comes from the routed run R16, ``make signoff`` on a
+fresh clone of commit cc4105e with an empty build folder, unless another
+source is named. The sign-off run of R16 gave the verdict PASS: 28 checks
 passed, none failed, and six (frozen, antenna, rebuilt, levels, faults and
 record) had nothing to judge. It ran without the release bars, so its
-report gives release as false. Every other step of ``make signoff`` passed
-as well: the views, their read-back, the SRAM read paths, the project's own
-checks with their self-tests and the twenty trace runs. Figures that rest
-on the typical-only SRAM views are marked as estimates.
+report gives release as false. The views and their read-back passed as
+well. The disk of the machine filled up during the later steps of
+``make signoff``, and the SRAM read paths, the project's own checks and the
+twenty trace runs failed on it. They were run again from the same build
+folder, where the read paths, the own checks with their self-tests and all
+twenty trace runs passed. Figures that rest on the typical-only SRAM views
+are marked as estimates.
 
 Hand-off Views
 ==============
@@ -77,18 +80,17 @@ SDCs call a procedure of the sign-off installation, they propagate every
 clock, and their header gives the run, the database checksum and the
 arrivals that chose the reference pins. A script (``flow/views_sdc.tcl``)
 writes them from the routed database in a session that loads both corners.
-The view SDCs of R14 name run R9 in that header, because the run name of the
-build still read R9 at commit 8535977. Their checksum, c7a42410e4015945, is
-that of the final database of R14.
+The view SDCs of R16 name run R16 in that header, with the checksum
+8567848c0e4774c2 of the final database of R16.
 
 Pins
 ====
 
 .. include:: integration_pins.rst
 
-The abstract of R14 is the same file as those of R12 and R9 (same SHA-256),
-so no pin has moved since the release 1.0 views. The pins of each plane lie
-together, in plane order from west to east. The clock pin and
+The abstract of R16 is the same file as those of R14, R12 and R9 (same
+SHA-256), so no pin has moved since the release 1.0 views. The pins of each
+plane lie together, in plane order from west to east. The clock pin and
 ``rst_core_n`` lie between planes 1 and 2 at x = 258 um. Plane 2 spreads
 over 273.8 to 397.9 um, with its receive pins mostly in the western part and
 its transmit pins in the eastern part. ``make pin-table`` writes the tables
@@ -116,7 +118,7 @@ clk_scan   10 ns     Tester, west, through a mux in each domain   shift
 
 The clk_core insertion delays at the two corners are listed below, as
 rising-edge arrivals at the 20,332 clk_core flops in ps, midway between early
-and late. The first three columns come from the final report of R14, with
+and late. The first three columns come from the final report of R16, with
 the BUFx4_ASAP7_75t_R driver of the port budgets at the clock pin. The
 ideal-edge mean comes from the model sessions, and the latest late arrival
 from the project's own clock-tree check, which includes the SRAM offsets and
@@ -125,27 +127,27 @@ is held to 350 ps.
 ======  =====  =====  =====  ==================  ===================
 Corner  First  Mean   Last   Mean, ideal edge    Latest late arrival
 ======  =====  =====  =====  ==================  ===================
-SS      288.8  305.0  332.4  293.7               344.5
-FF      174.5  190.4  204.7  185.3               208.4
+SS      288.8  305.0  332.3  293.7               344.4
+FF      174.5  190.4  204.6  185.3               208.4
 ======  =====  =====  =====  ==================  ===================
 
 A neighbour whose tree should match the block balances its flops to the
 ideal-edge mean plus the delay that its own driver adds at the clk_core pin.
 With an ideal edge the model sessions read the earliest and latest flop
-arrival as 277.5 and 321.1 ps at SS, and 169.5 and 199.6 ps at FF. The
+arrival as 277.5 and 321.0 ps at SS, and 169.5 and 199.6 ps at FF. The
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables of the models
-span more, 231.9 to 328.7 ps at SS and 147.1 to 203.8 ps at FF for a rising
+span more, 231.9 to 328.6 ps at SS and 147.1 to 203.7 ps at FF for a rising
 edge at zero input slew. Which sinks and which delays set these table values
 was not read.
 
-The clk_reg tree reaches 90 flops. Their mean arrival is 179.2 ps at SS and
-111.0 ps at FF with the driver, and 170.1 ps and 106.7 ps with an ideal edge.
+The clk_reg tree reaches 90 flops. Their mean arrival is 179.3 ps at SS and
+111.0 ps at FF with the driver, and 170.1 ps and 106.8 ps with an ideal edge.
 In mode shift the clk_scan mean arrival is 442.0 ps at SS and 284.6 ps at
 FF with the driver, measured with clk_core and clk_reg held at 0.
 
-The latest late arrival of R14, 344.5 ps at SS, lies at
+The latest late arrival of R16, 344.4 ps at SS, lies at
 ``g_rx[2].u_rx_plane.rx_data[50]`` and meets the 350 ps that the
-specification allows with 5.5 ps to spare. The same check reads 39.6 ps of
+specification allows with 5.6 ps to spare. The same check reads 39.5 ps of
 skew among the flops at SS against the limit of 80 ps. A top that matches
 the block's tree should take the mean, not the latest arrival.
 
@@ -155,14 +157,14 @@ SRAM Offsets
 The 13 SRAM clock pins are the only scheduled offsets. The five deskew SRAMs
 are clocked 50 ps early at SS (27 ps planned at FF) against the mean flop
 arrival, and the eight reassembly SRAMs at the mean, as summarized below
-from the skew schedule that R14 wrote (``fairmont_sar_skew_schedule.rst``
+from the skew schedule that R16 wrote (``fairmont_sar_skew_schedule.rst``
 among the views), in ps with the driver. The schedule names the paths that
 need each offset.
 
 ==========  ======  ============  ==================  ====================
 SRAMs       Corner  Plan          Built arrival       Advance built
 ==========  ======  ============  ==================  ====================
-deskew      SS      50 early      249.6 to 254.9      50.2 to 55.5
+deskew      SS      50 early      249.6 to 254.9      50.2 to 55.4
 deskew      FF      27 early      155.9 to 163.3      27.1 to 34.5
 reassembly  SS      at the mean   297.7 to 309.3      -4.3 to 7.3
 reassembly  FF      at the mean   185.4 to 193.1      -2.7 to 5.0
@@ -193,17 +195,17 @@ budget only in mode shift.
 
 The budgets count from the clock arrival at a reference flop of each clock,
 which lies at the mean arrival of the clock's flops at both corners (within
-2.0 ps for clk_core, 1.9 ps for clk_scan and 1.6 ps for clk_reg in R14), so
+2.0 ps for clk_core, 1.9 ps for clk_scan and 1.7 ps for clk_reg in R16), so
 a top whose tree is balanced to that mean sees these budgets. The reference
-flops of R14 are listed below with the spread of the flops that a budgeted
+flops of R16 are listed below with the spread of the flops that a budgeted
 port reaches or is driven from, in ps at SS.
 
 =========  ================================================  ======  ==============
 Clock      Reference flop                                    Mean    Port flops
 =========  ================================================  ======  ==============
-clk_core   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      305.0   292.7 to 332.3
-clk_reg    ``u_reg_bridge.u_core_ready_sync.meta$_DFF_P_``   179.2   177.4 to 181.2
-clk_scan   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      442.0   428.1 to 469.3
+clk_core   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      305.0   292.7 to 332.2
+clk_reg    ``u_reg_bridge.u_core_ready_sync.meta$_DFF_P_``   179.3   177.4 to 181.2
+clk_scan   ``g_rx[2].u_rx_plane.entry[9][7]$_DFFE_PP_``      442.0   428.1 to 469.2
 =========  ================================================  ======  ==============
 
 Port paths start and end at flops only. No port reaches an SRAM pin without
@@ -265,10 +267,11 @@ Scan
 The block has 16 scan chains, shifted by clk_scan at 100 MHz while
 ``scan_mode`` and ``scan_en`` are both high. Both must be tied low in mode
 func, where every ``scan_out`` bit is low. The SRAMs are outside the chains.
-The chains of R14 are listed below. Their lengths and inversions are those of
-R12 and R9, while the order of the flops within them has changed. An inverted
-chain delivers at ``scan_out`` the complement of what entered at
-``scan_in``, because the scan flops have only an inverted output.
+The chains of R16 are listed below. Their lengths and inversions are those of
+R14, R12 and R9. The order of the flops within them changed between R12 and
+R14, and was not compared between R14 and R16. An inverted chain delivers at
+``scan_out`` the complement of what entered at ``scan_in``, because the scan
+flops have only an inverted output.
 
 =========  ============  =============  =====  ===============  ========
 Chain      Input         Output         Flops  Flops of         Inverted
@@ -294,12 +297,12 @@ Chain      Input         Output         Flops  Flops of         Inverted
 A full load of the longest chain takes 1,356 shift cycles, or 13.6 us. The
 layout flow records the order of every chain, and the project's scan shift
 simulation flushes every chain on the routed netlist, which it did without
-error for all 16 chains of R14.
+error for all 16 chains of R16.
 
 Power and IR Drop
 =================
 
-The sign-off run of R14 measured the static drop below, with the supply held
+The sign-off run of R16 measured the static drop below, with the supply held
 ideal at every point of the block's M9 straps. The drop of the top up to
 those straps adds to it, so the top must keep its own share of the 3% per
 rail within what the block leaves.
@@ -316,14 +319,15 @@ the middle of the strip, and the worst VSS drop at the input buffer
 ``input232`` by the north edge.
 
 The power behind these figures comes from the workload run of the testbench
-in mode func at TT. The power check of R14 passed with a total of 174.9 mW.
-That total counts the SRAMs twice. The instance powers in its work files
-add up to 104.9 mW, of which 40.4 mW is the SRAMs' own Liberty power, and the
-check adds the specified figures of 6 mW for each fakeram7_64x256 and 5 mW
-for each fakeram_256x128, 70 mW in all, on top. The IR check loads each SRAM
-with the sum of both as well. With the specified figures alone the total
-would be 134.5 mW. The power and the drop are therefore pessimistic
-estimates.
+in mode func at TT. The power check of R16 passed with a total of 174.9 mW.
+That total counts the SRAMs twice. The internal, switching and leakage power
+in its report add up to 104.9 mW, of which 40.4 mW is the SRAMs' own Liberty
+power, and the check adds the specified figures of 6 mW for each
+fakeram7_64x256 and 5 mW for each fakeram_256x128, 70 mW in all, on top.
+Its macro power of 110.4 mW is the sum of both. In R14 the IR check loaded
+each SRAM with that sum as well, and R16 gives the same drop. With the
+specified figures alone the total would be 134.5 mW. The power and the drop
+are therefore pessimistic estimates.
 
 Read-back of the Views
 ======================
@@ -344,7 +348,7 @@ that corner, as a top balanced to the block would clock them, with the
 block's clock uncertainty and no derate. The abstract and the model agree
 on all 2,844 signal pins.
 
-The worst slacks of R14 are listed below in ps. A setup slack is the time
+The worst slacks of R16 are listed below in ps. A setup slack is the time
 that the top may spend between its flop and the block pin beyond one flop's
 clock-to-output. The two ignored address bits ``reg_addr[1:0]`` have no
 check, and the resets only a setup check.
@@ -352,14 +356,14 @@ check, and the resets only a setup check.
 =====================  ====  =====  ========  =======  ========  =======
 Ports                  Dir   Pins   SS setup  SS hold  FF setup  FF hold
 =====================  ====  =====  ========  =======  ========  =======
-``cin_``, ``cout_``    in    552    394.4     171.5    635.8     73.1
+``cin_``, ``cout_``    in    552    394.4     171.5    635.8     78.6
 ``cin_``, ``cout_``    out   520    508.0     92.9     695.3     29.3
-``ptx``, ``prx``       in    825    381.3     158.3    626.0     77.3
+``ptx``, ``prx``       in    825    379.9     158.3    624.9     79.1
 ``ptx``, ``prx``       out   825    454.4     113.5    649.5     50.1
-``reg_``               in    50     3448.1    253.7    3678.0    120.1
-``reg_``               out   33     3530.6    227.5    3720.8    98.0
-``rst_core_n``         in    1      517.2     none     702.1     none
-``rst_reg_n``          in    1      3463.1    none     3684.5    none
+``reg_``               in    50     3418.5    275.0    3664.5    131.6
+``reg_``               out   33     3524.5    237.6    3715.6    104.6
+``rst_core_n``         in    1      483.0     none     685.7     none
+``rst_reg_n``          in    1      3439.6    none     3674.5    none
 =====================  ====  =====  ========  =======  ========  =======
 
 Both corners passed with all 2,807 connected pins timed. No port path
@@ -369,15 +373,15 @@ Constraints on the Routed Netlist
 ---------------------------------
 
 The script ``scripts/views_sdc_check.tcl`` reads each view SDC in OpenSTA
-with the routed netlist and the SPEF at both corners. The results of R14
+with the routed netlist and the SPEF at both corners. The results of R16
 are listed below in ps, beside the final report of the layout for mode func.
 
 =====  ======  ========  =======  ==================================
-Mode   Corner  Setup     Hold     Final report of the layout, R14
+Mode   Corner  Setup     Hold     Final report of the layout, R16
 =====  ======  ========  =======  ==================================
-func   SS      29.0      40.4     setup 28.6, hold 40.3
-func   FF      237.8     13.4     hold 11.2
-shift  SS      1782.8    40.0     not reported
+func   SS      29.0      40.4     setup 28.6, hold 40.4
+func   FF      237.8     16.1     hold 14.9
+shift  SS      1782.8    40.4     not reported
 shift  FF      3802.1    3.1      not reported
 =====  ======  ========  =======  ==================================
 
@@ -385,7 +389,7 @@ Both SDCs load without the sign-off installation, every reference pin
 matches one pin, and neither mode has an unconstrained endpoint. The check
 judges these points and not the slack, so it would pass a negative slack as
 well. On the same layout, sign-off's slack check, which passed, reads a
-setup slack of 38.9 ps (func, SS) and a hold slack of 2.8 ps (shift, FF)
+setup slack of 38.9 ps (func, SS) and a hold slack of 12.2 ps (shift, FF)
 with its own extraction.
 
 OpenSTA passes no rising edge through the ICGx1_ASAP7_75t_R clock gates when
@@ -395,53 +399,53 @@ project's shift SDC. It then times the functional inputs of the flops in
 mode shift as well, which the tester's shift never uses, and the paths from
 the ``scan_en`` port to the SE pins of the flops.
 
-A report of the worst hold ends on the views of R14 in OpenSTA shows every
+A report of the worst hold ends on the views of R16 in OpenSTA shows every
 end of mode shift meeting hold at both corners. The worst slack of each kind
 of flop input at each corner is listed below in ps, with the end that sets
 it at FF.
 
-=====================  ==================================  =====  =====
-Input                  Worst end at FF                     FF     SS
-=====================  ==================================  =====  =====
-SE, from ``scan_en``   ``g_rx[0].u_rx_plane.rx_data[68]``  3.1    52.8
-D, functional          ``u_reg_bridge.request_addr[14]``   6.5    41.4
-SI, scan chain         ``u_reg_bridge.request_in``         9.2    40.0
-=====================  ==================================  =====  =====
+=====================  ====================================  =====  =====
+Input                  Worst end at FF                       FF     SS
+=====================  ====================================  =====  =====
+SE, from ``scan_en``   ``g_rx[0].u_rx_plane.rx_data[68]``    3.1    52.8
+D, functional          ``g_rx[1].u_rx_plane.rx_data[63]``    14.4   46.2
+SI, scan chain         ``g_rx[2].u_rx_plane.even_beat[44]``  16.1   40.4
+=====================  ====================================  =====  =====
 
 The ``scan_en`` paths are the closest. In R12 the same end missed hold by
-19.5 ps at FF, and 32 flops of plane 0 missed in all. The path of R14 runs
+19.5 ps at FF, and 32 flops of plane 0 missed in all. The path of R16 runs
 from the port through a hold buffer (HB1xp67_ASAP7_75t_R) and one
 BUFx6f_ASAP7_75t_R, and counts from a minimum input delay of 0 at the
 reference flop. A top that times mode shift with the view SDC must
 therefore keep ``scan_en`` stable until that clk_scan edge, and has 3.1 ps
-in hand at FF. The worst functional input is fed by ``reg_addr[14]``
-through four hold buffers.
+in hand at FF. The worst functional input is fed by ``prx1_data[63]``
+through its input buffer and one hold buffer (HB3xp67_ASAP7_75t_R).
 
 Known Weaknesses and Open Items
 ===============================
 
-The items below are open for the views of R14:
+The items below are open for the views of R16:
 
-* The sign-off run of R14 passed without the release bars. A sign-off run
+* The sign-off run of R16 passed without the release bars. A sign-off run
   with them was not made.
-* Sign-off's worst hold is in mode shift at FF, 2.8 ps from
-  ``u_reg_bridge.request_wdata[10]``, a flop of the clk_reg domain (chain
-  15), to ``u_reg_bridge.acc_wdata[10]``, a flop of the clk_core domain
-  (chain 0). The five worst hold paths of that mode and corner are all such
-  paths from the request to the access registers of ``u_reg_bridge``, with
-  2.8 to 5.3 ps. In mode func they cross between asynchronous clocks and
-  are not timed, but in mode shift both ends run on clk_scan. The launch
-  clock reaches ``request_wdata[10]`` at 196.6 ps through the balance
-  buffers of the clk_reg side, the capture clock reaches ``acc_wdata[10]``
-  at 305.8 ps through the clk_core tree, and two hold buffers cover the
-  difference. OpenSTA reads 12.3 ps on the same path with the view SDC and
-  the SPEF of the views.
-* In mode shift the view SDC of R14 shows ``scan_en`` meeting hold at the SE
+* Sign-off's worst hold is in mode shift at FF, 12.2 ps from
+  ``u_reg_bridge.request_wdata[27]``, a flop of the clk_reg domain (chain
+  15), to ``u_reg_bridge.acc_wdata[27]``, a flop of the clk_core domain
+  (chain 0). Four of the five worst hold paths of that mode and corner are
+  such paths from the request to the access registers of ``u_reg_bridge``,
+  with 12.2 to 13.7 ps, and the fifth runs from the port ``prx0_data[49]``
+  to ``g_rx[0].u_rx_plane.rx_data[49]`` with 13.6 ps. In mode func the
+  register paths cross between asynchronous clocks and are not timed, but
+  in mode shift both ends run on clk_scan. The launch clock reaches
+  ``request_wdata[27]`` at 196.8 ps through the balance buffers of the
+  clk_reg side, the capture clock reaches ``acc_wdata[27]`` at 305.2 ps
+  through the clk_core tree, and two hold buffers cover the difference.
+  OpenSTA reads 21.5 ps on the same path with the view SDC and the SPEF of
+  the views.
+* In mode shift the view SDC of R16 shows ``scan_en`` meeting hold at the SE
   pins of plane 0 with 3.1 ps at FF, where R12 missed by 19.5 ps (section on
   the read-back). The project's own read-back does not judge slack, so it
   would pass a miss here too.
-* The view SDCs of R14 name run R9 in their header (section on the hand-off
-  views).
 * With a silent plane beside a lasting erasure, full rate holds only while
   S + R + 12 + L <= 128 cycles, where L is the silent plane's lag bound
   (interface specification, and ``doc/design_review.rst``, AR-1).
@@ -452,8 +456,8 @@ The items below are open for the views of R14:
 * Timers disagree by up to 10.3 ps on the same layout. The SS setup slack
   is 28.6 ps in the layout tool's final report, 29.0 ps in OpenSTA on the
   same SPEF and 38.9 ps in the sign-off run with its own extraction. The FF
-  hold slack in mode func is 11.2, 13.4 and 11.2 ps in the same three, and
-  the worst FF hold path of mode shift has 12.3 ps in OpenSTA and 2.8 ps in
+  hold slack in mode func is 14.9, 16.1 and 15.5 ps in the same three, and
+  the worst FF hold path of mode shift has 21.5 ps in OpenSTA and 12.2 ps in
   sign-off. The SS mean clk_core arrival is 305.0 ps in the final report
   and 295.4 ps in the project's clock-tree check, which extracts afresh in
   OpenROAD. A top should keep a few ps of margin when it matches the
@@ -468,6 +472,6 @@ The items below are open for the views of R14:
 * The abstract blocks M9 over the whole outline around the supply straps.
   Whether a top router can join the straps through that obstruction was not
   tried.
-* The block is larger than estimated. The synthesis of R14 gives 69,163
-  cells and the final layout 87,599 standard cells at 32 flows, against an
+* The block is larger than estimated. The synthesis of R16 gives 69,163
+  cells and the final layout 87,633 standard cells at 32 flows, against an
   estimate of 50,000 cells.
