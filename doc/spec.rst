@@ -722,15 +722,15 @@ with OCV) unless another corner is named. Results are entered as runs
 complete.
 
 ====================================  ==========================================  ==================
-Target                                Limit                                       Result, run R14
+Target                                Limit                                       Result, run R16
 ====================================  ==========================================  ==================
 Setup, modes func and shift           Slack at or above 0                         +38.9 ps, met
-Hold, modes func and shift            Slack at or above 0 at SS and at FF         +2.8 ps, met
+Hold, modes func and shift            Slack at or above 0 at SS and at FF         +12.2 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            344.5 ps, met
-Skew outside the schedule             At most 80 ps                               39.6 ps, met
+clk_core insertion delay              At most 350 ps, offsets included            344.4 ps, met
+Skew outside the schedule             At most 80 ps                               39.5 ps, met
 Scheduled offsets                     At most 150 ps, built within 15 ps          5.9 ps, met
-Hold buffers                          At most 10% of cell area                    2.83%, met
+Hold buffers                          At most 10% of cell area                    2.85%, met
 Egress latency                        At most 11 cycles without contention        9 cycles, met
 Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
@@ -741,7 +741,7 @@ Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,   
 Starting utilization                  48%                                         48%, 50.8% final
 ====================================  ==========================================  ==================
 
-The sign-off run of R14 ended in SIGNOFF PASS. The README lists what stays
+The sign-off run of R16 ended in SIGNOFF PASS. The README lists what stays
 open at the release.
 
 Known Risks
