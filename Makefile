@@ -309,6 +309,13 @@ $(STAMPS)/rev2_synth: $(STAMPS)/rev2_synth.hash $(STAMPS)/synth
 	@cat $(REV2_SYNTH_DIR)/size.txt
 	cp $< $@
 
+# The new cells of revision 2 on the routed block
+.PHONY: rev2-picture
+
+rev2-picture: $(STAMPS)/rev2_layout
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(REV2_FINAL_DIR)/$(TOP).def REV2_PICTURE=runs/$(TOP)_rev2_cells.png \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init eco/rev2/picture.tcl
+
 # The sign-off of revision 2 on CPUs of its own, beside the frozen block's
 REV2_SIGNOFF_CPUS ?= 0-5
 

@@ -654,4 +654,12 @@ hold +12.2 ps in mode shift at FF and +15.5 ps in mode func.
 The disk of the machine filled up while R16's last steps ran, after the
 sign-off run and the read-back of the views had passed. The read paths,
 the project's own checks and the trace runs failed on it and were run again
-from the same build folder once room was made.
+from the same build folder once room was made, and then passed: clk_core
+insertion 344.4 ps at SS (limit 350), skew 39.5 ps, SRAM offsets within
+5.9 ps of plan, hold buffers 2.85%, SLVT 1.72%, no unknown control output
+after reset, all 16 chains shifted, each self-test failed its bad case,
+and all twenty trace runs passed. The steps of ``make signoff`` took 28
+minutes to GDS, 93 for the sign-off run, 3 for the read-back, 1 for the
+read paths, 6 for the own checks and 12 for the trace runs (whose
+simulator build shared the machine with another run), about 2.5 hours in
+all.

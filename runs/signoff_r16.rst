@@ -77,3 +77,8 @@ Power, TT                   174.9 mW    174.9 mW
 Placed cells                87,599      87,633
 Sign-off run                87 min      93 min
 ==========================  ==========  ==========
+
+The read-back of the views passed after the sign-off run. The disk of the
+machine then filled up, and the read paths, the own checks and the trace
+runs failed on it. Run again from the same build folder, they passed
+(section 2.17 of ``fairmont_sar_layout.rst``).
