@@ -421,6 +421,33 @@ therefore keep ``scan_en`` stable until that clk_scan edge, and has 3.1 ps
 in hand at FF. The worst functional input is fed by ``prx1_data[63]``
 through its input buffer and one hold buffer (HB3xp67_ASAP7_75t_R).
 
+Revision 2
+==========
+
+Revision 2 is an ECO on the routed block of release 1.2. Its event counters
+stop at 0xFFFF_FFFF and ID reads 0x5341_5202 (interface specification,
+sections 8.2 and 8.3), and nothing else changes at the ports or registers.
+``make rev2-layout`` applies ``eco/rev2/rev2.tcl`` to a copy of the frozen
+routed block and writes GDS, DEF, netlist and SPEF to ``build/rev2/final``.
+
+The script adds 684 cells beside the frozen logic, and its timing repair 3
+more. Sign-off's frozen check found the ports, pins, pin order, outline,
+clock tree and placement of release 1.2 unchanged, with no cell moved,
+resized or removed. The new cells lie in the register file at the west end
+(``runs/fairmont_sar_rev2_cells.png``). Every logic cone of an output port
+and of a register outside the fourteen counters and two bits of the
+bridge's read data is the frozen netlist's (``make rev2-cones-check``). The
+abstract and the timing models of release 1.2 therefore stand for
+revision 2, and were not written again from its database.
+
+The sign-off of revision 2 in run R17 read +32.0 ps of setup at SS, on
+counter 10's carry path from its hit register, and +12.1 ps of hold in mode
+shift at FF. The project's clock-tree check on its database gave a clk_core
+insertion of 344.4 ps at SS, 39.5 ps of skew and SRAM offsets within 5.9 ps
+of plan, as on release 1.2. Sign-off's equivalence check leaves two
+registers of the receive CRC of plane 0 undecided on revision 2, outside
+the ECO (``signoff/pending``), so revision 2 is not signed off.
+
 Known Weaknesses and Open Items
 ===============================
 

@@ -208,3 +208,77 @@ base does. T5 places each OR on its register, and the adder's last gate
 drives the wire that it drove before. T5 is the script as committed. Hold
 stayed at +14.9 ps (FF) in every trial, and the clock arrivals at every
 register and SRAM were unchanged within 0.2 ps.
+
+4. Run R17, the ECO and both sign-offs
+======================================
+
+R17 is ``make signoff`` on a fresh clone of 2e09dff with an empty build
+folder. It built the frozen block from synthesis to GDS (its final DEF is
+byte for byte R16's), synthesized the patched RTL, ran the ECO script on
+the frozen routed block, and ran the sign-offs of both configurations side
+by side, the frozen block's on six CPUs and revision 2's on six others, at
+four jobs each. They took 95 and 98 minutes, with up to 35 GB of the
+machine's memory in use. The disk of the machine filled up during the
+flow's ECO stage, and ``make signoff`` was started again in the same
+folder, which went on from that stage.
+
+The script made the same 684 cells as trial T5, and its repair added 3
+(two slew buffers and one hold buffer). The new cells lie in the register
+file at the west end (``fairmont_sar_rev2_cells.png``). The release's
+global route left its congested gcells along the south edge and over the
+easternmost reassembly pair, and none of its 4,900 congestion markers lies
+within 10 um of the new cells (read from the release's congestion report
+after the trials). The ECO's incremental global route stored no congestion
+marker, and detailed routing ended with no violation.
+
+The frozen block's sign-off ended in SIGNOFF PASS, as R16's did, with the
+same figures. Revision 2's ended in SIGNOFF OPEN, 28 checks passed and one
+open on ``signoff/pending``::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        10 of 10 items passed
+    ERROR equiv        registers: 2 of 20422 registers' next states are undecided:
+                       g_rx[0].u_rx_plane.check_error, g_rx[0].u_rx_plane.entry[1][1]
+    SIGNOFF OPEN fairmont_sar_rev2 (not signed off): 28 passed; open: equiv;
+                 not applicable: antenna, rebuilt, levels, faults, record
+
+The two undecided registers lie in the receive CRC of plane 0, which the
+ECO does not touch. Synthesis of the patched RTL built that cone with 919
+cells where the frozen netlist has 907, and the equivalence check, at its
+fixed budget of 50,000 conflicts, proved neither way. Every other register,
+output, clock, reset and SRAM input was proved. ``make rev2-cones-check``
+stands in: every cone of an output or of a register outside the changed
+ones holds the same cells and connections in the ECO's netlist as in the
+frozen one, buffers aside, and sign-off proved the frozen netlist equal to
+its RTL in R16. Its bad case, with hold_data bits 0 and 1 left out of the
+changed registers, fails on the revision cells. The rtl check, which takes
+the patched RTL, passed. In a trial, eqcheck on the ECO's final netlist
+against the patched RTL gave no answer after 13 minutes (exit 2), and it
+is not part of the flow.
+
+The figures of the two configurations in R17 are listed below.
+
+=============================  ==================  ==================
+Figure                         Frozen, R17         Revision 2, R17
+=============================  ==================  ==================
+Setup slack, SS                +38.9 ps            +32.0 ps
+Worst setup path               g_rx[2] fill[4]     counter 10, bit 31
+Hold slack, shift, FF          +12.2 ps            +12.1 ps
+Hold slack, func, FF           +15.5 ps            +15.5 ps
+Worst slew, SS                 280.3 ps            281.1 ps
+Clock slew, TT                 33.2 ps             33.2 ps
+Port skew, SS                  27.5 ps             27.5 ps
+Worst IR drop                  1.96%               1.96%
+Power, TT                      174.9 mW            174.9 mW
+Placed cells                   87,633              88,320
+Cells added, moved, resized    --                  687, 0, 0
+Cells removed                  --                  0
+Nets routed again              --                  1,690
+Line and branch coverage       772, 300 of all     774, 301 of all
+Mutants, all and control       30 and 20 of all    30 and 20 of all
+Sign-off run                   95 min              98 min
+=============================  ==================  ==================
+
+The frozen check kept ports, pins, pin order, outline, clock tree and
+placement. Logic, netlist and base layers were not kept, since the change
+adds logic, cells and wires.

@@ -45,6 +45,8 @@ R13    a3ffbe3   GDS, sign-off    +11.3     0          +13.1     0         0    
 R14    8535977   GDS, sign-off    +28.6     0          +11.2     0         0      14,374
 R15    --        GDS, slack       +28.6     0          +14.9     0         0      14,378
 R16    cc4105e   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
+R17    2e09dff   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
+R17E   2e09dff   ECO, sign-off    +21.5     0          +14.9     0         0      14,441
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -67,7 +69,12 @@ routed block, with the flow change committed after it. R16 is the run of
 release 1.2, ``make signoff`` on a fresh clone; its sign-off ended in
 SIGNOFF PASS with +38.9 ps of setup and +12.2 ps of hold
 (``signoff_r16.rst``), and its global route left 6,637 edges over the
-adjusted capacity, as R14's did.
+adjusted capacity, as R14's did. R17 is ``make signoff`` on a fresh clone of 2e09dff,
+which rebuilt R16's block to the byte and signed it off again, and R17E the
+revision 2 ECO that the same run made on that block, with its own sign-off
+ending in SIGNOFF OPEN on the equivalence check alone
+(``fairmont_sar_rev2.rst``, which also holds the ECO's trials T1 to T5 on
+R15's block).
 
 2. Records
 ==========
