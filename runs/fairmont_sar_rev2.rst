@@ -282,3 +282,15 @@ Sign-off run                   95 min              98 min
 The frozen check kept ports, pins, pin order, outline, clock tree and
 placement. Logic, netlist and base layers were not kept, since the change
 adds logic, cells and wires.
+
+The steps after the sign-offs all passed. The project's own checks on
+revision 2's database gave a clk_core insertion of 344.4 ps at SS, 39.5 ps
+of skew and SRAM offsets within 5.9 ps of plan, as on the frozen block,
+hold buffers at 2.84% of the cell area, SLVT at 1.70%, no unknown control
+output after reset on the patched RTL and on the ECO's netlist, and all 16
+chains shifted. The cone check passed and its bad case failed. All twenty
+trace runs passed on the patched copy as on the frozen sources. The steps
+of ``make signoff`` took 28 minutes to GDS, 104 for the ECO and both
+sign-offs, 3 for the read-back of the views, 8 for the own checks and 24
+for the trace runs, about three hours in all.
+
