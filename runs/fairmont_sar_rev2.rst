@@ -290,7 +290,8 @@ hold buffers at 2.84% of the cell area, SLVT at 1.70%, no unknown control
 output after reset on the patched RTL and on the ECO's netlist, and all 16
 chains shifted. The cone check passed and its bad case failed. All twenty
 trace runs passed on the patched copy as on the frozen sources. The steps
-of ``make signoff`` took 28 minutes to GDS, 104 for the ECO and both
+of ``make signoff`` took 35 minutes to GDS (the flow's ECO stage ran twice,
+once cut short by the full disk), 104 for the revision 2 ECO and both
 sign-offs, 3 for the read-back of the views, 8 for the own checks and 24
 for the trace runs, about three hours in all.
 
