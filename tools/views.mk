@@ -12,7 +12,7 @@
 define views_sdc_session
 	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/views_sdc.tcl) VIEW_MODE=$(1) \
 	  PROJECT_SDC=$(abspath $(2)) VIEW_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
-	  VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/$(TOP).$(1).sdc LAYOUT_RUN=$(LAYOUT_RUN) \
+	  VIEW_SDC_OUT=$(abspath $(VIEWS_DIR))/$(TOP).$(1).sdc VIEW_BUILD="$(VIEW_BUILD)" \
 	  LAYOUT_DIGEST=$$(sha256sum $(FINAL_DIR)/$(TOP).odb | cut -c1-16) \
 	  > $(VIEWS_DIR)/views_sdc_$(1).log 2>&1 || { tail -20 $(VIEWS_DIR)/views_sdc_$(1).log; exit 1; }
 	@grep -E "^reference " $(VIEWS_DIR)/views_sdc_$(1).log
