@@ -129,19 +129,32 @@ $(STAMPS)/final: $(STAMPS)/final.hash
 # fixed reference pins, and the skew schedule
 VIEWS_DIR := build/views
 
-# Layout run that the build folder holds, named in the written views
-LAYOUT_RUN ?= R16
+# Every view names the checkout that built it, and a run only where one is
+# given on the command line (make signoff LAYOUT_RUN=R18).
+BUILD_COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)
+BUILD_CHANGES  = $(shell git status --porcelain --untracked-files=no 2>/dev/null | head -1)
+VIEW_RUN      := $(if $(filter command line,$(origin LAYOUT_RUN)),$(LAYOUT_RUN))
+VIEW_BUILD     = commit $(BUILD_COMMIT)$(if $(BUILD_CHANGES), with uncommitted changes)$(if $(VIEW_RUN), (run $(VIEW_RUN)))
 
-.PHONY: views
+# $(1) final folder, $(2) skew schedule
+define write_views
+	@test "$(BUILD_COMMIT)" != unknown || { echo "views: no commit to name, build from a checkout"; exit 1; }
+	$(run_handoff_views)
+	cp $(1)/$(TOP).gds $(1)/$(TOP).v $(1)/$(TOP).spef $(VIEWS_DIR)/
+	cp $(2) $(VIEWS_DIR)/$(TOP)_skew_schedule.rst
+	python3 scripts/view_manifest.py --dir $(VIEWS_DIR) --top $(TOP) --database $(1)/$(TOP).odb \
+	  --commit $(BUILD_COMMIT) --changes "$(BUILD_CHANGES)" --run "$(VIEW_RUN)"
+	@ls $(VIEWS_DIR)
+endef
+
+.PHONY: views views-rev2
+
 views: $(STAMPS)/views
 
 $(eval $(call input_hash,views,$(STAMPS)/final $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl flow/views_sdc.tcl \
-  flow/clock_arrivals.tcl tools/views.mk,$(STAMPS)/final))
+  flow/clock_arrivals.tcl tools/views.mk scripts/view_manifest.py,$(STAMPS)/final))
 $(STAMPS)/views: $(STAMPS)/views.hash
-	$(run_handoff_views)
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/$(TOP).spef $(VIEWS_DIR)/
-	cp $(SKEW_SCHEDULE) $(VIEWS_DIR)/
-	@ls $(VIEWS_DIR)
+	$(call write_views,$(FINAL_DIR),$(SKEW_SCHEDULE))
 	cp $< $@
 
 # SRAM read paths and the alignment loop before the ECO's repairs, with a
@@ -376,6 +389,30 @@ $(STAMPS)/rev2_layout: $(STAMPS)/rev2_layout.hash
 	$(run_rev2_layout)
 	cp $< $@
 
+# Revision 2's views, written from the ECO's final database as the frozen
+# block's are, in a folder of their own, and set against release 1.2's
+REV2_VIEWS_DIR := $(REV2_DIR)/views
+
+views-rev2: $(STAMPS)/rev2_views
+
+$(eval $(call input_hash,rev2_views,$(STAMPS)/rev2_layout $(SDC_FUNC) $(SDC_SHIFT) flow/views.tcl \
+  flow/views_sdc.tcl flow/clock_arrivals.tcl tools/views.mk scripts/view_manifest.py,$(STAMPS)/rev2_layout))
+$(STAMPS)/rev2_views: private VIEWS_DIR = $(REV2_VIEWS_DIR)
+$(STAMPS)/rev2_views: private FINAL_DIR = $(REV2_FINAL_DIR)
+$(STAMPS)/rev2_views: private ORFS_RESULTS := $(REV2_ORFS_RESULTS)
+$(STAMPS)/rev2_views: private ORFS_MADE = WORK_HOME=$(REV2_ORFS_WORK) \
+  -o $(REV2_ORFS_RESULTS)/1_2_yosys.v -o $(REV2_ORFS_RESULTS)/1_2_yosys.sdc
+$(STAMPS)/rev2_views: $(STAMPS)/rev2_views.hash
+	$(call write_views,$(REV2_FINAL_DIR),$(REV2_FINAL_DIR)/skew_schedule.rst)
+	cp $< $@
+
+.PHONY: views-compare
+
+views-compare: $(STAMPS)/views $(STAMPS)/rev2_views
+	python3 scripts/compare_views.py --top $(TOP) --old $(VIEWS_DIR) --new $(REV2_VIEWS_DIR) \
+	  --out $(REV2_VIEWS_DIR)/compare.txt > /dev/null
+	@echo "views-compare: $(REV2_VIEWS_DIR)/compare.txt"
+
 # ==========================================================================
 # Project checks of the routed block
 # ==========================================================================
@@ -557,20 +594,32 @@ views_top = TECH_LEF=$(call setting,TECH_LEF) CELL_LEFS="$(call setting,SC_LEF) 
 
 show_readback = grep -E '^(PASS |FAIL |read:|reference|mode|corner|interface|top|slow|fast|cin_|cout_|p[rt]x|reg_|rst_)'
 
-.PHONY: views-readback pin-table
-
-views-readback: $(STAMPS)/views $(CHECK_SETTINGS)
+define read_back_views
 	@mkdir -p $(READBACK_DIR)
+	@echo "read: $(VIEWS_DIR), $$(sed -n 's/^commit *//p' $(VIEWS_DIR)/manifest.txt)"
 	@status=0; \
 	$(call judged,views SDC func,$(READBACK_DIR)/sdc_func.log,$(call views_sdc_check,func),$(show_readback)) || status=1; \
 	$(call judged,views SDC shift,$(READBACK_DIR)/sdc_shift.log,$(call views_sdc_check,shift),$(show_readback)) || status=1; \
 	$(call judged,views top SS,$(READBACK_DIR)/top_slow.log,$(call views_top,slow,SLOW),$(show_readback)) || status=1; \
 	$(call judged,views top FF,$(READBACK_DIR)/top_fast.log,$(call views_top,fast,FAST),$(show_readback)) || status=1; \
 	exit $$status
+endef
 
-# Pin tables of the integration notes, from the abstract
+.PHONY: views-readback views-readback-rev2 pin-table
+
+views-readback: $(STAMPS)/views $(CHECK_SETTINGS)
+	$(read_back_views)
+
+views-readback-rev2: private VIEWS_DIR = $(REV2_VIEWS_DIR)
+views-readback-rev2: private READBACK_DIR = $(REV2_DIR)/views_readback
+views-readback-rev2: $(STAMPS)/rev2_views $(CHECK_SETTINGS)
+	$(read_back_views)
+
+# Pin tables of the integration notes, from the abstract and the build
+# named in the views' manifest
 pin-table: $(STAMPS)/views
-	python3 scripts/pin_table.py --lef $(VIEWS_DIR)/$(TOP).lef --run $(LAYOUT_RUN) --out doc/integration_pins.rst
+	python3 scripts/pin_table.py --lef $(VIEWS_DIR)/$(TOP).lef --manifest $(VIEWS_DIR)/manifest.txt \
+	  --out doc/integration_pins.rst
 
 # ==========================================================================
 # Protocol models and the whole sign-off
@@ -583,10 +632,15 @@ include model/model.mk
 # their figures recorded in runs/signoff.csv, the read-back of the views,
 # the read paths, the project's own checks and the protocol model traces on
 # both. Every step runs even after one has failed.
-SIGNOFF_STEPS := views signoff-layouts views-readback read-paths signoff-scripts signoff-scripts-rev2 \
-                 traces traces-rev2
+SIGNOFF_STEPS := views signoff-layouts views-rev2 views-readback views-readback-rev2 views-compare read-paths \
+                 signoff-scripts signoff-scripts-rev2 traces traces-rev2
 
-signoff: final
+# Free space on the build folder's disk, printed ahead of the flow
+disk-free:
+	@mkdir -p build/
+	@echo "signoff: $$(df -h --output=avail build/ | tail -1 | tr -d ' ') free on the disk of $$(realpath build) at the start"
+
+signoff: disk-free final
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
@@ -596,4 +650,4 @@ signoff: final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff
+.PHONY: signoff disk-free

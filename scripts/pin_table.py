@@ -121,7 +121,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
     parser.add_argument("--macro", default="fairmont_sar")
-    parser.add_argument("--run", required=True)
+    parser.add_argument("--manifest", required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -131,6 +131,25 @@ def main():
         print("FAIL pin table: cannot run (%s)" % error)
         return 2
     digest = hashlib.sha256(open(args.lef, "rb").read()).hexdigest()[:16]
+
+    # Build named in the views' manifest
+    build = {}
+    try:
+        for line in open(args.manifest):
+            fields = line.split(None, 1)
+            if len(fields) == 2 and fields[0] in ("commit", "changes", "run"):
+                build[fields[0]] = fields[1].strip()
+    except OSError as error:
+        print("FAIL pin table: cannot run (%s)" % error)
+        return 2
+    if set(build) != {"commit", "changes", "run"}:
+        print("FAIL pin table: cannot run (%s names no commit, changes and run)" % args.manifest)
+        return 2
+    built = "commit %s" % build["commit"]
+    if build["changes"] != "none":
+        built += " with uncommitted changes"
+    if build["run"] != "not given":
+        built += " (run %s)" % build["run"]
 
     # Signal pins by edge and group
     groups = defaultdict(lambda: {"members": [], "positions": [], "layers": set(), "sizes": set()})
@@ -195,10 +214,11 @@ def main():
         "   %s : pins of the block abstract" % args.out.split("/")[-1],
         "   " + "-" * 76,
         "",
-        "   Written by scripts/pin_table.py from %s of run %s" % (args.lef.split("/")[-1], args.run),
-        "   (SHA-256 %s). Edits are lost at the next run." % digest,
+        "   Written by scripts/pin_table.py from %s (SHA-256 %s)," % (args.lef.split("/")[-1], digest),
+        "   built in the checkout of %s." % built,
+        "   Edits are lost at the next run.",
         "",
-        "The abstract of run %s places %d signal pins on the edges of the" % (args.run, signal_count),
+        "The abstract places %d signal pins on the edges of the" % signal_count,
         "%.2f x %.2f um outline, as listed below. Positions are pin centres in um from" % size,
         "the lower left corner, along x on the north and south edges and along y on the",
         "west edge. Each signal pin is a rectangle of %s." % size_text,
