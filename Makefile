@@ -629,9 +629,10 @@ include model/model.mk
 
 # Every level from a clean checkout to GDS and the hand-off views, the
 # revision 2 ECO on the routed block, the sign-off command on both with
-# their figures recorded in runs/signoff.csv, the read-back of the views,
-# the read paths, the project's own checks and the protocol model traces on
-# both. Every step runs even after one has failed.
+# their figures recorded in runs/signoff.csv, revision 2's views, the
+# read-back of both sets and their comparison, the read paths, the
+# project's own checks and the protocol model traces on both. Every step
+# runs even after one has failed.
 SIGNOFF_STEPS := views signoff-layouts views-rev2 views-readback views-readback-rev2 views-compare read-paths \
                  signoff-scripts signoff-scripts-rev2 traces traces-rev2
 
