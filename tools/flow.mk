@@ -326,6 +326,6 @@ define run_rev2_layout
 	DB_IN=$(REV2_FINAL_DIR)/$(TOP).odb DEF_OUT=$(REV2_FINAL_DIR)/$(TOP).def $(EXPORT)
 	$(REV2_ORFS) run RUN_SCRIPT=$(abspath flow/report_stage.tcl) STAGE_DB=6_final.odb \
 	  STAGE_SPEF=$(abspath $(REV2_FINAL_DIR))/$(TOP).spef STAGE_REPORT_FILE=$(abspath $(REV2_FINAL_DIR))/report.txt \
-	  SKEW_SCHEDULE_FILE=$(abspath $(REV2_FINAL_DIR))/skew_schedule.rst > $(REV2_FINAL_DIR)/report.log 2>&1
+	  SKEW_SCHEDULE_FILE=$(abspath $(REV2_FINAL_DIR))/$(TOP)_skew_schedule.rst > $(REV2_FINAL_DIR)/report.log 2>&1
 	@cat $(REV2_FINAL_DIR)/report.txt
 endef
