@@ -403,7 +403,7 @@ $(STAMPS)/rev2_views: private ORFS_RESULTS := $(REV2_ORFS_RESULTS)
 $(STAMPS)/rev2_views: private ORFS_MADE = WORK_HOME=$(REV2_ORFS_WORK) \
   -o $(REV2_ORFS_RESULTS)/1_2_yosys.v -o $(REV2_ORFS_RESULTS)/1_2_yosys.sdc
 $(STAMPS)/rev2_views: $(STAMPS)/rev2_views.hash
-	$(call write_views,$(REV2_FINAL_DIR),$(REV2_FINAL_DIR)/skew_schedule.rst)
+	$(call write_views,$(REV2_FINAL_DIR),$(REV2_FINAL_DIR)/$(TOP)_skew_schedule.rst)
 	cp $< $@
 
 .PHONY: views-compare
