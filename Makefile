@@ -131,8 +131,13 @@ VIEWS_DIR := build/views
 
 # Every view names the checkout that built it, and a run only where one is
 # given on the command line (make signoff LAYOUT_RUN=R18).
+# The checkout is read once, when the outermost make starts, so that the
+# files that a run itself writes (runs/signoff.csv) do not count as changes.
+ifeq ($(origin BUILD_COMMIT),undefined)
 BUILD_COMMIT  := $(shell git rev-parse --short=12 HEAD 2>/dev/null || echo unknown)
-BUILD_CHANGES  = $(shell git status --porcelain --untracked-files=no 2>/dev/null | head -1)
+BUILD_CHANGES := $(if $(shell git status --porcelain --untracked-files=no 2>/dev/null | head -1),yes)
+export BUILD_COMMIT BUILD_CHANGES
+endif
 VIEW_RUN      := $(if $(filter command line,$(origin LAYOUT_RUN)),$(LAYOUT_RUN))
 VIEW_BUILD     = commit $(BUILD_COMMIT)$(if $(BUILD_CHANGES), with uncommitted changes)$(if $(VIEW_RUN), (run $(VIEW_RUN)))
 
