@@ -3,10 +3,11 @@
    integration_pins.rst : pins of the block abstract
    ----------------------------------------------------------------------------
 
-   Written by scripts/pin_table.py from fairmont_sar.lef of run R16
-   (SHA-256 bb4a2d051fe9eae6). Edits are lost at the next run.
+   Written by scripts/pin_table.py from fairmont_sar.lef (SHA-256 de1e7dfc79678ebc),
+   built in the checkout of commit d37503b6775b (run R18).
+   Edits are lost at the next run.
 
-The abstract of run R16 places 2844 signal pins on the edges of the
+The abstract places 2844 signal pins on the edges of the
 524.07 x 131.76 um outline, as listed below. Positions are pin centres in um from
 the lower left corner, along x on the north and south edges and along y on the
 west edge. Each signal pin is a rectangle of 0.024 um along the edge and 0.084 um deep.
