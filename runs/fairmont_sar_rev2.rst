@@ -295,3 +295,85 @@ once cut short by the full disk), 104 for the revision 2 ECO and both
 sign-offs, 3 for the read-back of the views, 8 for the own checks and 24
 for the trace runs, about three hours in all.
 
+
+5. Run R18, release 2.0
+=======================
+
+R18 is ``make signoff LAYOUT_RUN=R18`` on a fresh clone of d37503b, with
+an empty build folder, after every scratch build on the machine had been
+deleted (118 GB free at the start). It rebuilt release 1.2's block and the
+ECO to the byte of R17's databases, DEFs and netlists, and both sign-offs
+gave R17's figures (``signoff_r18.rst``, which also gives the time of each
+step and check group). R18 is the first run that wrote and read back
+revision 2's views.
+
+5.1 Equivalence
+---------------
+
+The equivalence check of revision 2 ran 2,216 s and left the same two
+registers undecided as in R17. Its folder holds the command line of the
+proof engine, which gives the conflict budget of both the sweep and the
+final SAT call (``abc.log``)::
+
+    ======== ABC command line "&r abc.aig; &st; &fraig -x -C 50000; &sat -a -z -C 50000; &w abc.rest.aig; &put; write_cex abc.cases"
+
+and ``points.txt`` lists the two registers::
+
+    undecided registers g_rx[0].u_rx_plane.check_error
+    undecided registers g_rx[0].u_rx_plane.entry[1][1]
+
+``abc.cases`` holds no counterexample. The check was also run again alone
+(``signoff run signoff/fairmont_sar_rev2.toml --only equiv``) on R17's build
+folder before R18, with the same sign-off version, 1.6d. It took 1,367 s
+and left the same two registers undecided. The row of ``signoff/pending``
+stands as it was, with ``make rev2-cones-check`` in its place, which passed
+in R18.
+
+5.2 Views
+---------
+
+``make views-rev2`` wrote revision 2's views from the ECO's final database
+in the same sessions as release 1.2's, one session for each corner's timing
+model, and ``make views-readback-rev2`` read them back. Both sets passed.
+Revision 2's lines are below. Against release 1.2's they read less setup
+at SS in mode func (22.2 against 29.0 ps, on the counter carry path), more
+hold at SS (42.2 against 40.4 ps), and 3.0 ps of hold for ``scan_en`` at FF
+in mode shift, where release 1.2 has 3.1 ps (the read-back reports slack
+and does not judge it)::
+
+    PASS views SDC func: ... slow setup 22.2 hold 42.2 ps, fast setup 237.8 hold 16.1 ps
+    PASS views SDC shift: ... slow setup 1782.4 hold 42.2 ps, fast setup 3801.9 hold 3.0 ps
+    PASS views read-back slow: 2807 pins timed, worst setup 379.9 ps, worst hold 92.9 ps
+    PASS views read-back fast: 2807 pins timed, worst setup 624.9 ps, worst hold 29.3 ps
+
+``make views-compare`` then set the two sets side by side
+(``scripts/compare_views.py``). Its summary for R18 is::
+
+    1        abstract             fairmont_sar.lef                equal
+    2.1      timing model slow    fairmont_sar_slow.lib           differs
+    2.2      timing model fast    fairmont_sar_fast.lib           differs
+    3.1      constraints func     fairmont_sar.func.sdc           differs
+    3.2      constraints shift    fairmont_sar.shift.sdc          differs
+    3.3      constraints view     fairmont_sar.view.sdc           differs
+    4.1      clock arrivals slow  fairmont_sar_slow.clocks        differs
+    4.2      clock arrivals fast  fairmont_sar_fast.clocks        equal
+
+The constraint files differ only in the arrival table of their headers (at
+most 0.2 ps), with the same commands. In each timing model 1,555 of 5,616
+arcs moved, at most 1.37 ps at SS and 0.57 ps at FF on a port arc, and the
+SS minimum period of clk_core rose by 7.15 ps to 887.50 ps. The netlist has
+687 more instances and the same ports. The integration notes give the
+table of what a top must read again (section "Revision 2"). Before it was
+wired into the flow, the comparison script was run on release 1.2's views
+against themselves (every section equal), on a copy with a few hand edits
+(each found, nothing else reported) and on a copy with its SS model cut off
+in the middle, where it stopped with exit status 1 (``file ends inside
+group pin``).
+
+5.3 Open
+--------
+
+Revision 2 is released as 2.0 and is not signed off, with the equivalence
+row open. Its views were not tried in a top. The GDS of each run carries
+its time of writing, so the two blocks' GDS files were compared only by
+the databases and DEFs that they are made from.

@@ -47,6 +47,8 @@ R15    --        GDS, slack       +28.6     0          +14.9     0         0    
 R16    cc4105e   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
 R17    2e09dff   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
 R17E   2e09dff   ECO, sign-off    +21.5     0          +14.9     0         0      14,441
+R18    d37503b   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
+R18E   d37503b   ECO, sign-off    +21.5     0          +14.9     0         0      14,441
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -74,7 +76,10 @@ which rebuilt R16's block to the byte and signed it off again, and R17E the
 revision 2 ECO that the same run made on that block, with its own sign-off
 ending in SIGNOFF OPEN on the equivalence check alone
 (``fairmont_sar_rev2.rst``, which also holds the ECO's trials T1 to T5 on
-R15's block).
+R15's block). R18 and R18E are the run of release 2.0, ``make signoff`` on
+a fresh clone of d37503b, which rebuilt both blocks to the byte of R17's
+databases, gave the same sign-off verdicts and figures, and wrote revision
+2's views (``signoff_r18.rst``).
 
 2. Records
 ==========
