@@ -38,6 +38,9 @@ Hand-off Views
 
 ``make views`` writes the views below into ``build/views`` from the final
 database of the layout, without running any stage of the layout again.
+``make views-rev2`` writes the same set for revision 2 into
+``build/rev2/views`` from the final database of the ECO (section on
+revision 2).
 
 ==================================  ===========================================================
 File                                Content and origin
@@ -57,7 +60,16 @@ File                                Content and origin
 ``fairmont_sar.view.sdc``           The func constraints without the input driving cell, from
                                     which both timing models are written
 ``fairmont_sar_skew_schedule.rst``  Planned and built SRAM clock offsets
+``manifest.txt``                    The build of the views and the SHA-256 of each file
 ==================================  ===========================================================
+
+Every view names the build that wrote it. The SDC, LEF, Liberty and clock
+files carry a header with the SHA-256 of the final database and the commit
+of the checkout that built them, marked where tracked files differed from
+that commit. A run name appears only where one was given to make
+(``make signoff LAYOUT_RUN=R18``). GDS, netlist and SPEF are byte copies of
+the final stage's files, and ``manifest.txt`` gives the same build line and
+the digest of each view.
 
 Each timing model is written in a session that loads its own corner alone,
 because a model written with both corners loaded takes the slow
@@ -77,11 +89,11 @@ after fill, and the same file serves both corners, read once for each.
 The view SDCs differ from the project SDCs, which stay unchanged, in three
 points. They name a fixed reference pin for each clock where the project
 SDCs call a procedure of the sign-off installation, they propagate every
-clock, and their header gives the run, the database checksum and the
+clock, and their header gives the build, the database checksum and the
 arrivals that chose the reference pins. A script (``flow/views_sdc.tcl``)
 writes them from the routed database in a session that loads both corners.
-The view SDCs of R16 name run R16 in that header, with the checksum
-8567848c0e4774c2 of the final database of R16.
+The final database of release 1.2 has the checksum 8567848c0e4774c2 in
+R16, R17 and R18.
 
 Pins
 ====
@@ -89,7 +101,9 @@ Pins
 .. include:: integration_pins.rst
 
 The abstract of R16 is the same file as those of R14, R12 and R9 (same
-SHA-256), so no pin has moved since the release 1.0 views. The pins of each
+SHA-256), so no pin has moved since the release 1.0 views. The abstract of
+R18 carries a build header, and without it has the same SHA-256 as R16's
+(bb4a2d051fe9eae6). The pins of each
 plane lie together, in plane order from west to east. The clock pin and
 ``rst_core_n`` lie between planes 1 and 2 at x = 258 um. Plane 2 spreads
 over 273.8 to 397.9 um, with its receive pins mostly in the western part and
@@ -429,6 +443,11 @@ stop at 0xFFFF_FFFF and ID reads 0x5341_5202 (interface specification,
 sections 8.2 and 8.3), and nothing else changes at the ports or registers.
 ``make rev2-layout`` applies ``eco/rev2/rev2.tcl`` to a copy of the frozen
 routed block and writes GDS, DEF, netlist and SPEF to ``build/rev2/final``.
+``make views-rev2`` writes revision 2's views from that database into
+``build/rev2/views``, in the same sessions as release 1.2's, and ``make
+views-readback-rev2`` reads them back. Figures in this section come from
+run R18 (``make signoff`` on a fresh clone of d37503b), whose frozen block
+is release 1.2's to the byte.
 
 The script adds 684 cells beside the frozen logic, and its timing repair 3
 more. Sign-off's frozen check found the ports, pins, pin order, outline,
@@ -436,11 +455,52 @@ clock tree and placement of release 1.2 unchanged, with no cell moved,
 resized or removed. The new cells lie in the register file at the west end
 (``runs/fairmont_sar_rev2_cells.png``). Every logic cone of an output port
 and of a register outside the fourteen counters and two bits of the
-bridge's read data is the frozen netlist's (``make rev2-cones-check``). The
-abstract and the timing models of release 1.2 therefore stand for
-revision 2, and were not written again from its database.
+bridge's read data is the frozen netlist's (``make rev2-cones-check``).
 
-The sign-off of revision 2 in run R17 read +32.0 ps of setup at SS, on
+Views against Release 1.2
+-------------------------
+
+``make views-compare`` sets each of revision 2's views against release
+1.2's (``scripts/compare_views.py``, report in
+``build/rev2/views/compare.txt``). Comment lines, and with them the build
+headers, are left out of the comparison. The result of R18 is listed below.
+
+==================  ===========================================================  ==========
+View                Revision 2 against release 1.2                               Read again
+==================  ===========================================================  ==========
+Abstract            Same outline, the same 2,846 pins with the same shapes,      no
+                    the same obstructions on all 15 layers
+Timing model, SS    1,555 of 5,616 arcs moved, port arcs by at most 1.37 ps;     yes
+                    clk_core minimum period 880.35 to 887.50 ps; area
+                    +63.54 um\ :sup:`2`; capacitance of five pins up to
+                    +0.028 fF (``scan_en``)
+Timing model, FF    1,555 of 5,616 arcs moved, by at most 0.57 ps; the same      yes
+                    five pins
+View SDCs           The same commands in all three files; the arrival table in   no
+                    the header moves by at most 0.2 ps
+Clock arrivals      SS: first clk_core flop +0.2 ps, clk_reg mean +0.1 ps; FF:   no
+                    the same
+Netlist             The same ports, 687 more instances, none removed or renamed  yes
+SPEF, GDS           Differ with the new cells and the 1,690 nets routed again    yes
+Skew schedule       Three entries move by 0.1 ps                                 no
+==================  ===========================================================  ==========
+
+The port arcs that move most are the clock-to-output arcs of plane 0's
+transmit header and data pins and of ``reg_rdata[5]``, and the setup and
+hold arcs of plane 0's receive data. Their logic is the frozen one, and they
+move because the new cells and the nets routed again lie beside them, at
+the west end of the block. The timing models' minimum period of clk_core
+is the block's worst internal register path, which revision 2 makes on
+counter 10's carry path. A top that times the block by its models must
+read both Liberty files again, and one that times it flat must read the
+netlist and SPEF again. Its LVS and DRC need the new GDS and netlist. The
+abstract, the view SDCs and the clock arrivals for the top's tree can be
+kept from release 1.2, since their content is the same. Revision 2's views
+were read back alone (section on the read-back) and were not tried in a
+top. Each GDS carries the time of its writing, so its digest differs from
+run to run even where its database is the same.
+
+The sign-off of revision 2 in run R18 read +32.0 ps of setup at SS, on
 counter 10's carry path from its hit register, and +12.1 ps of hold in mode
 shift at FF. The project's clock-tree check on its database gave a clk_core
 insertion of 344.4 ps at SS, 39.5 ps of skew and SRAM offsets within 5.9 ps
