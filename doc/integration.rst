@@ -488,14 +488,16 @@ Skew schedule       Three entries move by 0.1 ps                                
 The port arcs that move most are the clock-to-output arcs of plane 0's
 transmit header and data pins and of ``reg_rdata[5]``, and the setup and
 hold arcs of plane 0's receive data. Their logic is the frozen one, and they
-move because the new cells and the nets routed again lie beside them, at
-the west end of the block. The timing models' minimum period of clk_core
-is the block's worst internal register path, which revision 2 makes on
-counter 10's carry path. A top that times the block by its models must
-read both Liberty files again, and one that times it flat must read the
-netlist and SPEF again. Its LVS and DRC need the new GDS and netlist. The
-abstract, the view SDCs and the clock arrivals for the top's tree can be
-kept from release 1.2, since their content is the same. Revision 2's views
+lie at the west end of the block, where the new cells were placed and nets
+were routed again. The timing models' minimum period of clk_core is the
+period less the block's worst internal setup slack in the layout's own
+timing (909 less 21.5 ps for revision 2, 909 less 28.6 ps for release 1.2),
+which revision 2 has on counter 10's carry path. A top that times the block
+by its models must read both Liberty files again, and one that times it
+flat must read the netlist and SPEF again. Its LVS and DRC need the new GDS
+and netlist. The abstract has the same content, the view SDCs the same
+commands, and the clock arrivals move by 0.2 ps at most, so a top can keep
+these from release 1.2. Revision 2's views
 were read back alone (section on the read-back) and were not tried in a
 top. Each GDS carries the time of its writing, so its digest differs from
 run to run even where its database is the same.
