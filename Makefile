@@ -2,13 +2,27 @@
 # Makefile : build and checks of the fairmont_sar block
 # ----------------------------------------------------------------------------
 
-TOP    := fairmont_sar
-BUILD  := build/flow
+TOP := fairmont_sar
+
+# The 1.2 GHz grade (make GRADE=1200 ...) lays out revision 2's RTL again
+# at 0.833 ns, with constraints and layout settings of its own, in a build
+# folder of its own. Without GRADE, make builds release 1.2 and revision 2.
+GRADE ?=
+LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
+OUT   := build$(if $(GRADE),/grade_$(GRADE))
+
+BUILD  := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
 
-RTL      := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-SDC_FUNC  := constraints/$(TOP).func.sdc
-SDC_SHIFT := constraints/$(TOP).shift.sdc
+RTL_SOURCES := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL         := $(if $(GRADE),$(addprefix build/rev2/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
+SDC_FUNC    := constraints/$(LEVEL).func.sdc
+SDC_SHIFT   := constraints/$(LEVEL).shift.sdc
+
+# Layout settings, and the files that every stage's inputs count
+FLOW_CONFIG       := flow/config$(if $(GRADE),_$(GRADE)).mk
+FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG) tools/grade.mk)
+SYNTH_AFTER       := $(if $(GRADE),rev2-source)
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -16,11 +30,14 @@ PLACE_DIR     := $(BUILD)/place
 ROUTE_DIR     := $(BUILD)/route_probe
 NETLIST       := $(SYNTH_DIR)/$(TOP).v
 
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 
 include tools/flow.mk
 include tools/views.mk
 include tools/sim.mk
+ifneq ($(GRADE),)
+include tools/grade.mk
+endif
 
 .PHONY: synth floorplan place congestion equivalence early floorplan-check floorplan-check-selftest \
         picture FORCE
@@ -42,18 +59,18 @@ synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
 place: $(STAMPS)/place
 
-$(eval $(call input_hash,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl flow/config.mk))
+$(eval $(call input_hash,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl $(FLOW_CONFIG_FILES),$(SYNTH_AFTER)))
 $(STAMPS)/synth: $(STAMPS)/synth.hash
 	$(run_synth)
 	cp $< $@
 
-$(eval $(call input_hash,floorplan,$(NETLIST) $(SDC_FUNC) flow/config.mk \
+$(eval $(call input_hash,floorplan,$(NETLIST) $(SDC_FUNC) $(FLOW_CONFIG_FILES) \
   flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl flow/export.tcl,$(STAMPS)/synth))
 $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 	$(run_floorplan)
 	cp $< $@
 
-$(eval $(call input_hash,place,$(STAMPS)/floorplan flow/config.mk flow/pins.tcl tools/flow.mk \
+$(eval $(call input_hash,place,$(STAMPS)/floorplan $(FLOW_CONFIG_FILES) flow/pins.tcl tools/flow.mk \
   flow/port_regions.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/read_bus.tcl flow/clock_arrivals.tcl \
   flow/resize_pre.tcl flow/resize_post.tcl flow/mode_ports.tcl tools/read_bus_layers.tcl flow/report_place.tcl,$(STAMPS)/floorplan))
 $(STAMPS)/place: $(STAMPS)/place.hash
@@ -95,30 +112,30 @@ route: $(STAMPS)/route
 eco: $(STAMPS)/eco
 final: $(STAMPS)/final
 
-$(eval $(call input_hash,cts,$(STAMPS)/place flow/config.mk $(SDC_FUNC) flow/cts_setup.tcl \
+$(eval $(call input_hash,cts,$(STAMPS)/place $(FLOW_CONFIG_FILES) $(SDC_FUNC) flow/cts_setup.tcl \
   flow/cts_repair.tcl flow/sram_clocks.tcl flow/scan_order.tcl flow/scan_procs.tcl flow/clock_arrivals.tcl \
   flow/report_stage.tcl,$(STAMPS)/place))
 $(STAMPS)/cts: $(STAMPS)/cts.hash
 	$(run_cts)
 	cp $< $@
 
-$(eval $(call input_hash,global_route,$(STAMPS)/cts flow/config.mk,$(STAMPS)/cts))
+$(eval $(call input_hash,global_route,$(STAMPS)/cts $(FLOW_CONFIG_FILES),$(STAMPS)/cts))
 $(STAMPS)/global_route: $(STAMPS)/global_route.hash
 	$(run_global_route)
 	cp $< $@
 
-$(eval $(call input_hash,route,$(STAMPS)/global_route flow/config.mk,$(STAMPS)/global_route))
+$(eval $(call input_hash,route,$(STAMPS)/global_route $(FLOW_CONFIG_FILES),$(STAMPS)/global_route))
 $(STAMPS)/route: $(STAMPS)/route.hash
 	$(run_route)
 	cp $< $@
 
-$(eval $(call input_hash,eco,$(STAMPS)/route flow/config.mk $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl \
+$(eval $(call input_hash,eco,$(STAMPS)/route $(FLOW_CONFIG_FILES) $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl \
   flow/clock_arrivals.tcl flow/mode_ports.tcl tools/flow.mk,$(STAMPS)/route))
 $(STAMPS)/eco: $(STAMPS)/eco.hash
 	$(run_eco)
 	cp $< $@
 
-$(eval $(call input_hash,final,$(STAMPS)/eco flow/config.mk flow/layer_rc.tcl flow/export.tcl \
+$(eval $(call input_hash,final,$(STAMPS)/eco $(FLOW_CONFIG_FILES) flow/layer_rc.tcl flow/export.tcl \
   flow/report_stage.tcl flow/skew_schedule.tcl,$(STAMPS)/eco))
 $(STAMPS)/final: $(STAMPS)/final.hash
 	$(run_final)
@@ -127,7 +144,7 @@ $(STAMPS)/final: $(STAMPS)/final.hash
 # Hand-off views of the routed block: GDS, abstract, a timing model for
 # each corner, netlist, parasitics, the constraints of both modes with
 # fixed reference pins, and the skew schedule
-VIEWS_DIR := build/views
+VIEWS_DIR := $(OUT)/views
 
 # Every view names the checkout that built it, and a run only where one is
 # given on the command line (make signoff LAYOUT_RUN=R18).
@@ -164,23 +181,23 @@ $(STAMPS)/views: $(STAMPS)/views.hash
 
 # SRAM read paths and the alignment loop before the ECO's repairs, with a
 # picture of each SRAM's worst path
-READ_PATHS_DIR := build/read_paths
+READ_PATHS_DIR := $(OUT)/read_paths
 
 .PHONY: read-paths
 read-paths: $(STAMPS)/eco
 	$(run_read_paths)
 	LEF_FILES="$(layout_lefs)" DEF_IN=$(READ_PATHS_DIR)/$(TOP).def PATH_NETS=$(READ_PATHS_DIR)/read_path_nets.txt \
-	  PATH_PICTURE=runs/$(TOP)_read_paths.png QT_QPA_PLATFORM=offscreen \
+	  PATH_PICTURE=runs/$(LEVEL)_read_paths.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/path_picture.tcl
 
 # Routed layout with its clock nets, and the first global route's congested
 # gcells on the placed cells
 route-pictures: $(STAMPS)/final
 	@mkdir -p runs
-	LEF_FILES="$(layout_lefs)" DEF_IN=$(FINAL_DIR)/$(TOP).def LAYOUT_PICTURE=runs/$(TOP)_route_layout.png \
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(FINAL_DIR)/$(TOP).def LAYOUT_PICTURE=runs/$(LEVEL)_route_layout.png \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/route_pictures.tcl
 	LEF_FILES="$(layout_lefs)" DEF_IN=$(GRT_DIR)/$(TOP).def CONGESTION_REPORT=$(GRT_DIR)/congestion.rpt \
-	  CONGESTION_PICTURE=runs/$(TOP)_congestion.png QT_QPA_PLATFORM=offscreen \
+	  CONGESTION_PICTURE=runs/$(LEVEL)_congestion.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/route_pictures.tcl
 
 # The whole sign-off of the routed block, on CPUs of its own, with the
@@ -192,10 +209,10 @@ SIGNOFF_JOBS ?= 4
 
 signoff-layout: $(STAMPS)/final
 	@start=$$(date +%s); \
-	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/full; \
+	taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(OUT)/signoff/full; \
 	status=$$?; \
-	echo "sign-off run: $$(( ($$(date +%s) - start) / 60 )) minutes" | tee build/signoff/full/times.txt; \
-	python3 scripts/check_times.py build/signoff/full/report.json | tee -a build/signoff/full/times.txt; \
+	echo "sign-off run: $$(( ($$(date +%s) - start) / 60 )) minutes" | tee $(OUT)/signoff/full/times.txt; \
+	python3 scripts/check_times.py $(OUT)/signoff/full/report.json | tee -a $(OUT)/signoff/full/times.txt; \
 	exit $$status
 
 # ==========================================================================
@@ -214,7 +231,7 @@ equivalence: $(STAMPS)/place
 
 # Constraints and taps before routing, on the placed DEF
 early: $(STAMPS)/place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/$(TOP).def --out $(OUT)/signoff/early
 
 # Floorplan, pins, scan and layer settings of the placed block
 floorplan-check: $(STAMPS)/place
@@ -241,7 +258,7 @@ floorplan-check-selftest:
 # Layout and placement density of the placed block
 picture: $(STAMPS)/place
 	@mkdir -p runs
-	LEF_FILES="$(layout_lefs)" DEF_IN=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=runs PICTURE_NAME=$(TOP)_place \
+	LEF_FILES="$(layout_lefs)" DEF_IN=$(PLACE_DIR)/$(TOP).def PICTURE_DIR=runs PICTURE_NAME=$(LEVEL)_place \
 	  DENSITY_TABLE=$(PLACE_DIR)/density.csv \
 	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/picture.tcl
 
@@ -303,7 +320,7 @@ traces-rev2: rev2-source
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV2_DIR)/traces BENCH_FILES=$(REV2_SRC)/tb/files.f \
 	  BENCH_TESTS="$(TRACE_TESTS)"
 
-REV2_RTL       := $(addprefix $(REV2_SRC)/,$(RTL))
+REV2_RTL       := $(addprefix $(REV2_SRC)/,$(RTL_SOURCES))
 REV2_CHANGED   := --registers 'u_regs.g_counter[[]*].value[[]*]' --registers 'u_reg_bridge.hold_data[[]0]' \
                   --registers 'u_reg_bridge.hold_data[[]1]'
 REV2_SYNTH_DIR := $(REV2_DIR)/synth
@@ -426,7 +443,7 @@ views-compare: $(STAMPS)/views $(STAMPS)/rev2_views
 # project. Every check prints one PASS or FAIL line with its figure, and a
 # check that cannot run fails. They read what the final stage leaves and
 # never start the layout themselves.
-CHECK_DIR      := build/checks
+CHECK_DIR      := $(OUT)/checks
 CHECK_CPUS     ?= 8-11
 CHECK_PIN      := taskset -c $(CHECK_CPUS)
 CHECK_SETTINGS := $(CHECK_DIR)/flow_settings.txt
@@ -434,8 +451,8 @@ CHECK_SETTINGS := $(CHECK_DIR)/flow_settings.txt
 FINAL_DEF      := $(FINAL_DIR)/$(TOP).def
 FINAL_NETLIST  := $(FINAL_DIR)/$(TOP).v
 SCAN_RECORD    := $(CTS_DIR)/$(TOP).scan_chains.txt
-SKEW_SCHEDULE  := runs/$(TOP)_skew_schedule.rst
-HOLD_TABLE     := runs/$(TOP)_hold_buffers.rst
+SKEW_SCHEDULE  := runs/$(LEVEL)_skew_schedule.rst
+HOLD_TABLE     := runs/$(LEVEL)_hold_buffers.rst
 
 include tools/checks.mk
 
@@ -461,9 +478,9 @@ signoff-scripts-selftest:
 	if [ -n "$$failed" ]; then echo "signoff-scripts-selftest: failed:$$failed"; exit 1; fi
 
 # Libraries, LEFs and extraction rules as the layout used them
-$(CHECK_SETTINGS): flow/config.mk
+$(CHECK_SETTINGS): $(FLOW_CONFIG_FILES)
 	@mkdir -p $(@D)
-	@$(CHECK_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	@$(CHECK_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	  WORK_HOME=$(abspath $(CHECK_DIR))/orfs print-SLOW_LIB_FILES print-FAST_LIB_FILES print-TECH_LEF \
 	  print-SC_LEF print-ADDITIONAL_LEFS print-RCX_RULES > $@.new
 	@mv $@.new $@
@@ -583,7 +600,7 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 # corner's timing model in a small top that puts a flop on every block pin.
 # The shift view leaves scan_en free, because OpenSTA passes no rising edge
 # through a clock gate whose SE is held at 1.
-READBACK_DIR := build/views_readback
+READBACK_DIR := $(OUT)/views_readback
 
 views_sdc_check = SLOW_LIBS="$(call setting,SLOW_LIB_FILES)" FAST_LIBS="$(call setting,FAST_LIB_FILES)" \
   VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc \

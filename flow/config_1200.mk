@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------------
+# config_1200.mk : layout settings of the 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# Outline, pins, grid, scan and tree are the 1.1 GHz block's. Only what the
+# shorter period asks for is set again below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# ==========================================================================
+# Design
+# ==========================================================================
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/fairmont_sar_1200.func.sdc
+
+# ==========================================================================
+# Libraries and corners
+# ==========================================================================
+
+# Every SLVT cell is offered to the layout's timing repair, which swaps the
+# cells of failing paths to it. Synthesis still maps to LVT and RVT alone,
+# so that SLVT goes only where a placed path needs it (at most 25% of the
+# cells). The platform adds the SLVT LEF, GDS and Liberty itself, so the
+# buffer library that the 1.1 GHz block reads for its tree is left out.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS  =
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
+                                 DFFL* DFFASRHQN* DHL* DLL* SDFL*
+
+# The platform adds the RVT and SLVT fill to the LVT fill given here.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
