@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# grade.mk : tool commands of the 1.2 GHz grade
+# ----------------------------------------------------------------------------
+
+# The grade reuses every stage of flow.mk. Only the layout settings, the
+# synthesis cell list and the skew schedule's place differ.
+
+# ==========================================================================
+# Layout settings
+# ==========================================================================
+
+ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(ORFS_WORK) \
+       OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
+       SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
+       READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl) \
+       CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+
+# ==========================================================================
+# Synthesis
+# ==========================================================================
+
+# The layout may use every SLVT cell, synthesis none: its cell list bars
+# them, so that SLVT goes only where the placed paths need it.
+define run_synth
+	@mkdir -p $(SYNTH_DIR)
+	$(ORFS) print-SLOW_LIB_FILES print-DONT_USE_CELLS \
+	  print-TIEHI_CELL_AND_PORT print-TIELO_CELL_AND_PORT > $(SYNTH_DIR)/flow_settings.txt
+	sed -i '/^DONT_USE_CELLS: / s/$$/ *_ASAP7_75t_SL/' $(SYNTH_DIR)/flow_settings.txt
+	SYNTH_DIR=$(abspath $(SYNTH_DIR)) SYNTH_TOP=$(TOP) SYNTH_THREADS=$(FLOW_THREADS) \
+	SYNTH_SOURCES="$(abspath $(RTL))" SYNTH_SDC=$(abspath $(SDC_FUNC)) \
+	SYNTH_SETTINGS=$(abspath $(SYNTH_DIR))/flow_settings.txt \
+	  $(PINNED) $(SYNTH_TOOL) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log || true
+	@! grep -E "nothing is named|names nothing" $(SYNTH_DIR)/synth.log
+endef
+
+# ==========================================================================
+# Final stage
+# ==========================================================================
+
+define run_final
+	@mkdir -p $(FINAL_DIR)
+	$(ORFS) $(ORFS_MADE) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	DB_IN=$(FINAL_DIR)/$(TOP).odb DEF_OUT=$(FINAL_DIR)/$(TOP).def $(EXPORT)
+	$(STAGE_REPORT) STAGE_DB=6_final.odb STAGE_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
+	  SKEW_SCHEDULE_FILE=$(abspath $(SKEW_SCHEDULE)) > $(FINAL_DIR)/report.log 2>&1
+	@cat $(FINAL_DIR)/report.txt
+endef
