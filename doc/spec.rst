@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------------
+   spec.rst : design specification of the block
+   ----------------------------------------------------------------------------
+
 ===================================
 Fairmont-SAR Design Specification
 ===================================
@@ -771,3 +776,179 @@ larger skew lowers the throughput without loss.
 
 Timing that rests on the typical-only SRAM views is an estimate until views
 for the slow and fast corners exist.
+
+Speed Grade 1.2 GHz
+===================
+
+Grade
+-----
+
+The 1.2 GHz grade is a second implementation of revision 2's RTL, the
+release RTL with the patches of ``eco/rev2`` applied (ID.REVISION 0x02),
+with clk_core at 0.833 ns. It serves chips whose fabric clocks the plane
+links faster, and it takes the place of release 1.2 in the chip floorplan.
+The items below are the same as in release 1.2:
+
+* the outline of 524.07 x 131.76 um,
+* every pin, at the same place and in the same order on its edge,
+* the M9 supply pins,
+* the names of the clocks, modes and ports.
+
+The grade's level and sign-off configuration are named
+``fairmont_sar_1200`` (``signoff/fairmont_sar_1200.toml``, which includes
+``signoff/fairmont_sar_1200.limits.toml``). ``make GRADE=1200`` builds it
+into ``build/grade_1200`` with its own constraint files
+(``constraints/fairmont_sar_1200.func.sdc`` and
+``constraints/fairmont_sar_1200.shift.sdc``) and layout settings
+(``flow/config_1200.mk``). Release 1.2 and revision 2 keep their own files
+and are built as before.
+
+Only clk_core changes. clk_reg, clk_scan, the hold uncertainty of 8 ps, the
+register port's 2.0 ns and scan shift at 100 MHz are those of `Clocks`_.
+Every target of `Targets`_ applies to the grade with the same limit, except
+the client and plane port budgets, which are set from the period below.
+One cell per cycle each way is 614 Gb/s at 1.2 GHz.
+
+Clocks and Port Budgets
+-----------------------
+
+The clk_core figures of both grades are listed below. The setup uncertainty
+keeps its rule of 3% of the period, rounded up to 0.1 ps. The port budgets
+are the shares of `Port Budgets`_, and the inside figure is again
+``period - outside - setup uncertainty``.
+
+=========  ========  ===========  ============  ============  ============  ============
+Grade      Period    Setup        Client ports  Client ports  Plane ports   Plane ports
+                     uncertainty  outside       inside        outside       inside
+=========  ========  ===========  ============  ============  ============  ============
+1.1 GHz    0.909 ns  27.3 ps      364 ps        517.7 ps      410 ps        471.7 ps
+1.2 GHz    0.833 ns  25 ps        333.2 ps      474.8 ps      374.9 ps      433.1 ps
+=========  ========  ===========  ============  ============  ============  ============
+
+The grade's budgets are rounded up to 0.1 ps (45% of 833 ps is 374.85 ps)
+and written as literal values in its own constraint files. A client budget
+rounded to 333 ps would fall 0.2 ps short of the 40% that sign-off checks,
+and the 1.1 GHz files written as shares of a period variable would set
+363.6 ps against their 364 ps. The 1.1 GHz files therefore keep their
+values. The offset of a port register from the mean arrival, held to 5% of
+the period, may reach 41.65 ps in the grade.
+
+Figures in Time
+---------------
+
+Budgets counted in cycles keep their cycle counts in the grade, so only
+their length in ns changes, by the ratio 833 / 909 (8.4% shorter). Both
+grades are listed below. The full-rate figures hold for a credit round trip
+R of 0 and shrink by one period for each cycle of R.
+
+==================================  =========================  ==========  ==========
+Figure                              Rule                       1.1 GHz     1.2 GHz
+==================================  =========================  ==========  ==========
+Deskew window                       128 cycles                 116.4 ns    106.6 ns
+Plane skew at full rate             S <= 116 - R cycles        105.4 ns    96.6 ns
+Plane skew at full rate, R = 100    16 cycles                  14.5 ns     13.3 ns
+Alignment timeout, reset value      192 cycles                 174.5 ns    159.9 ns
+Skew covered by the timeout         S <= 163 cycles            148.2 ns    135.8 ns
+Timeout margin at the full window   192 - 28 - 128 = 36        32.7 ns     30.0 ns
+                                    cycles
+Core reset, minimum length          128 clk_core cycles        116.4 ns    106.6 ns
+Register reset, minimum length      8 clk_reg cycles           32 ns       32 ns
+Crossing bounds (E3, E5, E7)        88% of the clk_core        800 ps      733 ps
+                                    period
+==================================  =========================  ==========  ==========
+
+The crossing bounds are the one figure set from the period and not counted
+in cycles. The grade keeps their share of the period, so the first stage of
+each synchronizer keeps the same part of its cycle to resolve. The held
+data of E7 are taken on the core side at least 2 x 833 ps = 1,666 ps after
+their flag.
+
+Timing Closure Plan
+-------------------
+
+The timing model of revision 2 gives a minimum clk_core period of
+887.50 ps, the 909 ps period less the layout's worst setup slack of 21.5 ps,
+and sign-off read a setup slack of +32.0 ps on the same block (run R18).
+The grade's shortfall follows from these two figures.
+
+::
+
+    minimum period, layout     909 - 21.5                   = 887.5 ps
+    minimum period, sign-off   909 - 32.0                   = 877.0 ps
+    shortfall at 0.833 ns      877.0 - 833 to 887.5 - 833   = 44.0 to 54.5 ps
+    core cycle for logic       833 - 25                     = 808.0 ps, 73.7 ps less
+
+The grade therefore needs roughly 45 to 55 ps more on its longest paths.
+The setup uncertainty falls by 2.3 ps with the period, which the shortfall
+above does not count. The paths that the plan expects to set the period are
+listed below.
+
+* Read-to-rebuild, from a deskew SRAM's clock to the rebuilt-cell register.
+* The alignment loop. Its first leg compares the five heads into the
+  aligner's decision register, and its second advances the read pointers of
+  the five planes from that register in the next cycle.
+* The read issue, from the aligner's decision register to the read enable
+  and address of each deskew SRAM. It crosses half the strip to SRAMs 0 and
+  4 and ends at an SRAM clock that already runs early.
+* The longest paths inside the plane slices.
+
+A clock offset moves setup slack from one side of a register to the other
+and adds none. The budgets of `Clock Tree`_ at 0.833 ns with the present
+50 ps advance of the deskew SRAMs are derived below, before the OCV derate
+of the clock paths.
+
+::
+
+    read to rebuild, SS   833 - 25 + 50 - 239.8  = 618.2 ps for wire, XOR and setup
+    flop to SRAM, SS      833 - 25 - 50 - 50     = 708.0 ps for clock to output and wire
+
+Both lose 73.7 ps against 1.1 GHz. The second covers the read issue as well
+as the writes of the planes, and an advance of 50 + d ps gives d to
+read-to-rebuild and takes the same d from the read issue. The schedule for
+0.833 ns is therefore planned from the slack on both sides of each offset
+register, and the grade's skew schedule
+(``runs/fairmont_sar_1200_skew_schedule.rst``) names the path on each side
+of every offset. The alignment loop spans two cycles through the decision
+register, so an offset inside it only moves slack between its legs. Its
+gain must come from cells, buffering and placement.
+
+The first placement at 0.833 ns reports read-to-rebuild, the read issue and
+both legs of the alignment loop, and the levers are then applied in the
+order below.
+
+#. SLVT cells on these paths, within the 25% budget. At 1.1 GHz 1.70% of the
+   cells are SLVT, the buffers of the clock tree (run R18). Synthesis maps to
+   LVT and RVT only, and the layout's timing repair may swap the cells of a
+   failing path to SLVT.
+#. Buffering of the nets that cross the strip, and their assignment to M5
+   to M7.
+#. The skew schedule, planned from both sides of each offset register.
+#. Macro positions moved toward the centre inside the same outline, only
+   where the reported paths call for it.
+
+Each SLVT cell and each larger offset moves hold risk to the fast corner.
+Hold buffers are therefore counted by cause from the first routed run at
+0.833 ns, against the same 10% of cell area, and the hold of mode shift at
+FF is judged as that of mode func. The RTL stays revision 2's. A change for
+timing must keep the cycle behaviour of every port, must name a reported
+path as its reason, and is kept as a patch on revision 2's source.
+
+Power and IR Drop
+-----------------
+
+Dynamic power rises with the clock by about 9% (909 / 833 = 1.091). The
+SRAMs are accessed every cycle at full rate, so their specified power
+scales by the same ratio, to 6.55 mW for each fakeram7_64x256 and 5.45 mW
+for each fakeram_256x128. The grade's limits count the figures below.
+
+=================  ==============  ==============  ==========
+Macro              1.1 GHz         1.2 GHz         Count
+=================  ==============  ==============  ==========
+fakeram7_64x256    6.0 mW          6.6 mW          5
+fakeram_256x128    5.0 mW          5.5 mW          8
+All SRAMs          70 mW           77 mW           13
+=================  ==============  ==============  ==========
+
+On the same grid the static drop is estimated at about 2.1% per rail, the
+1.96% of run R18's worse rail scaled by 1.091. This is an estimate of the plan and not a
+run result, and the limit stays at 3% per rail.
