@@ -510,6 +510,51 @@ of plan, as on release 1.2. Sign-off's equivalence check leaves two
 registers of the receive CRC of plane 0 undecided on revision 2, outside
 the ECO (``signoff/pending``), so revision 2 is not signed off.
 
+Speed Grade 1.2 GHz
+===================
+
+The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 2's RTL again
+with clk_core at 0.833 ns (design specification, section "Speed Grade 1.2
+GHz"). ``make GRADE=1200 views`` writes its views into
+``build/grade_1200/views``, with the same file names as release 1.2's
+(section on the hand-off views), and a top that chooses the grade takes the
+whole set from that folder. No view of the grade has been written yet, so
+no figure in the other sections of this document applies to it.
+
+The grade's abstract must have release 1.2's outline and pins, in the same
+places and order, and the same M9 supply straps. Its sign-off holds the
+ports, pins, pin order and outline to release 1.2's final DEF, and the
+grade's build sets its views against revision 2's, whose abstract has
+release 1.2's content (``make GRADE=1200 views-compare``). That comparison
+has not been run.
+
+The grade takes less plane skew in ns than release 1.2, because its deskew
+SRAMs hold the same 128 cycles of a shorter clock. A chip that chooses the
+grade must budget the skew of its fabric links against the 1.2 GHz column
+below, where R is the credit round trip of the fabric interface in cycles.
+
+=====================================  ==========================  ==========================
+Figure                                 1.1 GHz                     1.2 GHz
+=====================================  ==========================  ==========================
+Deskew window, 128 cycles              116.4 ns                    106.6 ns
+Plane skew at full rate                105.4 ns less R x 0.909 ns  96.6 ns less R x 0.833 ns
+Plane skew at full rate, R = 100       14.5 ns                     13.3 ns
+One-way link latency, 48 cycles        43.6 ns                     40.0 ns
+Core reset, 128 clk_core cycles        116.4 ns                    106.6 ns
+Alignment timeout, reset value 192     174.5 ns                    159.9 ns
+=====================================  ==========================  ==========================
+
+The client and plane port budgets are 333.2 ps and 374.9 ps, 40% and 45% of
+the period, and the resets are bounded by 733 ps to their synchronizers.
+The register port, its 2.0 ns budgets, clk_reg and the register reset of 8
+clk_reg cycles are unchanged. ALIGN_TIMEOUT counts clk_core cycles, and its
+reset value and its rule (more than 28 + S cycles) are the same in both
+grades. Software that sets the timeout from a time in ns must therefore
+convert it with the grade's period of 0.833 ns.
+
+The static drop of the grade has not been measured. The plan estimates it
+at about 2.1% per rail, which would leave about 0.9% of the 3% to the top.
+
 Known Weaknesses and Open Items
 ===============================
 
