@@ -1,3 +1,8 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst : review findings and their fixes
+   ----------------------------------------------------------------------------
+
 =============================
 Fairmont-SAR Design Review
 =============================
@@ -377,3 +382,88 @@ The review found no fault in the other cases it worked: a write of
 saturated counter and a read in the cycle of an event that crosses the top.
 The specification states no clock-gating behaviour, so a saturated counter
 whose clock stays enabled shows nothing at the ports.
+
+Review of the 1.2 GHz Grade
+===========================
+
+The grade's section of the design specification and its limits file were
+reviewed by reading alone, before any run at 0.833 ns, for faults against
+the budgets and at the limits. The status of the GR rows is given by the
+grade's runs (``runs/fairmont_sar_1200.rst``), and is open where the run has
+not yet been made.
+
+The table below lists each finding with its failing case, severity, fix and
+cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 14 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix in the design
+     - Covered by
+     - Status
+   * - GR-1
+     - The skew schedule for 0.833 ns took the read issue's time and gave the
+       alignment loop nothing. Clocking the deskew SRAMs 97 ps early to give
+       read-to-rebuild 47 ps more leaves the read issue 833 - 25 - 97 =
+       711 ps, 121 ps less than at 1.1 GHz. The loop spans two cycles, so an
+       offset inside it only moves slack between its legs.
+     - Serious
+     - The specification lists the read issue among the paths that cross the
+       strip, states that an offset moves slack and adds none, and plans the
+       schedule from the slack on both sides of each offset register.
+     - First placement at 0.833 ns reporting read-to-rebuild, the read issue
+       and both legs of the loop (``make GRADE=1200 read-paths-place``), and
+       the grade's skew schedule naming the path on each side of every
+       offset (``runs/fairmont_sar_1200_skew_schedule.rst``)
+     - open, not run
+   * - GR-2
+     - A north port budget rounded to 333 ps fails by 0.2 ps on every
+       ``cin_`` and ``cout_`` port. The 1.1 GHz SDC turned into shares of a
+       period variable would give 363.6 ps against its 364 ps.
+     - Minor
+     - The grade's own SDC sets 333.2 and 374.9 ps as literal values, and
+       the 1.1 GHz SDC is unchanged.
+     - The grade's sign-off sdc check, and the early sign-off on its placed
+       DEF (``make GRADE=1200 early``)
+     - open, not run
+   * - GR-3
+     - The IR check would keep the SRAMs' 1.1 GHz power. Scaled with the
+       access rate they take 6.55 and 5.45 mW, 6.4 mW more in all, 3.6 mW of
+       it in the reassembly block.
+     - Minor
+     - The grade's limits count 6.6 mW for each fakeram7_64x256 and 5.5 mW
+       for each fakeram_256x128.
+     - The grade's IR check
+     - open, not run
+   * - GR-4
+     - The die area goal alone passes a strip turned on end (131.76 x
+       524.07 um) or a plane pin moved along the south edge.
+     - Minor
+     - The grade's sign-off configuration has a ``[frozen]`` table against
+       release 1.2's final DEF that keeps the ports, pins, pin order and
+       outline.
+     - The grade's frozen check, and the comparison of its abstract with
+       revision 2's (``make GRADE=1200 views-compare``)
+     - open, not run
+   * - GR-5
+     - ``cells = 100000`` with the size check's ratio of 1.5 passes up to
+       150,000 cells, three times the estimate.
+     - Minor
+     - No change. The ceiling stays at twice the estimate, as for 1.1 GHz,
+       because synthesis settings alone move the count by about half, and
+       synthesis of revision 2 gives 69,335 cells before any repair.
+     - The grade's cell count against release 2.0's, with the growth by
+       cause, in ``runs/fairmont_sar_1200.rst``
+     - open, not run
+
+The review found no fault in the other points it worked: the clocks and
+uncertainties of both grades, the mode and clock of every port entry, a
+port register offset of up to 41.65 ps, throughput and latency in cycles,
+the deskew window of 106.6 ns and 96.6 ns at full rate, the alignment
+timeout rule in cycles, the reset lengths, the SRAM output hold at FF with
+a 97 ps advance, the synchronizers of the crossings, and the 1.1 GHz limits
+file, which is unchanged.
