@@ -190,6 +190,11 @@ read-paths: $(STAMPS)/eco
 	  PATH_PICTURE=runs/$(LEVEL)_read_paths.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/path_picture.tcl
 
+# The same on the placed block, before the tree (the 1.2 GHz grade)
+.PHONY: read-paths-place
+read-paths-place: $(STAMPS)/place
+	$(run_read_paths_place)
+
 # Routed layout with its clock nets, and the first global route's congested
 # gcells on the placed cells
 route-pictures: $(STAMPS)/final
@@ -291,10 +296,15 @@ function-check:
 # What every landing runs: the function checks of the release and of
 # revision 2, the flow through global placement, equivalence of its netlist,
 # the early sign-off on its DEF and the floorplan check with its self-test.
-ci: function-check function-check-rev2 place equivalence early floorplan-check floorplan-check-selftest
+ci: function-check function-check-rev2 place equivalence early floorplan-check floorplan-check-selftest ci-1200
 	@echo "ci: every step passed"
 
-.PHONY: test traces function-check ci
+# The 1.2 GHz grade through placement, with its early sign-off and floorplan
+# check on the placed DEF
+ci-1200:
+	$(MAKE) --no-print-directory GRADE=1200 place early floorplan-check
+
+.PHONY: test traces function-check ci ci-1200
 
 # ==========================================================================
 # Revision 2 ECO
@@ -428,12 +438,32 @@ $(STAMPS)/rev2_views: $(STAMPS)/rev2_views.hash
 	$(call write_views,$(REV2_FINAL_DIR),$(REV2_FINAL_DIR)/$(TOP)_skew_schedule.rst)
 	cp $< $@
 
-.PHONY: views-compare
+.PHONY: views-compare views-compare-selftest
 
+ifeq ($(GRADE),)
 views-compare: $(STAMPS)/views $(STAMPS)/rev2_views
 	python3 scripts/compare_views.py --top $(TOP) --old $(VIEWS_DIR) --new $(REV2_VIEWS_DIR) \
 	  --out $(REV2_VIEWS_DIR)/compare.txt > /dev/null
 	@echo "views-compare: $(REV2_VIEWS_DIR)/compare.txt"
+else
+# The grade's views against revision 2's, which make without GRADE writes.
+# The grade must keep release 1.2's outline and pins, which revision 2's
+# abstract has (its own comparison).
+views-compare: $(STAMPS)/views
+	@test -f $(REV2_VIEWS_DIR)/manifest.txt || { echo "views-compare: no views of revision 2, run make views-rev2"; exit 1; }
+	python3 scripts/compare_views.py --top $(TOP) --old $(REV2_VIEWS_DIR) --new $(VIEWS_DIR) \
+	  --out $(VIEWS_DIR)/compare.txt --same-boundary > $(VIEWS_DIR)/compare.log; \
+	  status=$$?; tail -1 $(VIEWS_DIR)/compare.log; exit $$status
+	@echo "views-compare: $(VIEWS_DIR)/compare.txt"
+
+# The bad case is a copy of the grade's views whose abstract is turned on
+# end, made afresh at every run.
+views-compare-selftest: $(STAMPS)/views
+	@rm -rf $(OUT)/views_turned && cp -r $(VIEWS_DIR) $(OUT)/views_turned
+	@sed -i '0,/SIZE 524.07 BY 131.76/s//SIZE 131.76 BY 524.07/' $(OUT)/views_turned/$(TOP).lef
+	@$(call expect_failure,same boundary,$(OUT)/views_turned/compare.log,python3 scripts/compare_views.py \
+	  --top $(TOP) --old $(REV2_VIEWS_DIR) --new $(OUT)/views_turned --same-boundary,^FAIL same boundary)
+endif
 
 # ==========================================================================
 # Project checks of the routed block
@@ -602,6 +632,11 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 # through a clock gate whose SE is held at 1.
 READBACK_DIR := $(OUT)/views_readback
 
+# clk_core's period and setup uncertainty, in ps, read from the grade's
+# functional constraints
+CORE_PERIOD            := $(shell sed -n 's/^create_clock -name clk_core -period *\([0-9.]*\).*/\1/p' $(SDC_FUNC))
+CORE_SETUP_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -setup *\([0-9.]*\) *\[get_clocks clk_core\]/\1/p' $(SDC_FUNC))
+
 views_sdc_check = SLOW_LIBS="$(call setting,SLOW_LIB_FILES)" FAST_LIBS="$(call setting,FAST_LIB_FILES)" \
   VIEW_NETLIST=$(VIEWS_DIR)/$(TOP).v VIEW_SDC=$(VIEWS_DIR)/$(TOP).$(1).sdc \
   VIEW_SPEF=$(VIEWS_DIR)/$(TOP).spef VIEW_MODE=$(1) \
@@ -612,6 +647,7 @@ views_top = TECH_LEF=$(call setting,TECH_LEF) CELL_LEFS="$(call setting,SC_LEF) 
   CELL_LIBS="$(call setting,$(2)_LIB_FILES)" VIEW_LEF=$(VIEWS_DIR)/$(TOP).lef \
   VIEW_LIB=$(VIEWS_DIR)/$(TOP)_$(1).lib VIEW_CLOCKS=$(VIEWS_DIR)/$(TOP)_$(1).clocks \
   READBACK_DIR=$(READBACK_DIR) READBACK_CORNER=$(1) \
+  CORE_PERIOD=$(CORE_PERIOD) CORE_SETUP_UNCERTAINTY=$(CORE_SETUP_UNCERTAINTY) \
   timeout 600 $(CHECK_PIN) openroad -exit -no_init -no_splash scripts/views_readback.tcl
 
 show_readback = grep -E '^(PASS |FAIL |read:|reference|mode|corner|interface|top|slow|fast|cin_|cout_|p[rt]x|reg_|rst_)'
@@ -656,14 +692,35 @@ include model/model.mk
 # project's own checks and the protocol model traces on both. Every step
 # runs even after one has failed.
 SIGNOFF_STEPS := views signoff-layouts views-rev2 views-readback views-readback-rev2 views-compare read-paths \
-                 signoff-scripts signoff-scripts-rev2 traces traces-rev2
+                 signoff-scripts signoff-scripts-rev2 traces traces-rev2 signoff-1200
+
+# The 1.2 GHz grade is laid out beside release 1.2, on CPUs of its own, and
+# signed off after the two 1.1 GHz blocks. Its RTL is revision 2's, whose
+# trace runs (traces-rev2) are therefore the grade's too.
+GRADE_STEPS := views signoff-layout views-readback views-compare views-compare-selftest read-paths signoff-scripts
+
+layouts:
+	$(MAKE) --no-print-directory -j 2 final final-1200
+
+final-1200:
+	$(MAKE) --no-print-directory GRADE=1200 FLOW_CPUS=8-14 final
+
+signoff-1200:
+	@failed=""; \
+	for step in $(GRADE_STEPS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory GRADE=1200 $$step || failed="$$failed $$step"; \
+	  echo "signoff-1200: step $$step took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
+	echo "signoff-1200: every step passed"
 
 # Free space on the build folder's disk, printed ahead of the flow
 disk-free:
 	@mkdir -p build/
 	@echo "signoff: $$(df -h --output=avail build/ | tail -1 | tr -d ' ') free on the disk of $$(realpath build) at the start"
 
-signoff: disk-free final
+signoff: disk-free layouts
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  start=$$(date +%s); \
@@ -673,4 +730,4 @@ signoff: disk-free final
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff disk-free
+.PHONY: signoff disk-free layouts final-1200 signoff-1200

@@ -4,13 +4,28 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(STAGE_DB) [file rootname $::env(STAGE_DB)].sdc
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
-set ::clock_tree_built 1
-source $::env(CTS_SDC_FILE)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(STAGE_SPEF)
+# A routed block is read with its tree and parasitics. A placed one has
+# ideal clocks and estimated wires, and its SRAM clocks take the planned
+# advance as an ideal latency, so that both sides of each SRAM see the
+# schedule.
+if {$::env(STAGE_SPEF) ne ""} {
+  set ::clock_tree_built 1
+  source $::env(CTS_SDC_FILE)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(STAGE_SPEF)
+  }
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set advance [sram_advance $inst slow]
+      set_clock_latency [expr {-double($advance)}] [get_pins [$inst getName]/clk]
+    }
+  }
 }
-set_propagated_clock [all_clocks]
 
 set block  [ord::get_db_block]
 set dbu    [expr {double([$block getDbUnitsPerMicron])}]
@@ -181,6 +196,19 @@ set plane_registers [get_cells -filter "is_sequential == true" g_rx*]
 set advance [find_timing_paths -from $align_registers -to $plane_registers -path_delay max -scene slow \
                -group_path_count $count -endpoint_path_count 1]
 path_table "Pointer advance, from the aligner into the planes" $advance
+
+# ==========================================================================
+# Read issue
+# ==========================================================================
+
+# The aligner's decision register drives every deskew SRAM's read enable
+# and address in the next cycle, into the SRAM's early clock.
+foreach inst $deskew {
+  set inputs [get_pins -of_objects [get_cells [sta::db_to_sta_inst $inst]] -filter "direction == input"]
+  set paths  [find_timing_paths -from $align_registers -to $inputs -path_delay max -scene slow \
+                -group_path_count [expr {min($count, 5)}] -endpoint_path_count 1]
+  path_table "Read issue, from the aligner into [$inst getName] at [place_of $inst]" $paths
+}
 
 puts $net_list [list alignment [lindex [path_summary [lindex $compare 0]] end]]
 puts $net_list [list advance [lindex [path_summary [lindex $advance 0]] end]]

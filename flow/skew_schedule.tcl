@@ -44,8 +44,10 @@ foreach inst [$block getInsts] {
   set offset_ff  [expr {$mean_ff - $built_ff}]
   lassign [worst_path -from [sta::db_to_sta_inst $inst] -path_delay max -scene slow] read_end read_slack
   lassign [worst_path -to [macro_inputs $inst] -path_delay min -scene fast] hold_end hold_slack
-  set read_without [expr {$read_slack - $offset_ss}]
-  set hold_without [expr {$hold_slack - $offset_ff}]
+  lassign [worst_path -to [macro_inputs $inst] -path_delay max -scene slow] setup_end setup_slack
+  set read_without  [expr {$read_slack - $offset_ss}]
+  set hold_without  [expr {$hold_slack - $offset_ff}]
+  set setup_without [expr {$setup_slack + $offset_ss}]
 
   set needs {}
   if {$read_without < $read_aim} {
@@ -65,6 +67,7 @@ foreach inst [$block getInsts] {
     [expr {$mean_ff - [sram_advance $inst fast]}] $built_ff $need]
   lappend paths [list $name "read, SS" $read_end $read_slack $read_without]
   lappend paths [list $name "input hold, FF" $hold_end $hold_slack $hold_without]
+  lappend paths [list $name "input, SS" $setup_end $setup_slack $setup_without]
 }
 
 # ==========================================================================
@@ -113,11 +116,13 @@ foreach row $rows {
 }
 puts $out $rule
 puts $out ""
-puts $out "The next table gives, for each pin, the worst read path at the slow corner and"
-puts $out "the worst hold path into the macro's inputs at the fast corner, with the slack"
-puts $out "in ps as built and with the pin's built offset taken away. A read path needs"
-puts $out "the offset when it would fall under $read_aim ps without it, and an input under"
-puts $out "the repair's hold margin of $hold_margin ps."
+puts $out "The next table gives, for each pin, the paths on both sides of its offset: the"
+puts $out "worst read path at the slow corner, the worst hold path into the macro's inputs"
+puts $out "at the fast corner, and the worst setup path into them at the slow corner, which"
+puts $out "the offset costs what it gives the read. Each slack is in ps, as built and with"
+puts $out "the pin's built offset taken away. A read path needs the offset when it would"
+puts $out "fall under $read_aim ps without it, and an input under the repair's hold margin"
+puts $out "of $hold_margin ps."
 puts $out ""
 puts $out $path_rule
 puts $out [format "%-${pin_width}s  %-14s  %-${end_width}s  %7s  %7s" "Clock pin" "Path" "Endpoint" \

@@ -793,6 +793,7 @@ def compare_lef(old, new):
                              f"{len(new_pin['shapes'])} ({len(added)} not in old)"])
         differing += len(rows) > before
     equal &= not only and not rows
+    boundary_equal = outline_equal and not only and not rows
     lines.append(f"   Pins: {len(old_pins)} old, {len(new_pins)} new, {len(only)} in one set only, "
                  f"{differing} differ in direction, use, layer or shapes.")
     if only:
@@ -819,7 +820,7 @@ def compare_lef(old, new):
     lines.append(f"   Obstructions: {verdict(obstructions_equal)}, {len(old['obstructions'])} old and "
                  f"{len(new['obstructions'])} new shapes.")
     lines += [""] + table(["layer", "old", "new", "shapes"], rows) + [""]
-    return lines, equal
+    return lines, equal, boundary_equal
 
 
 # ==========================================================================
@@ -1073,6 +1074,8 @@ def main():
     parser.add_argument("--old", required=True)
     parser.add_argument("--new", required=True)
     parser.add_argument("--out")
+    parser.add_argument("--same-boundary", action="store_true",
+                        help="fail unless the abstracts' outline and pins are equal")
     args = parser.parse_args()
     top = args.top
 
@@ -1097,7 +1100,7 @@ def main():
     results = []
 
     # 1 abstract
-    lines, equal = compare_lef(read_lef(old["lef"], top), read_lef(new["lef"], top))
+    lines, equal, boundary_equal = compare_lef(read_lef(old["lef"], top), read_lef(new["lef"], top))
     report += ["1. Abstract", ""] + lines + [f"   Result: {verdict(equal)}", ""]
     results.append(["1", "abstract", names["lef"], verdict(equal)])
 
@@ -1168,6 +1171,13 @@ def main():
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(text)
+
+    # outline and pins, where the caller needs them equal
+    if args.same_boundary:
+        if not boundary_equal:
+            print("FAIL same boundary: the abstracts' outline or pins differ, see section 1")
+            sys.exit(1)
+        print("PASS same boundary: outline and every pin of the abstract equal")
 
 
 if __name__ == "__main__":

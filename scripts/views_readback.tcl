@@ -193,9 +193,11 @@ puts "top: [dict size $launched] block inputs and [dict size $captured] block ou
 # arrival at this corner, as a top whose tree is balanced to the block
 # would clock them. The clocks must be propagated, because with an ideal
 # clock the timer takes the block's own tree out of its arcs.
-create_clock -name clk_core -period 909  [get_ports clk_core]
+# clk_core's period and setup uncertainty are the grade's (909 and 27.3 ps
+# at 1.1 GHz, 833 and 25 ps at 1.2 GHz).
+create_clock -name clk_core -period $::env(CORE_PERIOD) [get_ports clk_core]
 create_clock -name clk_reg  -period 4000 [get_ports clk_reg]
-set_clock_uncertainty -setup 27.3 [get_clocks clk_core]
+set_clock_uncertainty -setup $::env(CORE_SETUP_UNCERTAINTY) [get_clocks clk_core]
 set_clock_uncertainty -setup 120  [get_clocks clk_reg]
 set_clock_uncertainty -hold  8    [get_clocks {clk_core clk_reg}]
 
