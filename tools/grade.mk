@@ -54,3 +54,20 @@ define run_final
 	  SKEW_SCHEDULE_FILE=$(abspath $(SKEW_SCHEDULE)) > $(FINAL_DIR)/report.log 2>&1
 	@cat $(FINAL_DIR)/report.txt
 endef
+
+# ==========================================================================
+# Read paths of the placed block
+# ==========================================================================
+
+# SRAM read paths, read issue and alignment loop on the placed block, with
+# estimated wires and the planned SRAM advance as an ideal latency
+define run_read_paths_place
+	@mkdir -p $(READ_PATHS_DIR)/place
+	cp $(PLACE_DIR)/$(TOP).odb $(ORFS_RESULTS)/read_paths_place.odb
+	cp $(PLACE_DIR)/$(TOP).sdc $(ORFS_RESULTS)/read_paths_place.sdc
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/read_paths.tcl) STAGE_DB=read_paths_place.odb \
+	  STAGE_SPEF= READ_PATHS_COUNT=20 READ_PATHS_REPORT=$(abspath $(READ_PATHS_DIR))/place/read_paths.txt \
+	  READ_PATHS_NETS=$(abspath $(READ_PATHS_DIR))/place/read_path_nets.txt \
+	  > $(READ_PATHS_DIR)/place/read_paths.log 2>&1 || { tail -20 $(READ_PATHS_DIR)/place/read_paths.log; exit 1; }
+	@grep -E "^(Read|Alignment|Pointer)" -A3 $(READ_PATHS_DIR)/place/read_paths.txt | grep -E "^(Read|Align|Pointer)|^ +-?[0-9]" | head -60
+endef
