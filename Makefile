@@ -24,6 +24,9 @@ FLOW_CONFIG       := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG) tools/grade.mk)
 SYNTH_AFTER       := $(if $(GRADE),rev2-source)
 
+# The grade's signal pins are copied from release 1.2's placed DEF.
+PIN_SOURCE_DEF := $(if $(GRADE),build/flow/place/$(TOP).def)
+
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 PLACE_DIR     := $(BUILD)/place
@@ -57,6 +60,11 @@ endef
 
 synth: $(STAMPS)/synth
 floorplan: $(STAMPS)/floorplan
+
+ifneq ($(GRADE),)
+$(PIN_SOURCE_DEF):
+	@echo "the grade's pins come from release 1.2's placed DEF, $@: run make place first"; exit 1
+endif
 place: $(STAMPS)/place
 
 $(eval $(call input_hash,synth,$(RTL) $(SDC_FUNC) tools/synth.tcl $(FLOW_CONFIG_FILES),$(SYNTH_AFTER)))
@@ -65,7 +73,8 @@ $(STAMPS)/synth: $(STAMPS)/synth.hash
 	cp $< $@
 
 $(eval $(call input_hash,floorplan,$(NETLIST) $(SDC_FUNC) $(FLOW_CONFIG_FILES) \
-  flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl flow/export.tcl,$(STAMPS)/synth))
+  flow/macro_place.tcl flow/scan_swap.tcl flow/pdn.tcl flow/export.tcl $(if $(GRADE),flow/pins_frozen.tcl \
+  $(PIN_SOURCE_DEF)),$(STAMPS)/synth $(PIN_SOURCE_DEF)))
 $(STAMPS)/floorplan: $(STAMPS)/floorplan.hash
 	$(run_floorplan)
 	cp $< $@
@@ -301,7 +310,7 @@ ci: function-check function-check-rev2 place equivalence early floorplan-check f
 
 # The 1.2 GHz grade through placement, with its early sign-off and floorplan
 # check on the placed DEF
-ci-1200:
+ci-1200: $(STAMPS)/place
 	$(MAKE) --no-print-directory GRADE=1200 place early floorplan-check
 
 .PHONY: test traces function-check ci ci-1200
@@ -702,7 +711,7 @@ GRADE_STEPS := views signoff-layout views-readback views-compare views-compare-s
 layouts:
 	$(MAKE) --no-print-directory -j 2 final final-1200
 
-final-1200:
+final-1200: $(STAMPS)/place
 	$(MAKE) --no-print-directory GRADE=1200 FLOW_CPUS=8-14 final
 
 signoff-1200:

@@ -33,3 +33,12 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* \
 # The platform adds the RVT and SLVT fill to the LVT fill given here.
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
                     DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+# ==========================================================================
+# Floorplan
+# ==========================================================================
+
+# Every signal pin is copied from release 1.2's placed DEF (PIN_SOURCE_DEF,
+# set by the build) as the floorplan is made, which keeps the pin placer
+# and the port regions of pins.tcl out of the grade.
+export FOOTPRINT_TCL = $(FLOW_DIR)/pins_frozen.tcl
