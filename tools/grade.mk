@@ -14,7 +14,7 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        OPENROAD_EXE=$(LAYOUT_TOOL) NUM_CORES=$(FLOW_THREADS) \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
        READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl) \
-       CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)'
+       CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' PIN_SOURCE_DEF=$(abspath $(PIN_SOURCE_DEF))
 
 # ==========================================================================
 # Synthesis
