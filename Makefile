@@ -700,13 +700,31 @@ include model/model.mk
 # read-back of both sets and their comparison, the read paths, the
 # project's own checks and the protocol model traces on both. Every step
 # runs even after one has failed.
-SIGNOFF_STEPS := views signoff-layouts views-rev2 views-readback views-readback-rev2 views-compare read-paths \
-                 signoff-scripts signoff-scripts-rev2 traces traces-rev2 signoff-1200
+SIGNOFF_FIRST := views signoff-layouts
+SIGNOFF_STEPS := views-rev2 views-readback views-readback-rev2 views-compare read-paths signoff-scripts \
+                 signoff-scripts-rev2 traces traces-rev2
 
-# The 1.2 GHz grade is laid out beside release 1.2, on CPUs of its own, and
-# signed off after the two 1.1 GHz blocks. Its RTL is revision 2's, whose
-# trace runs (traces-rev2) are therefore the grade's too.
-GRADE_STEPS := views signoff-layout views-readback views-compare views-compare-selftest read-paths signoff-scripts
+# The 1.2 GHz grade is laid out beside release 1.2, on CPUs of its own. Its
+# sign-off starts once the two 1.1 GHz sign-offs have ended, to stay within
+# the machine's memory, and runs beside the other steps of those blocks.
+# Its RTL is revision 2's, whose trace runs (traces-rev2) are therefore the
+# grade's too.
+GRADE_STEPS   := views signoff-layout views-readback views-compare views-compare-selftest read-paths \
+                 signoff-scripts
+GRADE_OPTIONS := GRADE=1200 SIGNOFF_CPUS=0-7 SIGNOFF_JOBS=6
+
+# $(1) name, $(2) steps, $(3) options. Every step runs even after one has
+# failed.
+define run_steps
+	@failed=""; \
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  $(MAKE) --no-print-directory $(3) $$step || failed="$$failed $$step"; \
+	  echo "$(1): step $$step took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
+	echo "$(1): every step passed"
+endef
 
 layouts:
 	$(MAKE) --no-print-directory -j 2 final final-1200
@@ -714,15 +732,14 @@ layouts:
 final-1200: $(STAMPS)/place
 	$(MAKE) --no-print-directory GRADE=1200 FLOW_CPUS=8-14 final
 
+signoff-first:
+	$(call run_steps,signoff,$(SIGNOFF_FIRST),)
+
+signoff-rest:
+	$(call run_steps,signoff,$(SIGNOFF_STEPS),)
+
 signoff-1200:
-	@failed=""; \
-	for step in $(GRADE_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory GRADE=1200 $$step || failed="$$failed $$step"; \
-	  echo "signoff-1200: step $$step took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff-1200: failed:$$failed"; exit 1; fi; \
-	echo "signoff-1200: every step passed"
+	$(call run_steps,signoff-1200,$(GRADE_STEPS),$(GRADE_OPTIONS))
 
 # Free space on the build folder's disk, printed ahead of the flow
 disk-free:
@@ -730,13 +747,10 @@ disk-free:
 	@echo "signoff: $$(df -h --output=avail build/ | tail -1 | tr -d ' ') free on the disk of $$(realpath build) at the start"
 
 signoff: disk-free layouts
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  start=$$(date +%s); \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	  echo "signoff: step $$step took $$(( ($$(date +%s) - start) / 60 )) minutes"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-first || status=1; \
+	$(MAKE) --no-print-directory -j 2 -k signoff-rest signoff-1200 || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff disk-free layouts final-1200 signoff-1200
+.PHONY: signoff disk-free layouts final-1200 signoff-first signoff-rest signoff-1200

@@ -39,6 +39,7 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 # ==========================================================================
 
 # Every signal pin is copied from release 1.2's placed DEF (PIN_SOURCE_DEF,
-# set by the build) as the floorplan is made, which keeps the pin placer
-# and the port regions of pins.tcl out of the grade.
-export FOOTPRINT_TCL = $(FLOW_DIR)/pins_frozen.tcl
+# set by the build) as the floorplan is made. The copies are firm, so the
+# pin placer, which the stock flow still runs at placement, leaves them.
+export FOOTPRINT_TCL        = $(FLOW_DIR)/pins_frozen.tcl
+export PRE_IO_PLACEMENT_TCL =

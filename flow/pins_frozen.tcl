@@ -4,8 +4,8 @@
 
 # The 1.2 GHz grade takes release 1.2's place in the chip floorplan, so each
 # signal pin gets the layer, shape and place that release 1.2's placed DEF
-# gives it, and the pin placer does not run. A pin that the DEF lacks, or a
-# DEF pin that the netlist lacks, stops the floorplan.
+# gives it. A pin that the DEF lacks, or a DEF pin that the netlist lacks,
+# stops the floorplan.
 set block    [ord::get_db_block]
 set tech     [[ord::get_db] getTech]
 set dbu      [$block getDbUnitsPerMicron]
@@ -33,8 +33,8 @@ foreach entry [split $pin_section ";"] {
     continue
   }
   set shape {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)}
-  set place {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$}
-  if {![regexp $shape $entry -> layer_name x0 y0 x1 y1] || ![regexp $place [string trim $entry] -> status x y]} {
+  set place {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N$}
+  if {![regexp $shape $entry -> layer_name x0 y0 x1 y1] || ![regexp $place [string trim $entry] -> x y]} {
     error "pin $name in $def_file: not one shape placed north"
   }
 
@@ -47,7 +47,9 @@ foreach entry [split $pin_section ";"] {
   odb::dbBox_create $bpin $layer \
     [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
     [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
-  $bpin setPlacementStatus $status
+  # The stock flow runs the pin placer at placement whatever the floorplan
+  # did, and it moves every pin that is not firm.
+  $bpin setPlacementStatus FIRM
   incr copied
 }
 
