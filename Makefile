@@ -726,10 +726,19 @@ define run_steps
 	echo "$(1): every step passed"
 endef
 
-layouts:
-	$(MAKE) --no-print-directory -j 2 final final-1200
+# Side by side as two plain make calls in the background, not by make -j,
+# whose job slots would reach the stock flow and run its steps at once.
+# Release 1.2's placement comes first, because the grade copies its pins.
+layouts: $(STAMPS)/place
+	@mkdir -p build/grade_1200
+	@$(MAKE) --no-print-directory final-1200 > build/grade_1200/final.log 2>&1 & grade=$$!; \
+	status=0; \
+	$(MAKE) --no-print-directory final || status=1; \
+	wait $$grade || { tail -20 build/grade_1200/final.log; status=1; }; \
+	grep -A30 "setup, slow corner" build/grade_1200/flow/final/report.txt | head -4; \
+	exit $$status
 
-final-1200: $(STAMPS)/place
+final-1200:
 	$(MAKE) --no-print-directory GRADE=1200 FLOW_CPUS=8-14 final
 
 signoff-first:
@@ -749,7 +758,10 @@ disk-free:
 signoff: disk-free layouts
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-first || status=1; \
-	$(MAKE) --no-print-directory -j 2 -k signoff-rest signoff-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-1200 > build/grade_1200/signoff.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-rest || status=1; \
+	wait $$grade || status=1; \
+	cat build/grade_1200/signoff.log; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 

@@ -3,6 +3,7 @@
 # patched_copy.py : copy of the sources with an ECO's patches
 # ----------------------------------------------------------------------------
 import argparse
+import filecmp
 import json
 import shutil
 import subprocess
@@ -16,7 +17,11 @@ parser.add_argument("--out", required=True)
 parser.add_argument("patches", nargs="+")
 options = parser.parse_args()
 
-out = Path(options.out)
+# The copy is made beside the old one and replaces it only where it
+# differs, so that a run that reads the old copy meanwhile (a sign-off or a
+# simulation of another step) never finds it missing or half written.
+final = Path(options.out)
+out = final.with_name(final.name + ".new")
 if out.exists():
     shutil.rmtree(out)
 out.mkdir(parents=True)
@@ -35,8 +40,9 @@ for patch in options.patches:
 
 # Paths in the copy's design file and file list point into the copy, since
 # both are read from the project's root.
+# Paths name the final folder, not the one being written.
 def moved(path):
-    return str(out / path) if path.split("/")[0] in FOLDERS else path
+    return str(final / path) if path.split("/")[0] in FOLDERS else path
 
 design = json.loads((out / "design.json").read_text())
 design["files"] = [moved(path) for path in design["files"]]
@@ -53,4 +59,23 @@ for line in (out / "tb/files.f").read_text().splitlines():
     else:
         lines.append(moved(line))
 (out / "tb/files.f").write_text("\n".join(lines) + "\n")
-print(f"copy in {out}")
+
+
+def same_tree(first, second):
+    compare = filecmp.dircmp(first, second)
+    if compare.left_only or compare.right_only or compare.funny_files:
+        return False
+    _, mismatch, errors = filecmp.cmpfiles(first, second, compare.common_files, shallow=False)
+    if mismatch or errors:
+        return False
+    return all(same_tree(Path(first) / name, Path(second) / name) for name in compare.common_dirs)
+
+
+if final.exists() and same_tree(out, final):
+    shutil.rmtree(out)
+    print(f"copy in {final}, unchanged")
+else:
+    if final.exists():
+        shutil.rmtree(final)
+    out.rename(final)
+    print(f"copy in {final}")
