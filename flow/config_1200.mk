@@ -43,3 +43,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
 # pin placer, which the stock flow still runs at placement, leaves them.
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins_frozen.tcl
 export PRE_IO_PLACEMENT_TCL =
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Clock gates in SLVT: R21's latest register, behind a gate, reached
+# 350.2 ps against the 350 ps insertion target with LVT gates.
+export CLOCK_GATE_VT = SL
