@@ -51,3 +51,14 @@ export PRE_IO_PLACEMENT_TCL =
 # Clock gates in SLVT: R21's latest register, behind a gate, reached
 # 350.2 ps against the 350 ps insertion target with LVT gates.
 export CLOCK_GATE_VT = SL
+
+# ==========================================================================
+# ECO on the routed block
+# ==========================================================================
+
+# Registers behind the input ports get 15 ps more hold uncertainty in the
+# shift round, as at the tree. On R22 sign-off read cin_data[211] into
+# u_ingress.in_data[211] at -0.2 ps in shift mode at FF, where the flow's
+# shift round had every end at 14.2 ps or more: sign-off's reference
+# register for the tester's inputs sat earlier in the tree than the flow's.
+export ECO_PORT_HOLD_MARGIN = 15

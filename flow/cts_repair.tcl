@@ -148,39 +148,6 @@ unset_case_analysis [get_ports scan_en]
 # Chains through their clock leaves, latest first
 source [file join [file dirname [info script]] scan_order.tcl]
 
-# Registers within a few cells of an input port, found through the nets
-proc port_registers {depth} {
-  set block     [ord::get_db_block]
-  set registers {}
-  set pending   {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getSigType] ne "CLOCK" \
-          && [$bterm getName] ni {scan_en scan_mode clk_core clk_reg clk_scan}} {
-      lappend pending [list [$bterm getNet] 0]
-    }
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending entry]
-    lassign $entry net level
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-        continue
-      }
-      if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
-        dict set registers $inst 1
-      } elseif {$level < $depth} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend pending [list [$output getNet] [expr {$level + 1}]]
-          }
-        }
-      }
-    }
-  }
-  dict keys $registers
-}
-
 # Shift mode also clocks every register through the scan clock line, whose
 # derates widen the skew between a port delay's reference register and the
 # port registers. The flow holds the registers behind the inputs to that

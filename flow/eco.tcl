@@ -299,6 +299,17 @@ proc repair_slew {} {
 # -118 ps on a read path behind two such buffers). The close round therefore
 # repairs slew first and setup and hold after it.
 set hold_margin [expr {$mode eq "shift" ? $::env(ECO_SHIFT_HOLD_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
+
+# In shift mode the tester's input delays count from a reference register
+# that sign-off chooses at each corner, which can sit earlier in the tree
+# than the flow's. Where ECO_PORT_HOLD_MARGIN is set, the registers behind
+# the inputs are held to that much more hold uncertainty in the shift round,
+# as the tree's repair holds them.
+if {$mode eq "shift" && [info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set port_clock_pins [lmap inst [port_registers 3] {sta::db_to_sta_pin [$inst findITerm CLK]}]
+  set_clock_uncertainty -hold [expr {8 + $::env(ECO_PORT_HOLD_MARGIN)}] $port_clock_pins
+  puts "Registers behind input ports: [llength $port_clock_pins], hold uncertainty [expr {8 + $::env(ECO_PORT_HOLD_MARGIN)}] ps"
+}
 if {$mode eq "close"} {
   repair_slew
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
