@@ -71,3 +71,33 @@ define run_read_paths_place
 	  > $(READ_PATHS_DIR)/place/read_paths.log 2>&1 || { tail -20 $(READ_PATHS_DIR)/place/read_paths.log; exit 1; }
 	@grep -E "^(Read|Alignment|Pointer)" -A3 $(READ_PATHS_DIR)/place/read_paths.txt | grep -E "^(Read|Align|Pointer)|^ +-?[0-9]" | head -60
 endef
+
+# ==========================================================================
+# ECO on the routed block
+# ==========================================================================
+
+# $(1) mode, $(2) name of its files
+define eco_round_named
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
+	  SPEF_OUT=$(abspath $(ECO_DIR))/$(2).spef > $(ECO_DIR)/extract_$(2).log 2>&1
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=$(1) \
+	  ECO_SPEF=$(abspath $(ECO_DIR))/$(2).spef SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
+	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' > $(ECO_DIR)/eco_$(2).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(2).log; exit 1; }
+	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco_$(2).log
+	@grep "Number of violations" $(ECO_DIR)/eco_$(2).log | tail -1
+endef
+
+# The grade's shift round pads the registers behind the input ports more
+# (ECO_PORT_HOLD_MARGIN), and the wires that it moves left R24's read paths
+# 8 ps short once routed, after the close round had met them on estimates.
+# A second close round repairs them on the extracted wires.
+define run_eco
+	@mkdir -p $(ECO_DIR)
+	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	: > $(ORFS_RESULTS)/eco_empty.sdc
+	$(call eco_round,func)
+	$(call eco_round,shift)
+	$(call eco_round,close)
+	$(call eco_round_named,close,close_again)
+	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
+endef
