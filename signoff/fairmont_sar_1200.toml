@@ -21,6 +21,11 @@ start  = "build/flow/final/fairmont_sar.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the grade drops into the chip floorplan in place of release 1.2, so its outline, ports, pin shapes and places and pin order must be release 1.2's"
 
+# The testbench runs clk_core at 0.909 ns unless told otherwise, and power
+# is judged at the signed-off period.
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # ============================================================================
 # Macros
 # ============================================================================
