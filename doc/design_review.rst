@@ -389,8 +389,8 @@ Review of the 1.2 GHz Grade
 The grade's section of the design specification and its limits file were
 reviewed by reading alone, before any run at 0.833 ns, for faults against
 the budgets and at the limits. The status of the GR rows is given by the
-grade's runs (``runs/fairmont_sar_1200.rst``), and is open where the run has
-not yet been made.
+grade's runs (``runs/fairmont_sar_1200.rst``), R19 for the first placement
+and R25 for the routed block and its sign-off in the development build.
 
 The table below lists each finding with its failing case, severity, fix and
 cover.
@@ -419,7 +419,10 @@ cover.
        and both legs of the loop (``make GRADE=1200 read-paths-place``), and
        the grade's skew schedule naming the path on each side of every
        offset (``runs/fairmont_sar_1200_skew_schedule.rst``)
-     - open, not run
+     - passes. R19's first placement met every group (read issue into
+       SRAM 0 +83.5 ps, loop legs +84.2 and +97.9 ps). R25's schedule keeps
+       50 ps, with the read issue at +98.9 ps or more against read-to-rebuild
+       at +21.1 ps or more
    * - GR-2
      - A north port budget rounded to 333 ps fails by 0.2 ps on every
        ``cin_`` and ``cout_`` port. The 1.1 GHz SDC turned into shares of a
@@ -429,7 +432,7 @@ cover.
        the 1.1 GHz SDC is unchanged.
      - The grade's sign-off sdc check, and the early sign-off on its placed
        DEF (``make GRADE=1200 early``)
-     - open, not run
+     - passes, R25 sign-off and CI
    * - GR-3
      - The IR check would keep the SRAMs' 1.1 GHz power. Scaled with the
        access rate they take 6.55 and 5.45 mW, 6.4 mW more in all, 3.6 mW of
@@ -438,7 +441,7 @@ cover.
      - The grade's limits count 6.6 mW for each fakeram7_64x256 and 5.5 mW
        for each fakeram_256x128.
      - The grade's IR check
-     - open, not run
+     - passes, 1.93% on VDD and 2.16% on VSS (R25, power and IR drop run alone at the grade's period)
    * - GR-4
      - The die area goal alone passes a strip turned on end (131.76 x
        524.07 um) or a plane pin moved along the south edge.
@@ -448,7 +451,8 @@ cover.
        outline.
      - The grade's frozen check, and the comparison of its abstract with
        revision 2's (``make GRADE=1200 views-compare``)
-     - open, not run
+     - passes on R25. The comparison failed R19 and R20, whose pins the
+       pin placer had moved
    * - GR-5
      - ``cells = 100000`` with the size check's ratio of 1.5 passes up to
        150,000 cells, three times the estimate.
@@ -458,7 +462,7 @@ cover.
        synthesis of revision 2 gives 69,335 cells before any repair.
      - The grade's cell count against release 2.0's, with the growth by
        cause, in ``runs/fairmont_sar_1200.rst``
-     - open, not run
+     - 87,746 cells in R25 against 88,320 in release 2.0
 
 The review found no fault in the other points it worked: the clocks and
 uncertainties of both grades, the mode and clock of every port entry, a

@@ -518,15 +518,50 @@ with clk_core at 0.833 ns (design specification, section "Speed Grade 1.2
 GHz"). ``make GRADE=1200 views`` writes its views into
 ``build/grade_1200/views``, with the same file names as release 1.2's
 (section on the hand-off views), and a top that chooses the grade takes the
-whole set from that folder. No view of the grade has been written yet, so
-no figure in the other sections of this document applies to it.
+whole set from that folder. The figures of the other sections belong to the
+1.1 GHz block and do not apply to the grade.
 
 The grade's abstract must have release 1.2's outline and pins, in the same
 places and order, and the same M9 supply straps. Its sign-off holds the
 ports, pins, pin order and outline to release 1.2's final DEF, and the
 grade's build sets its views against revision 2's, whose abstract has
-release 1.2's content (``make GRADE=1200 views-compare``). That comparison
-has not been run.
+release 1.2's content (``make GRADE=1200 views-compare``), and fails unless
+the outline and every pin are equal. On the views of run R25 it passed.
+The differences that it listed are given below, each against revision 2's
+view.
+
+=================  ============================================================
+View               Grade against revision 2 (run R25)
+=================  ============================================================
+Abstract           Equal: outline 524.07 x 131.76 um, 2,846 pins with the same
+                   layers, shapes and places, 15 obstruction shapes.
+Timing models      Every one of the 5,616 arcs differs, since the block is laid
+                   out anew. The clk_core minimum period is 812.35 ps at SS
+                   (887.50 ps in revision 2) and 651.44 ps at FF (662.72 ps).
+                   The input pins' capacitance moved by up to 28.7 fF, because
+                   each input reaches different cells. A top must read the
+                   grade's models and size its drivers to them.
+Constraints        The func SDC differs in the clk_core period and setup
+                   uncertainty, the port budgets (333.2 and 374.9 ps), the
+                   crossing bounds (733 ps) and the reference registers of
+                   the port delays. The shift SDC differs in its reference
+                   register alone.
+Clock tables       clk_core's registers arrive at 275.0 to 306.6 ps at SS,
+                   against 277.7 to 321.0 ps in revision 2.
+Netlist            87,759 instances against 88,333, the same 94 port names.
+Parasitics, GDS    Differ, as the layout does.
+Skew schedule      The same plan (deskew SRAMs 50 ps early at SS), built
+                   afresh, with the input setup path of each SRAM added.
+=================  ============================================================
+
+In the shift view SDC, the path from ``scan_en`` to the SE pins of the
+register bridge's clk_reg registers misses hold at FF by 61.5 ps when
+``scan_en`` is left free, as the read-back leaves it (3.1 ps of slack in
+release 1.2). The reference register of the tester's inputs is a clk_core
+register, and in shift mode the bridge's registers are clocked about
+90 ps after it. Sign-off holds ``scan_en`` at 1 in shift mode and does not
+time this path. A top that times ``scan_en`` as it switches between shift
+and capture must allow for it.
 
 The grade takes less plane skew in ns than release 1.2, because its deskew
 SRAMs hold the same 128 cycles of a shorter clock. A chip that chooses the
@@ -552,8 +587,8 @@ reset value and its rule (more than 28 + S cycles) are the same in both
 grades. Software that sets the timeout from a time in ns must therefore
 convert it with the grade's period of 0.833 ns.
 
-The static drop of the grade has not been measured. The plan estimates it
-at about 2.1% per rail, which would leave about 0.9% of the 3% to the top.
+The static drop of the grade in sign-off is at most 2.16% (VSS, 1.93% on VDD) per rail (run R25),
+which leaves 0.84% of the 3% to the top.
 
 Known Weaknesses and Open Items
 ===============================

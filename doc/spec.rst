@@ -952,3 +952,35 @@ All SRAMs          70 mW           77 mW           13
 On the same grid the static drop is estimated at about 2.1% per rail, the
 1.96% of run R18's worse rail scaled by 1.091. This is an estimate of the plan and not a
 run result, and the limit stays at 3% per rail.
+
+Results
+-------
+
+The grade met its targets in run R25, in the development build at commit
+81d57e9 (``runs/fairmont_sar_1200.rst``). The levers that it took are
+listed below in the order of the plan.
+
+* SLVT cells: 13.85% of the 87,746 cells, the tree's buffers and 68 clock
+  gates among them, against the budget of 25%.
+* Buffering and layers: the flow's read bus repeaters and the trunk on M5
+  and above, unchanged from 1.1 GHz.
+* Skew schedule: unchanged. The deskew SRAMs run 50 ps early at SS, and
+  read-to-rebuild keeps +21.1 ps with it while the read issue keeps
+  +98.9 ps on the other side.
+* Macro positions: unchanged.
+
+The main figures are listed below, from sign-off where it measures them and
+from the project's own checks for the rest.
+
+=====================================  ============  ==================
+Figure                                 Limit         R25
+=====================================  ============  ==================
+Setup, both modes, SS                  >= 0 ps       +25.0 ps
+Hold, both modes, SS and FF            >= 0 ps       +12.4 ps (FF)
+clk_core insertion, SS                 <= 350 ps     332.4 ps
+Skew outside the schedule, SS          <= 80 ps      31.7 ps
+SRAM offsets against plan              within 15 ps  6.1 ps worst
+Hold buffers, FF                       <= 10% area   2.65%
+SLVT share                             <= 25% cells  13.85%
+Static IR drop per rail                <= 3%         1.93% VDD, 2.16% VSS
+=====================================  ============  ==================
