@@ -49,6 +49,13 @@ R17    2e09dff   GDS, sign-off    +28.6     0          +14.9     0         0    
 R17E   2e09dff   ECO, sign-off    +21.5     0          +14.9     0         0      14,441
 R18    d37503b   GDS, sign-off    +28.6     0          +14.9     0         0      14,378
 R18E   d37503b   ECO, sign-off    +21.5     0          +14.9     0         0      14,441
+R19    49fe4c8   GDS (1.2 GHz)    +37.7     0          +10.8     0         0      14,452
+R20    f4aeb40   GDS (1.2 GHz)    +35.1     0          +8.0      0         0      14,255
+R21    85ccbd7   GDS (1.2 GHz)    +17.6     0          +3.0      0         0      14,327
+R22    0f71084   GDS, slack       +20.3     0          +5.2      0         0      14,403
+R23    0f71084   GDS, sign-off    +38.9     0          +12.2     0         0      14,378
+R24    625f3aa   GDS (1.2 GHz)    -8.0      -23.6      +14.6     0         0      14,423
+R25    81d57e9   GDS, sign-off    +25.0     0          +12.4     0         0      14,423
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -79,7 +86,16 @@ ending in SIGNOFF OPEN on the equivalence check alone
 R15's block). R18 and R18E are the run of release 2.0, ``make signoff`` on
 a fresh clone of d37503b, which rebuilt both blocks to the byte of R17's
 databases, gave the same sign-off verdicts and figures, and wrote revision
-2's views (``signoff_r18.rst``).
+2's views (``signoff_r18.rst``). R19 to R22 are the 1.2 GHz grade, laid
+out from synthesis at 0.833 ns in the development build, with their setup
+and hold against that period (``fairmont_sar_1200.rst``). R19 and R20 left
+the pins where the pin placer put them, R21 missed the insertion target by
+0.2 ps, and R22's sign-off slack group missed hold in mode shift at FF by
+0.2 ps on one input port. R23 is ``make signoff`` on a fresh clone of
+0f71084, which rebuilt release 1.2 (its row, with sign-off's figures),
+revision 2 and R22's grade to the byte, and signed off release 1.2 alone
+(``signoff_r23.rst``). R24 and R25 are the grade again, R25's setup and
+hold figures being sign-off's at 0.833 ns.
 
 2. Records
 ==========
