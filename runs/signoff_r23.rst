@@ -32,13 +32,13 @@ The three layouts took 32 minutes side by side, 20:04 to 20:36: release
 CPUs 8 to 14, and revision 2's ECO after them. Each came out byte for byte
 as the run named below.
 
-============  ==========================  ===================  ================
-Block         Run with the same database  Database SHA-256     DEF SHA-256
-============  ==========================  ===================  ================
-Release 1.2   R16, R17, R18               8567848c0e4774c2     60fc87fb6640a1cd
-Revision 2    R17, R18                    4718ed25e05d2d17     573e7e9599242d94
-Grade 1.2 GHz R22 (development build)     94304ee72b6c32d0     8cea7561e3cb2082
-============  ==========================  ===================  ================
+=============  ==========================  ===================  ================
+Block          Run with the same database  Database SHA-256     DEF SHA-256
+=============  ==========================  ===================  ================
+Release 1.2    R16, R17, R18               8567848c0e4774c2     60fc87fb6640a1cd
+Revision 2     R17, R18                    4718ed25e05d2d17     573e7e9599242d94
+1.2 GHz grade  R22 (development build)     94304ee72b6c32d0     8cea7561e3cb2082
+=============  ==========================  ===================  ================
 
 2. Sign-off
 ===========
