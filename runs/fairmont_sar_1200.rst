@@ -21,7 +21,7 @@ R20    f4aeb40   pins copied at the floorplan          +35.1    +8.0     85,847 
 R21    85ccbd7   copied pins made firm                 +17.6    +3.0     87,937   14.2%     insertion
 R22    0f71084   clock gates in SLVT                   +20.3    +5.2     87,412   13.9%     shift hold
 R24    625f3aa   port hold margin in the ECO's shift   -8.0     +14.6    87,746   13.9%     setup
-R25    81d57e9   second close round in the ECO         +12.4    +14.6    87,746   13.9%     @RES@
+R25    81d57e9   second close round in the ECO         +12.4    +14.6    87,746   13.9%     power
 =====  ========  ====================================  =======  =======  =======  ========  ======
 
 1. R19, first layout at 0.833 ns
@@ -245,3 +245,53 @@ NAND2xp67), which the placement's repair put in and the later stages did
 not take out. Release 1.2's final netlist has none but the delay cells that
 hold repair may use. No limit applies to them, and sign-off's slew and
 capacitance checks passed on the grade.
+
+6. Sign-off of R25
+==================
+
+Sign-off ran on R25 in the development build with ``--record`` (84
+minutes, six jobs on CPUs 0 to 7, nothing else of its size beside it) and
+ended in FAIL on power and IR drop alone::
+
+    FAIL  power        3 of 4 items passed, 895 s
+            fail period/clk_core: the workload test=workload runs clk_core at 0.909 ns, and the mode
+            func signs it off at 0.833 ns; pass the bench that period in power.workload
+    ERROR ir           0 of 1 items passed, 895 s
+    SIGNOFF FAIL fairmont_sar_1200 (not signed off): 27 passed; failed: power, ir; not applicable:
+            antenna, rebuilt, levels, faults, record
+
+The testbench runs clk_core at 0.909 ns unless its ``+period_ns`` says
+otherwise, and the configuration named no period for the workload.
+90964f6 gives it 0.833 ns (``[power]`` in the grade's sign-off
+configuration), and a run of those two checks alone then passed::
+
+    PASS  power        4 of 4 items passed, 438 s
+    PASS  ir           2 of 2 items passed, 695 s
+    ir    drop/VDD:    1.9264 % (at most 3), 13.5 mV
+    ir    drop/VSS:    2.1563 % (at most 3), 15.1 mV
+    power total:       192.3 mW (174.9 mW for release 1.2 at 0.909 ns)
+
+The lines of the whole run that carry the targets, shortened, are these::
+
+    slack       setup/func/SS:  0.024984 ns
+    slack       hold/func/FF:   0.012441 ns
+    slack       hold/shift/FF:  0.012441 ns
+    clocks      port_skew/func/SS/clk_core: 0.01991 ns (at most 0.04165)
+    clocks      slew/func/TT:   33.289 ps (at most 60)
+    electrical  slew/func/SS:   0 pins over; worst load_slew27620/A 0.3008 ns (at most 0.32)
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    goals       bench_egress_latency_cycles: 9 (at most 11)
+
+Equivalence of the grade's netlist with revision 2's RTL was proved in
+full, where revision 2's ECO netlist leaves two registers of plane 0's
+receive CRC undecided (its row in ``signoff/pending``). The grade's
+synthesis builds that cone afresh from the same RTL, and the check decided
+it. The project's own checks, the read-back of the views and their
+comparison with revision 2's passed on R25, as listed in section 3 and
+``runs/fairmont_sar_1200_hold_buffers.rst``.
+
+The grade is not signed off: no single run has ended in SIGNOFF PASS, and
+the fresh-clone ``make signoff`` of the commit that holds R25's flow and
+the power setting has not been made.
+
