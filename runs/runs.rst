@@ -56,6 +56,8 @@ R22    0f71084   GDS, slack       +20.3     0          +5.2      0         0    
 R23    0f71084   GDS, sign-off    +38.9     0          +12.2     0         0      14,378
 R24    625f3aa   GDS (1.2 GHz)    -8.0      -23.6      +14.6     0         0      14,423
 R25    81d57e9   GDS, sign-off    +25.0     0          +12.4     0         0      14,423
+R26    0ef2386   GDS, cut off     --        --         --        --        --     --
+R27    0ef2386   GDS, sign-off    +25.0     0          +12.4     0         0      14,423
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -95,7 +97,12 @@ the pins where the pin placer put them, R21 missed the insertion target by
 0f71084, which rebuilt release 1.2 (its row, with sign-off's figures),
 revision 2 and R22's grade to the byte, and signed off release 1.2 alone
 (``signoff_r23.rst``). R24 and R25 are the grade again, R25's setup and
-hold figures being sign-off's at 0.833 ns.
+hold figures being sign-off's at 0.833 ns. R26 and R27 are ``make
+signoff`` on a fresh clone of 0ef2386, the release run of release 2.1.
+R26 was cut off in the grade's sign-off when its machine was shut down,
+and its logs were lost. R27 rebuilt release 1.2 and revision 2 to the
+byte of R18's databases and the grade to the byte of R25's, and its row
+gives the grade's sign-off figures (``signoff_r27.rst``).
 
 2. Records
 ==========

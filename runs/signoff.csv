@@ -52,6 +52,7 @@ fairmont_sar_1200,exceptions,15
 fairmont_sar_1200,hold_slack_ns,0.012441
 fairmont_sar_1200,max_delays_ns,0.733
 fairmont_sar_1200,period_ns,0.833
+fairmont_sar_1200,power_mw,192.294
 fairmont_sar_1200,setup_slack_ns,0.024984
 fairmont_sar_1200,synth_cells,69580
 fairmont_sar_1200,timed_endpoints,89405
