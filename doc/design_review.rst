@@ -390,7 +390,8 @@ The grade's section of the design specification and its limits file were
 reviewed by reading alone, before any run at 0.833 ns, for faults against
 the budgets and at the limits. The status of the GR rows is given by the
 grade's runs (``runs/fairmont_sar_1200.rst``), R19 for the first placement
-and R25 for the routed block and its sign-off in the development build.
+and R25 for the routed block in the development build, whose database the
+release run R27 rebuilt to the byte and signed off (SIGNOFF PASS).
 
 The table below lists each finding with its failing case, severity, fix and
 cover.
@@ -432,7 +433,7 @@ cover.
        the 1.1 GHz SDC is unchanged.
      - The grade's sign-off sdc check, and the early sign-off on its placed
        DEF (``make GRADE=1200 early``)
-     - passes, R25 sign-off and CI
+     - passes, R27 sign-off and CI
    * - GR-3
      - The IR check would keep the SRAMs' 1.1 GHz power. Scaled with the
        access rate they take 6.55 and 5.45 mW, 6.4 mW more in all, 3.6 mW of
@@ -441,7 +442,7 @@ cover.
      - The grade's limits count 6.6 mW for each fakeram7_64x256 and 5.5 mW
        for each fakeram_256x128.
      - The grade's IR check
-     - passes, 1.93% on VDD and 2.16% on VSS (R25, power and IR drop run alone at the grade's period)
+     - passes, 1.93% on VDD and 2.16% on VSS (R27 sign-off)
    * - GR-4
      - The die area goal alone passes a strip turned on end (131.76 x
        524.07 um) or a plane pin moved along the south edge.
@@ -451,7 +452,7 @@ cover.
        outline.
      - The grade's frozen check, and the comparison of its abstract with
        revision 2's (``make GRADE=1200 views-compare``)
-     - passes on R25. The comparison failed R19 and R20, whose pins the
+     - passes on R25 and R27. The comparison failed R19 and R20, whose pins the
        pin placer had moved
    * - GR-5
      - ``cells = 100000`` with the size check's ratio of 1.5 passes up to

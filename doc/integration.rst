@@ -526,7 +526,7 @@ places and order, and the same M9 supply straps. Its sign-off holds the
 ports, pins, pin order and outline to release 1.2's final DEF, and the
 grade's build sets its views against revision 2's, whose abstract has
 release 1.2's content (``make GRADE=1200 views-compare``), and fails unless
-the outline and every pin are equal. On the views of run R25 it passed.
+the outline and every pin are equal. On the views of runs R25 and R27 it passed.
 The differences that it listed are given below, each against revision 2's
 view.
 
@@ -587,7 +587,7 @@ reset value and its rule (more than 28 + S cycles) are the same in both
 grades. Software that sets the timeout from a time in ns must therefore
 convert it with the grade's period of 0.833 ns.
 
-The static drop of the grade in sign-off is at most 2.16% (VSS, 1.93% on VDD) per rail (run R25),
+The static drop of the grade in sign-off is at most 2.16% (VSS, 1.93% on VDD) per rail (run R27),
 which leaves 0.84% of the 3% to the top.
 
 Known Weaknesses and Open Items

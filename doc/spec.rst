@@ -956,9 +956,11 @@ run result, and the limit stays at 3% per rail.
 Results
 -------
 
-The grade met its targets in run R25, in the development build at commit
-81d57e9 (``runs/fairmont_sar_1200.rst``). The levers that it took are
-listed below in the order of the plan.
+The grade met its targets in run R27, the release run of release 2.1
+(``runs/signoff_r27.rst``), whose layout is R25's, built in the
+development build at commit 81d57e9, to the byte
+(``runs/fairmont_sar_1200.rst``). The levers that it took are listed below
+in the order of the plan.
 
 * SLVT cells: 13.85% of the 87,746 cells, the tree's buffers and 68 clock
   gates among them, against the budget of 25%.
@@ -973,13 +975,13 @@ The main figures are listed below, from sign-off where it measures them and
 from the project's own checks for the rest.
 
 =====================================  ============  ==================
-Figure                                 Limit         R25
+Figure                                 Limit         R27
 =====================================  ============  ==================
 Setup, both modes, SS                  >= 0 ps       +25.0 ps
 Hold, both modes, SS and FF            >= 0 ps       +12.4 ps (FF)
 clk_core insertion, SS                 <= 350 ps     332.4 ps
 Skew outside the schedule, SS          <= 80 ps      31.7 ps
-SRAM offsets against plan              within 15 ps  6.1 ps worst
+SRAM offsets against plan              within 15 ps  7.8 ps worst (FF)
 Hold buffers, FF                       <= 10% area   2.65%
 SLVT share                             <= 25% cells  13.85%
 Static IR drop per rail                <= 3%         1.93% VDD, 2.16% VSS

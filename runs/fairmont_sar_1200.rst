@@ -291,7 +291,10 @@ it. The project's own checks, the read-back of the views and their
 comparison with revision 2's passed on R25, as listed in section 3 and
 ``runs/fairmont_sar_1200_hold_buffers.rst``.
 
-The grade is not signed off: no single run has ended in SIGNOFF PASS, and
-the fresh-clone ``make signoff`` of the commit that holds R25's flow and
-the power setting has not been made.
+R25 itself was not signed off: no single run of it ended in SIGNOFF
+PASS. The release run R27, ``make signoff`` on a fresh clone of 0ef2386,
+whose build files are 90964f6's, rebuilt R25's database to the byte, and
+its sign-off of the grade ended in SIGNOFF PASS with the same setup, hold
+and IR figures and 192.3 mW of power, in one run with every check
+(``signoff_r27.rst``, section 3).
 
