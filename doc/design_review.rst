@@ -102,7 +102,8 @@ cover.
      - 32 slots hold about 105 ns of skew at full rate, not 116 ns.
      - Minor
      - The specification states the full-rate skew, and larger skew up to
-       116 ns is absorbed at a lower rate without loss.
+       116 ns is absorbed at a lower rate without loss, beyond 48 cycles on
+       links longer than the link assumptions allow.
      - skew
      - passes, full rate at 111 cycles, 888 per kcycle at 116 ns
    * - DR-10

@@ -272,8 +272,13 @@ both directions for the credit protocol to stay consistent:
 
 Full rate on the receive side holds while the plane skew S and the credit
 round trip R of the fabric interface, both in clk_core cycles, meet
-S + R + 12 <= 128. Larger skew, up to 116 ns, lowers the rate without loss
-while ALIGN_TIMEOUT exceeds 28 + S cycles, which the reset value of 192 does.
+S + R + 12 <= 128. At the longest round trip that the link rules allow,
+2 x 48 + 13 = 109 cycles with this block as the far transmitter, full rate
+holds to 7 cycles (6.4 ns) of skew. Larger skew, up to 116 ns, lowers the
+rate without loss while ALIGN_TIMEOUT exceeds 28 + S cycles, which the reset
+value of 192 does. Skew beyond the 48 cycles that the link rules allow needs
+longer links, and then a core reset of at least twice the longest one-way
+latency plus 9 cycles, at both ends.
 
 Scan
 ====
@@ -573,7 +578,7 @@ Figure                                 1.1 GHz                     1.2 GHz
 =====================================  ==========================  ==========================
 Deskew window, 128 cycles              116.4 ns                    106.6 ns
 Plane skew at full rate                105.4 ns less R x 0.909 ns  96.6 ns less R x 0.833 ns
-Plane skew at full rate, R = 100       14.5 ns                     13.3 ns
+Plane skew at full rate, R = 109       6.4 ns                      5.8 ns
 One-way link latency, 48 cycles        43.6 ns                     40.0 ns
 Core reset, 128 clk_core cycles        116.4 ns                    106.6 ns
 Alignment timeout, reset value 192     174.5 ns                    159.9 ns

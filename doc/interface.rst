@@ -89,11 +89,11 @@ raises ``cin_valid``. The cell is accepted at a rising edge at which
 in any cycle, and the data and flow only need to be valid while it is high. At
 full rate ``cin_ready`` stays high and one cell is accepted per cycle.
 
-``cin_ready`` is low while the core is in reset and while a new group can't
-start because an active plane has no free credit (section 5.2). It can also
-fall for a few cycles while a group is closed with idle cells. While all five
-transmit planes are inactive (section 5.5), cells are still accepted and are
-discarded.
+``cin_ready`` is low while the core is in reset and while the ``cin`` port
+register holds a cell that can't leave: the first cell of a group while an
+active plane has no free credit (section 5.2), or a cell taken while the
+previous group is closed with idle cells. While all five transmit planes are
+inactive (section 5.5), cells are still accepted and are discarded.
 
 ``cin_flow`` must be below NUM_FLOWS. The block sends other values unchanged.
 The far end discards a cell of flow 63 silently, as an idle cell, and counts a
@@ -107,9 +107,9 @@ Egress Stream
 and ``cout_ready`` are both high. Once ``cout_valid`` is high, ``cout_valid``,
 ``cout_data`` and ``cout_flow`` hold until the transfer. A core reset is the
 only exception, and it withdraws the cell. ``cout_flow`` is always below
-NUM_FLOWS. The cells of one flow leave in the order in which the far end
-accepted them at its ``cin`` port. The order between flows is free. One cell
-can be delivered per cycle.
+NUM_FLOWS. While ALIGN_TIMEOUT meets the rule of section 6.4, the cells of
+one flow leave in the order in which the far end accepted them at its ``cin``
+port. The order between flows is free. One cell can be delivered per cycle.
 
 Flow Pause
 ----------
@@ -229,8 +229,10 @@ An idle cell has flow 63 and an all-zero payload. Once position 0 of a group
 has been accepted, and no further cell is offered at ``cin`` for 8 cycles in
 which ``cin_ready`` is high, the block
 fills the remaining positions with idle cells on consecutive cycles and sends
-the group. A group therefore reaches the links within the group fill time of
-3 x 8 + 4 = 28 cycles from its first cell to the last beat of its parity cell.
+the group. The first beat of a cell leaves 8 cycles after the cell leaves the
+port register, so a group spans at most the group fill time of
+3 x 8 + 4 = 28 cycles on the links, from the first beat of its first cell to
+the last beat of its parity cell.
 The receiver discards idle cells after the rebuild.
 
 Link Flow Control
@@ -256,10 +258,10 @@ it frees. It sends at most one pulse per cycle, and owed credits queue.
 The transmitter keeps a credit count from 0 to 32. The count is held at 0
 while its core is in reset or ``ptxK_peer_up`` is low, and each
 ``ptxK_credit`` pulse adds one. A cell is sent only on a credit reserved for
-it. The segmenter starts a group only when each active plane has a free
-credit, and at that moment it reserves one credit on each active plane. A
-started group therefore never waits for a credit. At full rate each plane
-sends one cell every 4 cycles.
+it. A group starts when its first cell leaves the port register, which it
+does only when each active plane has a free credit. At that moment one credit
+is reserved on each active plane, so a started group never waits for a
+credit. At full rate each plane sends one cell every 4 cycles.
 
 Link Assumptions
 ----------------
@@ -292,7 +294,9 @@ A transmit plane is inactive while its bit in TX_MASK is set or
 and discards them without a credit, so the other planes continue at full rate
 and the far end rebuilds the missing cell. A change of TX_MASK takes effect at
 the next group start. A plane that becomes active takes part from the next
-group start, and group starts then wait for its first credit.
+group start, and group starts then wait for its first credit. A plane that
+becomes active less than 3 cycles before a group starts may sit that group
+out.
 
 A receive plane whose bit in RX_MASK is set still grants credits and receives.
 It discards each cell at once and returns its slot, and the cells that it held
@@ -325,13 +329,14 @@ the first beat of the cell sent on it. Full rate holds while
     S + R + 12 <= 128 cycles
 
 which allows about 105 ns of skew less R x 0.909 ns. At the longest round trip
-that the link assumptions allow, 2 x 48 cycles plus a few cycles in the far
-transmitter or about 100 cycles, this leaves about 16 cycles (15 ns) of skew at
-full rate.
+that the link assumptions allow, 2 x 48 + 13 = 109 cycles with this block as
+the far transmitter, this leaves 7 cycles (6.4 ns) of skew at full rate.
 
 Larger skew, up to 116 ns (128 cycles), is absorbed at a rate of about
 128 / (S + R + 12) of full rate, and no cell is lost while ALIGN_TIMEOUT meets
-the rule in section 6.4.
+the rule in section 6.4. Skew beyond the 48 cycles that the link assumptions
+allow needs longer links, and then a core reset of at least twice the longest
+one-way latency plus 9 cycles (section 9.2).
 
 While a doubtful plane stands beside a lasting erasure (section 6.4), every
 group waits for the plane's lag bound L, and each slot is held L cycles
@@ -389,9 +394,10 @@ After a core reset, and after the links of all five planes have been down at
 the same time, the aligner is unsynchronized. A plane is live while it is
 unmasked and its link is up. The aligner takes E from the first heads that
 agree, which are at least 3 live planes with equal head sequences, or all live
-planes when fewer than 3 are live. Until then it drops a head that lies 1 to
-64 groups behind the head of another plane, and when each live plane holds a
-head and none of them agree, it drops them all. When the alignment timeout
+planes when fewer than 3 are live. Until then, and while a live plane has no
+head, it keeps every head. Once each live plane holds one, it drops the heads
+that lie 1 to 64 groups behind the head of another plane, or all of them when
+none lies behind another. When the alignment timeout
 expires without agreement, the aligner takes E from the oldest head, the one
 that every other head lies at most 64 groups in front of. A plane that is
 masked only at the far end stays live but delivers nothing, so agreement alone
@@ -408,8 +414,9 @@ its slots and hold the far transmitter.
 Release, Timeout and Down Marks
 -------------------------------
 
-A group is released when each unmasked plane is present or erased. A plane is
-erased for the group in these cases:
+A group is released when each unmasked plane is present or erased. No group
+is released while every receive plane is masked. A plane is erased for the
+group in these cases:
 
 * its head failed the check and is not a guess,
 * its head is ahead or far,
@@ -476,9 +483,10 @@ The timeout must exceed the group fill time plus the skew:
 
     ALIGN_TIMEOUT > 28 + S cycles
 
-A shorter timeout erases the late planes of sparse groups. The default of 192
-cycles covers skew up to 163 cycles (148 ns), which leaves 36 cycles of margin
-at the 128 cycles (116 ns) that the buffers can hold.
+A shorter timeout is outside this rule. It erases the late planes of sparse
+groups, and cells can then also be lost, delivered twice or out of order. The
+default of 192 cycles covers skew up to 163 cycles (148 ns), which leaves 36
+cycles of margin at the 128 cycles (116 ns) that the buffers can hold.
 
 Rebuild and Loss
 ----------------
@@ -639,7 +647,7 @@ Bits   Field     Access  Reset   Description
 =====  ========  ======  ======  ==============================================
 4:0    TX_UP     RO      0       Bit k: ptxK_up and ptxK_peer_up are high
 9:5    RX_UP     RO      0       Bit 5 + k: prxK_up and prxK_peer_up are high
-14:10  DOWN      RO      0       Bit 10 + k: receive plane k is marked down
+14:10  DOWN      RO      0x1F    Bit 10 + k: receive plane k is marked down
 15     SYNCED    RO      0       The aligner is synchronized
 =====  ========  ======  ======  ==============================================
 
@@ -772,8 +780,8 @@ resource or port in the same cycle, or states that the order is free.
 | ALIGN_TIMEOUT write while the      | Free whether the running timer uses the old or the new   |
 | timeout counter runs               | value. The next group uses the new value                 |
 +------------------------------------+----------------------------------------------------------+
-| TX_MASK write during a group       | Takes effect at the next group start. The group in       |
-|                                    | progress keeps the old mask                              |
+| TX_MASK write during a group       | Takes effect at the next group start (section 5.2). A    |
+|                                    | group that has started keeps the old mask                |
 +------------------------------------+----------------------------------------------------------+
 | RX_MASK write during a group       | Sampled at each aligner decision. A group decided before |
 |                                    | the write keeps the old mask                             |
@@ -800,8 +808,14 @@ resource or port in the same cycle, or states that the order is free.
 | Core reset during a cell on ptxK   | The cell is cut. Free whether the far end counts it as   |
 |                                    | an abandoned cell or discards it as a link down          |
 +------------------------------------+----------------------------------------------------------+
+| ptxK_peer_up falls during a cell   | Free whether the cell is finished or cut                 |
+| on ptxK                            |                                                          |
++------------------------------------+----------------------------------------------------------+
 | Core reset during a cell on prxK   | The cell is discarded. All slots are granted again after |
 |                                    | the reset                                                |
++------------------------------------+----------------------------------------------------------+
+| The link of prxK goes down during  | The cell is discarded. Free whether it counts in         |
+| a cell                             | CHECK_ERR k                                              |
 +------------------------------------+----------------------------------------------------------+
 | Core reset before a register       | The access waits until the core leaves reset             |
 | access                             |                                                          |

@@ -504,6 +504,9 @@ The differences that remain are listed below.
   sequence is queued behind it. The RTL moves the guess one group back one
   cycle after that cell is stored, and the aligner drops it as stale. The
   pipeline model follows the RTL, including a move under a pending pop.
+* The RTL's timer runs only while a live plane holds a head, not after a
+  stale drop (rule 10), so the aligner keeps its sequence when the links fall
+  quiet after a stale drop.
 * Rule 21 holds in the RTL only while a doubtful plane's cell comes within
   its lag bound. A plane whose skew has grown by more than the spread its
   measured group lacked, or that was never measured on a lone group, can be

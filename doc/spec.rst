@@ -771,8 +771,9 @@ congestion risks, and are judged at the first placement and global route.
 
 The full-rate skew of 116 - R cycles shrinks with the credit round trip R of
 the fabric interface. At the longest round trip that the link assumptions
-allow, about 100 cycles, full rate holds only to about 15 ns of skew, and
-larger skew lowers the throughput without loss.
+allow, 2 x 48 + 13 = 109 cycles with this block as the far transmitter, full
+rate holds only to 7 cycles (6.4 ns) of skew, and larger skew lowers the
+throughput without loss.
 
 Timing that rests on the typical-only SRAM views is an estimate until views
 for the slow and fast corners exist.
@@ -838,15 +839,16 @@ Figures in Time
 
 Budgets counted in cycles keep their cycle counts in the grade, so only
 their length in ns changes, by the ratio 833 / 909 (8.4% shorter). Both
-grades are listed below. The full-rate figures hold for a credit round trip
-R of 0 and shrink by one period for each cycle of R.
+grades are listed below. The first full-rate figure holds for a credit round
+trip R of 0 and shrinks by one period for each cycle of R. The second holds
+at the longest round trip that the link assumptions allow, 109 cycles.
 
 ==================================  =========================  ==========  ==========
 Figure                              Rule                       1.1 GHz     1.2 GHz
 ==================================  =========================  ==========  ==========
 Deskew window                       128 cycles                 116.4 ns    106.6 ns
 Plane skew at full rate             S <= 116 - R cycles        105.4 ns    96.6 ns
-Plane skew at full rate, R = 100    16 cycles                  14.5 ns     13.3 ns
+Plane skew at full rate, R = 109    7 cycles                   6.4 ns      5.8 ns
 Alignment timeout, reset value      192 cycles                 174.5 ns    159.9 ns
 Skew covered by the timeout         S <= 163 cycles            148.2 ns    135.8 ns
 Timeout margin at the full window   192 - 28 - 128 = 36        32.7 ns     30.0 ns
