@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
-# grade.mk : tool commands of the 1.2 GHz grade
+# grade.mk : tool commands of the speed grades
 # ----------------------------------------------------------------------------
 
-# The grade reuses every stage of flow.mk. Only the layout settings, the
-# synthesis cell list and the skew schedule's place differ.
+# The grades reuse every stage of flow.mk. Both differ in their layout
+# settings, copied pins and skew schedule's place. The 1.2 GHz grade also
+# has its own synthesis cell list and ECO rounds.
 
 # ==========================================================================
 # Layout settings
@@ -15,6 +16,27 @@ ORFS = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        SYNTH_NETLIST_FILES=$(abspath $(NETLIST)) \
        READ_BUS_LAYERS_TCL=$(abspath tools/read_bus_layers.tcl) \
        CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' PIN_SOURCE_DEF=$(abspath $(PIN_SOURCE_DEF))
+
+# ==========================================================================
+# Final stage
+# ==========================================================================
+
+define run_final
+	@mkdir -p $(FINAL_DIR)
+	$(ORFS) $(ORFS_MADE) do-finish do-gds
+	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).odb
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
+	DB_IN=$(FINAL_DIR)/$(TOP).odb DEF_OUT=$(FINAL_DIR)/$(TOP).def $(EXPORT)
+	$(STAGE_REPORT) STAGE_DB=6_final.odb STAGE_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
+	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
+	  SKEW_SCHEDULE_FILE=$(abspath $(SKEW_SCHEDULE)) > $(FINAL_DIR)/report.log 2>&1
+	@cat $(FINAL_DIR)/report.txt
+endef
+
+ifeq ($(GRADE),1200)
 
 # ==========================================================================
 # Synthesis
@@ -34,25 +56,6 @@ define run_synth
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log || true
 	@! grep -E "nothing is named|names nothing" $(SYNTH_DIR)/synth.log
-endef
-
-# ==========================================================================
-# Final stage
-# ==========================================================================
-
-define run_final
-	@mkdir -p $(FINAL_DIR)
-	$(ORFS) $(ORFS_MADE) do-finish do-gds
-	cp $(ORFS_RESULTS)/6_final.odb $(FINAL_DIR)/$(TOP).odb
-	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
-	cp $(ORFS_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
-	cp $(ORFS_RESULTS)/6_final.sdc $(FINAL_DIR)/$(TOP).sdc
-	cp $(ORFS_RESULTS)/6_final.spef $(FINAL_DIR)/$(TOP).spef
-	DB_IN=$(FINAL_DIR)/$(TOP).odb DEF_OUT=$(FINAL_DIR)/$(TOP).def $(EXPORT)
-	$(STAGE_REPORT) STAGE_DB=6_final.odb STAGE_SPEF=$(abspath $(FINAL_DIR))/$(TOP).spef \
-	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
-	  SKEW_SCHEDULE_FILE=$(abspath $(SKEW_SCHEDULE)) > $(FINAL_DIR)/report.log 2>&1
-	@cat $(FINAL_DIR)/report.txt
 endef
 
 # ==========================================================================
@@ -101,3 +104,5 @@ define run_eco
 	$(call eco_round_named,close,close_again)
 	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
 endef
+
+endif
