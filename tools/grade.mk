@@ -3,8 +3,9 @@
 # ----------------------------------------------------------------------------
 
 # The grades reuse every stage of flow.mk. Both differ in their layout
-# settings, copied pins and skew schedule's place. The 1.2 GHz grade also
-# has its own synthesis cell list and ECO rounds.
+# settings, copied pins, skew schedule's place, and the ECO's rerouting of
+# detours and second close round. The 1.2 GHz grade also has its own
+# synthesis cell list.
 
 # ==========================================================================
 # Layout settings
@@ -34,6 +35,49 @@ define run_final
 	  STAGE_REPORT_FILE=$(abspath $(FINAL_DIR))/report.txt \
 	  SKEW_SCHEDULE_FILE=$(abspath $(SKEW_SCHEDULE)) > $(FINAL_DIR)/report.log 2>&1
 	@cat $(FINAL_DIR)/report.txt
+endef
+
+# ==========================================================================
+# ECO on the routed block
+# ==========================================================================
+
+# $(1) mode, $(2) name of its files
+define eco_round_named
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
+	  SPEF_OUT=$(abspath $(ECO_DIR))/$(2).spef > $(ECO_DIR)/extract_$(2).log 2>&1
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=$(1) \
+	  ECO_SPEF=$(abspath $(ECO_DIR))/$(2).spef SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
+	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' > $(ECO_DIR)/eco_$(2).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(2).log; exit 1; }
+	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco_$(2).log
+	@grep "Number of violations" $(ECO_DIR)/eco_$(2).log | tail -1
+endef
+
+# Detoured wires are routed again ahead of the second close round.
+define eco_reroute
+	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/reroute.tcl) > $(ECO_DIR)/reroute.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/reroute.log; exit 1; }
+	@grep -E "routed again|Still detoured" $(ECO_DIR)/reroute.log
+	@grep "Number of violations" $(ECO_DIR)/reroute.log | tail -1
+endef
+
+# A second close round repairs on the extracted wires what the close round
+# met on estimates. The 1.2 GHz grade's shift round pads the registers
+# behind the input ports more (ECO_PORT_HOLD_MARGIN), and the wires that it
+# moves left R24's read paths 8 ps short once routed. In the 1.1 GHz grade
+# of revision 3 (R30) two buffers of the close round's slew repair were
+# routed with a detour and reached 368 and 334 ps of slew at SS, over the
+# 320 ps limit, and in the 1.2 GHz grade (R32) one SRAM read bit missed
+# setup by 44 ps on a detour along the south rows.
+define run_eco
+	@mkdir -p $(ECO_DIR)
+	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
+	: > $(ORFS_RESULTS)/eco_empty.sdc
+	$(call eco_round,func)
+	$(call eco_round,shift)
+	$(call eco_round,close)
+	$(call eco_reroute)
+	$(call eco_round_named,close,close_again)
+	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
 endef
 
 ifeq ($(GRADE),1200)
@@ -73,36 +117,6 @@ define run_read_paths_place
 	  READ_PATHS_NETS=$(abspath $(READ_PATHS_DIR))/place/read_path_nets.txt \
 	  > $(READ_PATHS_DIR)/place/read_paths.log 2>&1 || { tail -20 $(READ_PATHS_DIR)/place/read_paths.log; exit 1; }
 	@grep -E "^(Read|Alignment|Pointer)" -A3 $(READ_PATHS_DIR)/place/read_paths.txt | grep -E "^(Read|Align|Pointer)|^ +-?[0-9]" | head -60
-endef
-
-# ==========================================================================
-# ECO on the routed block
-# ==========================================================================
-
-# $(1) mode, $(2) name of its files
-define eco_round_named
-	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/extract.tcl) STAGE_DB=5_route.odb \
-	  SPEF_OUT=$(abspath $(ECO_DIR))/$(2).spef > $(ECO_DIR)/extract_$(2).log 2>&1
-	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/eco.tcl) ECO_MODE=$(1) \
-	  ECO_SPEF=$(abspath $(ECO_DIR))/$(2).spef SHIFT_SDC_FILE=$(abspath $(SDC_SHIFT)) \
-	  ECO_HOLD_OPTIONS='$(ECO_HOLD_OPTIONS)' > $(ECO_DIR)/eco_$(2).log 2>&1 || { tail -20 $(ECO_DIR)/eco_$(2).log; exit 1; }
-	@grep -E "SRAM clock trim|ECO nets|^worst slack" $(ECO_DIR)/eco_$(2).log
-	@grep "Number of violations" $(ECO_DIR)/eco_$(2).log | tail -1
-endef
-
-# The grade's shift round pads the registers behind the input ports more
-# (ECO_PORT_HOLD_MARGIN), and the wires that it moves left R24's read paths
-# 8 ps short once routed, after the close round had met them on estimates.
-# A second close round repairs them on the extracted wires.
-define run_eco
-	@mkdir -p $(ECO_DIR)
-	cp $(ROUTED_DIR)/$(TOP).odb $(ORFS_RESULTS)/5_route.odb
-	: > $(ORFS_RESULTS)/eco_empty.sdc
-	$(call eco_round,func)
-	$(call eco_round,shift)
-	$(call eco_round,close)
-	$(call eco_round_named,close,close_again)
-	cp $(ORFS_RESULTS)/5_route.odb $(ECO_DIR)/$(TOP).odb
 endef
 
 endif
