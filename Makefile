@@ -4,9 +4,10 @@
 
 TOP := fairmont_sar
 
-# The 1.2 GHz grade (make GRADE=1200 ...) lays out revision 2's RTL again
-# at 0.833 ns, with constraints and layout settings of its own, in a build
-# folder of its own. Without GRADE, make builds release 1.2 and revision 2.
+# The speed grades (make GRADE=1100 ... and make GRADE=1200 ...) lay out
+# revision 3's RTL, each in a build folder of its own. The 1.1 GHz grade
+# keeps release 1.2's constraints and layout settings, and the 1.2 GHz grade
+# has its own. Without GRADE, make builds release 1.2 and revision 2.
 GRADE ?=
 LEVEL := $(TOP)$(if $(GRADE),_$(GRADE))
 OUT   := build$(if $(GRADE),/grade_$(GRADE))
@@ -15,16 +16,17 @@ BUILD  := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL         := $(if $(GRADE),$(addprefix build/rev2/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
-SDC_FUNC    := constraints/$(LEVEL).func.sdc
-SDC_SHIFT   := constraints/$(LEVEL).shift.sdc
+RTL         := $(if $(GRADE),$(addprefix build/rev3/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
+SDC_LEVEL   := $(if $(filter 1100,$(GRADE)),$(TOP),$(LEVEL))
+SDC_FUNC    := constraints/$(SDC_LEVEL).func.sdc
+SDC_SHIFT   := constraints/$(SDC_LEVEL).shift.sdc
 
 # Layout settings, and the files that every stage's inputs count
 FLOW_CONFIG       := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG) tools/grade.mk)
-SYNTH_AFTER       := $(if $(GRADE),rev2-source)
+SYNTH_AFTER       := $(if $(GRADE),rev3-source)
 
-# The grade's signal pins are copied from release 1.2's placed DEF.
+# The grades' signal pins are copied from release 1.2's placed DEF.
 PIN_SOURCE_DEF := $(if $(GRADE),build/flow/place/$(TOP).def)
 
 SYNTH_DIR     := $(BUILD)/synth
@@ -63,7 +65,7 @@ floorplan: $(STAMPS)/floorplan
 
 ifneq ($(GRADE),)
 $(PIN_SOURCE_DEF):
-	@echo "the grade's pins come from release 1.2's placed DEF, $@: run make place first"; exit 1
+	@echo "the grades' pins come from release 1.2's placed DEF, $@: run make place first"; exit 1
 endif
 place: $(STAMPS)/place
 
@@ -139,7 +141,7 @@ $(STAMPS)/route: $(STAMPS)/route.hash
 	cp $< $@
 
 $(eval $(call input_hash,eco,$(STAMPS)/route $(FLOW_CONFIG_FILES) $(SDC_SHIFT) flow/extract.tcl flow/eco.tcl \
-  flow/clock_arrivals.tcl flow/mode_ports.tcl tools/flow.mk,$(STAMPS)/route))
+  flow/clock_arrivals.tcl flow/mode_ports.tcl tools/flow.mk $(if $(GRADE),flow/reroute.tcl),$(STAMPS)/route))
 $(STAMPS)/eco: $(STAMPS)/eco.hash
 	$(run_eco)
 	cp $< $@
@@ -303,17 +305,20 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # What every landing runs: the function checks of the release and of
-# revision 2, the flow through global placement, equivalence of its netlist,
-# the early sign-off on its DEF and the floorplan check with its self-test.
-ci: function-check function-check-rev2 place equivalence early floorplan-check floorplan-check-selftest ci-1200
+# revision 3 with revision 3's own runs, the flow through global placement,
+# equivalence of its netlist, the early sign-off on its DEF and the
+# floorplan check with its self-test, and the same for both grades.
+ci: function-check function-check-rev3 cases-rev3 place equivalence early floorplan-check \
+    floorplan-check-selftest ci-grades
 	@echo "ci: every step passed"
 
-# The 1.2 GHz grade through placement, with its early sign-off and floorplan
-# check on the placed DEF
-ci-1200: $(STAMPS)/place
-	$(MAKE) --no-print-directory GRADE=1200 place early floorplan-check
+# Both grades through placement, with equivalence, the early sign-off and
+# the floorplan check on the placed block
+ci-grades: $(STAMPS)/place
+	$(MAKE) --no-print-directory GRADE=1100 place equivalence early floorplan-check
+	$(MAKE) --no-print-directory GRADE=1200 place equivalence early floorplan-check
 
-.PHONY: test traces function-check ci ci-1200
+.PHONY: test traces function-check ci ci-grades
 
 # ==========================================================================
 # Revision 2 ECO
@@ -455,12 +460,13 @@ views-compare: $(STAMPS)/views $(STAMPS)/rev2_views
 	  --out $(REV2_VIEWS_DIR)/compare.txt > /dev/null
 	@echo "views-compare: $(REV2_VIEWS_DIR)/compare.txt"
 else
-# The grade's views against revision 2's, which make without GRADE writes.
-# The grade must keep release 1.2's outline and pins, which revision 2's
-# abstract has (its own comparison).
+# The grade's views against release 1.2's, which make without GRADE
+# writes. The grade must keep release 1.2's outline and pins.
+RELEASE_VIEWS_DIR := build/views
+
 views-compare: $(STAMPS)/views
-	@test -f $(REV2_VIEWS_DIR)/manifest.txt || { echo "views-compare: no views of revision 2, run make views-rev2"; exit 1; }
-	python3 scripts/compare_views.py --top $(TOP) --old $(REV2_VIEWS_DIR) --new $(VIEWS_DIR) \
+	@test -f $(RELEASE_VIEWS_DIR)/manifest.txt || { echo "views-compare: no views of release 1.2, run make views"; exit 1; }
+	python3 scripts/compare_views.py --top $(TOP) --old $(RELEASE_VIEWS_DIR) --new $(VIEWS_DIR) \
 	  --out $(VIEWS_DIR)/compare.txt --same-boundary > $(VIEWS_DIR)/compare.log; \
 	  status=$$?; tail -1 $(VIEWS_DIR)/compare.log; exit $$status
 	@echo "views-compare: $(VIEWS_DIR)/compare.txt"
@@ -471,8 +477,42 @@ views-compare-selftest: $(STAMPS)/views
 	@rm -rf $(OUT)/views_turned && cp -r $(VIEWS_DIR) $(OUT)/views_turned
 	@sed -i '0,/SIZE 524.07 BY 131.76/s//SIZE 131.76 BY 524.07/' $(OUT)/views_turned/$(TOP).lef
 	@$(call expect_failure,same boundary,$(OUT)/views_turned/compare.log,python3 scripts/compare_views.py \
-	  --top $(TOP) --old $(REV2_VIEWS_DIR) --new $(OUT)/views_turned --same-boundary,^FAIL same boundary)
+	  --top $(TOP) --old $(RELEASE_VIEWS_DIR) --new $(OUT)/views_turned --same-boundary,^FAIL same boundary)
 endif
+
+# ==========================================================================
+# Revision 3
+# ==========================================================================
+
+# Revision 3 mends the plane links on revision 2's RTL. Its RTL, model and
+# testbench changes are patches applied after revision 2's, and both grades
+# lay it out afresh. REV3_CASES and PAIR_CASES are its own runs, which fail
+# on revision 2. The pair runs link two copies of the block plane for plane
+# in a bench top of their own.
+REV3_DIR     := build/rev3
+REV3_SRC     := $(REV3_DIR)/src
+REV3_PATCHES := $(REV2_PATCHES) $(sort $(wildcard eco/rev3/*.patch))
+REV3_CONFIG  := signoff/$(TOP)_1100.toml
+REV3_CASES   := case_headless_cells
+PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks
+
+.PHONY: rev3-source function-check-rev3 traces-rev3 cases-rev3
+
+rev3-source:
+	python3 scripts/patched_copy.py --out $(REV3_SRC) $(REV3_PATCHES)
+
+function-check-rev3: rev3-source
+	signoff run $(REV3_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev3
+
+traces-rev3: rev3-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV3_DIR)/bench BENCH_FILES=$(REV3_SRC)/tb/files.f \
+	  BENCH_TESTS="$(TRACE_TESTS)"
+
+cases-rev3: rev3-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV3_DIR)/bench BENCH_FILES=$(REV3_SRC)/tb/files.f \
+	  BENCH_TESTS="$(REV3_CASES)"
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV3_DIR)/pair BENCH_FILES=$(REV3_SRC)/tb/files.f \
+	  BENCH_EXTRA=$(REV3_SRC)/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb BENCH_TESTS="$(PAIR_CASES)"
 
 # ==========================================================================
 # Project checks of the routed block
@@ -694,24 +734,18 @@ pin-table: $(STAMPS)/views
 
 include model/model.mk
 
-# Every level from a clean checkout to GDS and the hand-off views, the
-# revision 2 ECO on the routed block, the sign-off command on both with
-# their figures recorded in runs/signoff.csv, revision 2's views, the
-# read-back of both sets and their comparison, the read paths, the
-# project's own checks and the protocol model traces on both. Every step
-# runs even after one has failed.
-SIGNOFF_FIRST := views signoff-layouts
-SIGNOFF_STEPS := views-rev2 views-readback views-readback-rev2 views-compare read-paths signoff-scripts \
-                 signoff-scripts-rev2 traces traces-rev2
-
-# The 1.2 GHz grade is laid out beside release 1.2, on CPUs of its own. Its
-# sign-off starts once the two 1.1 GHz sign-offs have ended, to stay within
-# the machine's memory, and runs beside the other steps of those blocks.
-# Its RTL is revision 2's, whose trace runs (traces-rev2) are therefore the
-# grade's too.
-GRADE_STEPS   := views signoff-layout views-readback views-compare views-compare-selftest read-paths \
-                 signoff-scripts
-GRADE_OPTIONS := GRADE=1200 SIGNOFF_CPUS=0-7 SIGNOFF_JOBS=6
+# Release 1.2 to GDS and its views, which the grades' pins, frozen check and
+# view comparison read. Both grades of revision 3 to GDS, each on CPUs of
+# its own, then side by side the sign-off command on each with its figures
+# recorded in runs/signoff.csv, its views, their read-back and comparison
+# with release 1.2's, the read paths and the project's own checks. Then
+# revision 3's trace runs and own runs. Every step runs even after one has
+# failed. Revision 2's ECO is no longer part of it.
+GRADE_STEPS    := views signoff-layout views-readback views-compare views-compare-selftest read-paths \
+                  signoff-scripts
+OPTIONS_1100   := GRADE=1100 FLOW_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=4 CHECK_CPUS=0-3
+OPTIONS_1200   := GRADE=1200 FLOW_CPUS=7-14 SIGNOFF_CPUS=7-14 SIGNOFF_JOBS=4 CHECK_CPUS=8-11
+REVISION_STEPS := traces-rev3 cases-rev3
 
 # $(1) name, $(2) steps, $(3) options. Every step runs even after one has
 # failed.
@@ -726,29 +760,37 @@ define run_steps
 	echo "$(1): every step passed"
 endef
 
-# Side by side as two plain make calls in the background, not by make -j,
-# whose job slots would reach the stock flow and run its steps at once.
-# Release 1.2's placement comes first, because the grade copies its pins.
+# Side by side as plain make calls in the background, not by make -j, whose
+# job slots would reach the stock flow and run its steps at once. Release
+# 1.2's placement comes first, because the grades copy its pins. The 1.1 GHz
+# grade follows release 1.2 on the same CPUs.
 layouts: $(STAMPS)/place
-	@mkdir -p build/grade_1200
+	@mkdir -p build/grade_1100 build/grade_1200
 	@$(MAKE) --no-print-directory final-1200 > build/grade_1200/final.log 2>&1 & grade=$$!; \
 	status=0; \
-	$(MAKE) --no-print-directory final || status=1; \
+	$(MAKE) --no-print-directory final views || status=1; \
+	$(MAKE) --no-print-directory final-1100 > build/grade_1100/final.log 2>&1 \
+	  || { tail -20 build/grade_1100/final.log; status=1; }; \
 	wait $$grade || { tail -20 build/grade_1200/final.log; status=1; }; \
-	grep -A30 "setup, slow corner" build/grade_1200/flow/final/report.txt | head -4; \
+	for grade in 1100 1200; do \
+	  grep -A30 "setup, slow corner" build/grade_$$grade/flow/final/report.txt | head -4; \
+	done; \
 	exit $$status
+
+final-1100:
+	$(MAKE) --no-print-directory GRADE=1100 FLOW_CPUS=0-7 final
 
 final-1200:
 	$(MAKE) --no-print-directory GRADE=1200 FLOW_CPUS=8-14 final
 
-signoff-first:
-	$(call run_steps,signoff,$(SIGNOFF_FIRST),)
-
-signoff-rest:
-	$(call run_steps,signoff,$(SIGNOFF_STEPS),)
+signoff-1100:
+	$(call run_steps,signoff-1100,$(GRADE_STEPS),$(OPTIONS_1100))
 
 signoff-1200:
-	$(call run_steps,signoff-1200,$(GRADE_STEPS),$(GRADE_OPTIONS))
+	$(call run_steps,signoff-1200,$(GRADE_STEPS),$(OPTIONS_1200))
+
+signoff-revision:
+	$(call run_steps,signoff-revision,$(REVISION_STEPS),)
 
 # Free space on the build folder's disk, printed ahead of the flow
 disk-free:
@@ -757,12 +799,12 @@ disk-free:
 
 signoff: disk-free layouts
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-first || status=1; \
 	$(MAKE) --no-print-directory signoff-1200 > build/grade_1200/signoff.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-rest || status=1; \
+	$(MAKE) --no-print-directory signoff-1100 > build/grade_1100/signoff.log 2>&1 || status=1; \
 	wait $$grade || status=1; \
-	cat build/grade_1200/signoff.log; \
+	cat build/grade_1100/signoff.log build/grade_1200/signoff.log; \
+	$(MAKE) --no-print-directory signoff-revision || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a step failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
-.PHONY: signoff disk-free layouts final-1200 signoff-first signoff-rest signoff-1200
+.PHONY: signoff disk-free layouts final-1100 final-1200 signoff-1100 signoff-1200 signoff-revision

@@ -52,6 +52,14 @@ export PRE_IO_PLACEMENT_TCL =
 # 350.2 ps against the 350 ps insertion target with LVT gates.
 export CLOCK_GATE_VT = SL
 
+# The smallest clock buffer is BUFx8. With BUFx6f in the list revision 3's
+# tree grew to 12 levels and its latest register reached 375.5 ps at SS
+# (R30). Without it the same placement gave 10 levels and 345.6 ps (R32).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                  -buf_list "BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL \
+                             BUFx24_ASAP7_75t_SL" $(CTS_TOOL_ARGS)
+
 # ==========================================================================
 # ECO on the routed block
 # ==========================================================================
