@@ -268,6 +268,9 @@ both directions for the credit protocol to stay consistent:
 * the one-way latency between the two ends is at most 48 clk_core cycles, for
   data, credits and ``_up`` alike,
 * ``_up`` and ``_credit`` of one direction have equal latency,
+* the fabric may lose beats of a cell but never all four, and never adds a
+  beat (revision 3 counts and frees a cell that lost its first beat by this
+  rule),
 * the far end follows the same link protocol and the reset rule above.
 
 Full rate on the receive side holds while the plane skew S and the credit

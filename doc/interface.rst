@@ -21,9 +21,13 @@ Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
-The document covers revisions 0x01 and 0x02 of the block. They differ only in
-the revision number that ID returns and in the next value of an event counter
-whose count would pass 0xFFFF_FFFF (section 8.3).
+The document covers revisions 0x01, 0x02 and 0x03 of the block. Revisions
+0x01 and 0x02 differ only in the revision number that ID returns and in the
+next value of an event counter whose count would pass 0xFFFF_FFFF (section
+8.3). Revision 0x03 counts and frees a cell that lost its first beat (section
+5.4) and keeps the expected sequence in step with the far end while no plane
+carries its cells (sections 4.4 and 6.3). Where a rule differs between
+revisions, the text names the revision.
 
 Ports
 =====
@@ -223,7 +227,12 @@ k (k = 0 to 3) goes to plane k. Plane 4 carries the parity cell, whose payload
 is the XOR of the four payloads and whose flow field is the XOR of the four
 flows, so a rebuilt cell also recovers its flow. The five cells of a group
 carry the group sequence. It is 0 for the first group after a core reset and
-increases by 1 per group, modulo 1024.
+increases by 1, modulo 1024, for each group that at least one active transmit
+plane carries (section 5.5). A group formed while all five transmit planes are
+inactive is discarded without a sequence number, so the expected sequence of
+the far end stays in step. A group whose planes all lose their peer before
+its last cell is taken takes no sequence number either, since the far
+receiver of each of them is then down. In revisions 0x01 and 0x02 the sequence increases for every group.
 
 An idle cell has flow 63 and an all-zero payload. Once position 0 of a group
 has been accepted, and no further cell is offered at ``cin`` for 8 cycles in
@@ -271,6 +280,8 @@ The fabric interface must meet two conditions, for each plane and direction.
 * The one-way latency between the ports of the two ends is at most 48 cycles,
   for data, credits and ``_up`` alike.
 * ``_up`` and ``_credit`` of one direction have equal latency.
+* The fabric may lose beats of a cell but never all four, whose credit would
+  then stay lost until the link restarts, and it never adds a beat.
 
 A receiver sends its first credit no earlier than it raises ``_up``. Equal
 latency ensures that no credit reaches a transmitter that still sees its peer
@@ -281,8 +292,25 @@ Malformed Cells
 
 A ``_first`` in the middle of a cell, or a gap between the beats of a cell,
 abandons the partial cell. The abandoned cell is counted as a check error in
-CHECK_ERR k, takes no slot, and its credit is returned. A ``_first`` that
-abandons a cell starts the next cell. Beats with ``_valid`` high and
+CHECK_ERR k, takes no slot, and its credit is returned. A ``_first`` always
+starts a cell, and one that abandons a cell starts the next cell.
+
+Up to three beats with ``_valid`` high and ``_first`` low after a first beat
+belong to its cell, whenever they arrive, so the rest of a cell abandoned at a
+gap is ignored. A further such beat starts a cell that lost its first beat.
+Its place in the cell is unknown, so it is taken as the second beat, and up to
+two more beats belong to the same cell. Such a cell is counted once in
+CHECK_ERR k, takes no slot, and one credit is returned for it, whichever of
+its later beats arrive. After the link comes up, up to three such beats ahead
+of the first beat with ``_first`` high are taken for the rest of a cell that
+the link's fall cut, and are ignored.
+
+The rule rests on the fabric never adding a beat. A cell that lost later
+beats leaves room for beats of the next cell. When the next cell lost its
+first beat as well, and kept no more beats than the cell before it lost, its
+beats are taken for the rest of that cell, and the two cells count as one
+check error and return one credit. The other credit is lost until the link
+restarts. In revisions 0x01 and 0x02 beats with ``_valid`` high and
 ``_first`` low outside a cell are ignored, and no credit is returned for
 them.
 
@@ -411,11 +439,25 @@ for E. When a group is released with at least 3 planes present, the far heads
 of the other planes are dropped with it, so that a plane out of step can't keep
 its slots and hold the far transmitter.
 
+While synchronized, a cell that passes its check on a masked plane and whose
+sequence lies 65 to 959 groups ahead of E sets E to that sequence. The far
+end's sequence moves on with every group that it sends, and while every plane
+that carries its cells is masked here (RX_MASK, alone or with TX_MASK at the
+far end), no group is released and E would stay behind. The rule keeps E
+within 64 groups of the far end. Once the masks are cleared, the first heads
+are present or ahead, the groups up to them are released with every plane
+erased (their data cells count in LOST), and the cells sent after the masks
+were cleared are delivered in order. A masked plane beside live planes that
+carry cells never moves E, since its cells lead E by at most the 32 slots of
+a live plane and the link latency. In revisions 0x01 and 0x02 E stays where
+it was, and fresh heads can then be dropped as stale.
+
 Release, Timeout and Down Marks
 -------------------------------
 
 A group is released when each unmasked plane is present or erased. No group
-is released while every receive plane is masked. A plane is erased for the
+is released while every receive plane is masked, and E then follows the
+masked planes' cells (section 6.3). A plane is erased for the
 group in these cases:
 
 * its head failed the check and is not a guess,
@@ -604,6 +646,7 @@ Revision  ID           Counter whose count would pass 0xFFFF_FFFF
 ========  ===========  ==========================================
 0x01      0x5341_5201  Wraps (section 8.3)
 0x02      0x5341_5202  Saturates (section 8.3)
+0x03      0x5341_5203  Saturates (section 8.3)
 ========  ===========  ==========================================
 
 CONFIG gives the flow parameters of the build.
@@ -678,13 +721,13 @@ rises by at most 4 in a cycle.
 
 The table below gives the next value of a counter that holds C, for a total
 increment n in one cycle and a written value W, and is the only statement of
-these rules. In revision 0x02 a count that would pass 0xFFFF_FFFF stops there,
+these rules. From revision 0x02 on, a count that would pass 0xFFFF_FFFF stops there,
 and a saturated counter leaves 0xFFFF_FFFF only by a register write or a core
 reset. A read doesn't change it, and software can't tell a saturated counter
 from one that has counted exactly 2^32 - 1 events.
 
 ===========================  ===========================  ===========================
-Case                         Revision 0x01                Revision 0x02
+Case                         Revision 0x01                Revisions 0x02, 0x03
 ===========================  ===========================  ===========================
 Event                        (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
 Write                        W                            W

@@ -507,6 +507,17 @@ The differences that remain are listed below.
 * The RTL's timer runs only while a live plane holds a head, not after a
   stale drop (rule 10), so the aligner keeps its sequence when the links fall
   quiet after a stale drop.
+* The message model loses whole cells only, and a cell lost in part returns
+  its credit (rule 3). From revision 0x03 the RTL counts and frees a cell
+  that lost its first beat by counting beats, and a cell that lost later
+  beats followed by one that lost its first beat can count as one, which
+  loses a credit (interface specification, section "Malformed Cells").
+* Each model masks at most one plane at each end, so neither reaches an
+  interval in which no plane carries the far end's cells. The rules of
+  revision 0x03 for it, the group sequence that skips groups no plane carries
+  and the expected sequence that follows intact cells of masked planes
+  (interface specification, sections "Groups, Parity and Idle Cells" and
+  "Synchronization"), are not model-checked.
 * Rule 21 holds in the RTL only while a doubtful plane's cell comes within
   its lag bound. A plane whose skew has grown by more than the spread its
   measured group lacked, or that was never measured on a lone group, can be

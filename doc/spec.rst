@@ -784,9 +784,9 @@ Speed Grade 1.2 GHz
 Grade
 -----
 
-The 1.2 GHz grade is a second implementation of revision 2's RTL, the
-release RTL with the patches of ``eco/rev2`` applied (ID.REVISION 0x02),
-with clk_core at 0.833 ns. It serves chips whose fabric clocks the plane
+The 1.2 GHz grade is an implementation of revision 3's RTL, the release RTL
+with the patches of ``eco/rev2`` and ``eco/rev3`` applied (ID.REVISION
+0x03), with clk_core at 0.833 ns. It serves chips whose fabric clocks the plane
 links faster, and it takes the place of release 1.2 in the chip floorplan.
 The items below are the same as in release 1.2:
 
@@ -801,8 +801,8 @@ The grade's level and sign-off configuration are named
 into ``build/grade_1200`` with its own constraint files
 (``constraints/fairmont_sar_1200.func.sdc`` and
 ``constraints/fairmont_sar_1200.shift.sdc``) and layout settings
-(``flow/config_1200.mk``). Release 1.2 and revision 2 keep their own files
-and are built as before.
+(``flow/config_1200.mk``). Release 1.2 keeps its own files and is built as
+before.
 
 Only clk_core changes. clk_reg, clk_scan, the hold uncertainty of 8 ps, the
 register port's 2.0 ns and scan shift at 100 MHz are those of `Clocks`_.
@@ -931,9 +931,9 @@ order below.
 Each SLVT cell and each larger offset moves hold risk to the fast corner.
 Hold buffers are therefore counted by cause from the first routed run at
 0.833 ns, against the same 10% of cell area, and the hold of mode shift at
-FF is judged as that of mode func. The RTL stays revision 2's. A change for
-timing must keep the cycle behaviour of every port, must name a reported
-path as its reason, and is kept as a patch on revision 2's source.
+FF is judged as that of mode func. The RTL is that of the revision. A change
+for timing must keep the cycle behaviour of every port, must name a reported
+path as its reason, and is kept as a patch on the revision's source.
 
 Power and IR Drop
 -----------------
