@@ -58,6 +58,13 @@ R24    625f3aa   GDS (1.2 GHz)    -8.0      -23.6      +14.6     0         0    
 R25    81d57e9   GDS, sign-off    +25.0     0          +12.4     0         0      14,423
 R26    0ef2386   GDS, cut off     --        --         --        --        --     --
 R27    0ef2386   GDS, sign-off    +25.0     0          +12.4     0         0      14,423
+R28    --        routing (1.2)    --        --         --        --        --     --
+R29    --        GDS (1.1, 1.2)   +10.5     0          +5.6      0         0      --
+R30    --        GDS (1.1, 1.2)   -3.8      -3.8       +5.4      0         0      --
+R31    --        clock tree       --        --         --        --        --     --
+R32    --        GDS (1.2 GHz)    -44.2     -464.8     +14.9     0         0      14,569
+R33    e8ea5e4   GDS, sign-off    +6.5      0          +15.0     0         0      14,558
+R34    ee9a462   GDS, sign-off    +9.8      0          +5.4      0         0      14,474
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -102,7 +109,13 @@ signoff`` on a fresh clone of 0ef2386, the release run of release 2.1.
 R26 was cut off in the grade's sign-off when its machine was shut down,
 and its logs were lost. R27 rebuilt release 1.2 and revision 2 to the
 byte of R18's databases and the grade to the byte of R25's, and its row
-gives the grade's sign-off figures (``signoff_r27.rst``).
+gives the grade's sign-off figures (``signoff_r27.rst``). R28 to R34 lay
+out revision 3 in the development build (``fairmont_sar_rev3.rst``), on a
+new machine on which release 1.2 was first rebuilt to the byte. R29 and
+R30 laid out both grades, and their rows give the worse of the two. R31
+rebuilt the 1.2 GHz tree alone. R33 is the 1.2 GHz grade and R34 the
+1.1 GHz grade of release 3.0, with their final report's figures; their
+sign-off figures are in ``signoff_r33_r34.rst``.
 
 2. Records
 ==========

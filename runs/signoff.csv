@@ -28,6 +28,35 @@ fairmont_sar,setup_slack_ns,0.038925
 fairmont_sar,synth_cells,69150
 fairmont_sar,timed_endpoints,89405
 fairmont_sar,wire_length_um,1.43818e+06
+fairmont_sar_1100,bench_broken_cell_beside_mask_latency_cycles,9
+fairmont_sar_1100,bench_cycles,23022
+fairmont_sar_1100,bench_egress_latency_cycles,9
+fairmont_sar_1100,bench_lone_broken_group_transit_cycles,44
+fairmont_sar_1100,bench_pause_alone_cycles,352
+fairmont_sar_1100,bench_rx_cells_per_kcycle,1000
+fairmont_sar_1100,bench_silent_plane_gap_cycles_at_timeout_192,191
+fairmont_sar_1100,bench_silent_plane_gap_cycles_at_timeout_72,71
+fairmont_sar_1100,bench_silent_plane_rx_cells_per_kcycle,1000
+fairmont_sar_1100,bench_silent_plane_wait_cycles_at_timeout_65535,65583
+fairmont_sar_1100,bench_skew_116ns_rx_cells_per_kcycle,888
+fairmont_sar_1100,bench_skew_full_rate_cycles,111
+fairmont_sar_1100,bench_skew_full_rate_rx_cells_per_kcycle,1000
+fairmont_sar_1100,bench_sparse_worst_transit_cycles,71
+fairmont_sar_1100,bench_tx_cells_per_kcycle,1000
+fairmont_sar_1100,bench_tx_planes_peer_down_tx_cells_per_kcycle,1000
+fairmont_sar_1100,cell_area_um2,14473.6
+fairmont_sar_1100,core_area_um2,66236.9
+fairmont_sar_1100,die_area_um2,69051.5
+fairmont_sar_1100,excepted_endpoints,168
+fairmont_sar_1100,exceptions,15
+fairmont_sar_1100,hold_slack_ns,0.009766
+fairmont_sar_1100,max_delays_ns,0.8
+fairmont_sar_1100,period_ns,0.909
+fairmont_sar_1100,power_mw,175.552
+fairmont_sar_1100,setup_slack_ns,0.038924
+fairmont_sar_1100,synth_cells,69930
+fairmont_sar_1100,timed_endpoints,89933
+fairmont_sar_1100,wire_length_um,1.42649e+06
 fairmont_sar_1200,bench_broken_cell_beside_mask_latency_cycles,9
 fairmont_sar_1200,bench_cycles,23022
 fairmont_sar_1200,bench_egress_latency_cycles,9
