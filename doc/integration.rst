@@ -518,54 +518,74 @@ of plan, as on release 1.2. Sign-off's equivalence check leaves two
 registers of the receive CRC of plane 0 undecided on revision 2, outside
 the ECO (``signoff/pending``), so revision 2 is not signed off.
 
+Revision 3
+==========
+
+Revision 3 is the block that chip integration takes, in two speed grades.
+It mends two faults of the plane links (interface specification, sections
+"Groups, Parity and Idle Cells", "Malformed Cells" and "Synchronization"),
+and ID reads 0x5341_5203. Nothing else changes at the ports or registers.
+The fabric interface must now also never add a beat to a cell (section
+"Link Rules"). Both grades are laid out afresh from revision 3's RTL in
+release 1.2's outline, with its pins in the same places and order. Their
+views are written by ``make GRADE=1100 views`` into ``build/grade_1100/views``
+and by ``make GRADE=1200 views`` into ``build/grade_1200/views``, with the
+file names of release 1.2's, and a top takes the whole set of one grade.
+The figures of this section come from runs R34 (1.1 GHz) and R33
+(1.2 GHz). The other sections give release 1.2's figures, which a top
+must not take for revision 3's.
+
+``make GRADE=... views-compare`` sets each grade's views against release
+1.2's and fails unless the abstract's outline and pins are equal. On R34
+and R33 the abstracts are equal to release 1.2's: outline
+524.07 x 131.76 um, 2,846 pins with the same layers, shapes and places,
+and 15 obstruction shapes. Every other view differs, since each block is
+laid out anew. The timing models change in every arc and in the input
+pins' capacitance (by up to 37.3 fF in R34), so a top must read the
+grade's models and size its drivers to them.
+
+The clk_core arrivals of the two grades are listed below, from the
+project's clock-tree check on its own extraction, in ps.
+
+=======  ======  =====  =====  =====  ====================
+Grade    Corner  First  Mean   Last   Latest late arrival
+=======  ======  =====  =====  =====  ====================
+1.1 GHz  SS      289.5  302.6  324.2  349.8
+1.1 GHz  FF      178.9  190.0  216.4  231.6
+1.2 GHz  SS      280.4  300.8  320.6  344.8
+1.2 GHz  FF      181.3  195.5  208.5  223.9
+=======  ======  =====  =====  =====  ====================
+
+The 1.1 GHz grade's latest register, behind the header clock gate of
+plane 2, meets the 350 ps insertion target by 0.2 ps, so a neighbour that
+balances to the block should take the mean arrival and not the latest.
+
+In the shift view SDC of either grade, ``scan_en`` misses hold at FF at
+the SE pins of the register bridge's clk_reg registers when it is left
+free, by 53.6 ps in R34 and by 83.6 ps in R33 (section "Speed Grade
+1.2 GHz"). Sign-off holds ``scan_en`` at 1 in shift mode and does not time
+these paths.
+
+Sign-off's static drop is at most 2.07% per rail in the 1.1 GHz grade
+(VSS, 1.85% on VDD, run R34) and 2.51% in the 1.2 GHz grade (VDD, 2.23%
+on VSS, run R33), which leaves 0.93% and 0.49% of the 3% to the top. Its
+power on the workload is 175.6 mW and 193.6 mW, each SRAM counted twice as
+in release 1.2 (section on power and IR drop).
+
 Speed Grade 1.2 GHz
 ===================
 
-The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 2's RTL again
+The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 3's RTL
 with clk_core at 0.833 ns (design specification, section "Speed Grade 1.2
-GHz"). ``make GRADE=1200 views`` writes its views into
-``build/grade_1200/views``, with the same file names as release 1.2's
-(section on the hand-off views), and a top that chooses the grade takes the
-whole set from that folder. The figures of the other sections belong to the
-1.1 GHz block and do not apply to the grade.
+GHz"). Its views, their comparison with release 1.2's and its clock
+arrivals are given in section "Revision 3". Its constraints differ from the
+1.1 GHz grade's in the clk_core period and setup uncertainty, the port
+budgets (333.2 and 374.9 ps) and the crossing bounds (733 ps).
 
-The grade's abstract must have release 1.2's outline and pins, in the same
-places and order, and the same M9 supply straps. Its sign-off holds the
-ports, pins, pin order and outline to release 1.2's final DEF, and the
-grade's build sets its views against revision 2's, whose abstract has
-release 1.2's content (``make GRADE=1200 views-compare``), and fails unless
-the outline and every pin are equal. On the views of runs R25 and R27 it passed.
-The differences that it listed are given below, each against revision 2's
-view.
-
-=================  ============================================================
-View               Grade against revision 2 (run R25)
-=================  ============================================================
-Abstract           Equal: outline 524.07 x 131.76 um, 2,846 pins with the same
-                   layers, shapes and places, 15 obstruction shapes.
-Timing models      Every one of the 5,616 arcs differs, since the block is laid
-                   out anew. The clk_core minimum period is 812.35 ps at SS
-                   (887.50 ps in revision 2) and 651.44 ps at FF (662.72 ps).
-                   The input pins' capacitance moved by up to 28.7 fF, because
-                   each input reaches different cells. A top must read the
-                   grade's models and size its drivers to them.
-Constraints        The func SDC differs in the clk_core period and setup
-                   uncertainty, the port budgets (333.2 and 374.9 ps), the
-                   crossing bounds (733 ps) and the reference registers of
-                   the port delays. The shift SDC differs in its reference
-                   register alone.
-Clock tables       clk_core's registers arrive at 275.0 to 306.6 ps at SS,
-                   against 277.7 to 321.0 ps in revision 2.
-Netlist            87,759 instances against 88,333, the same 94 port names.
-Parasitics, GDS    Differ, as the layout does.
-Skew schedule      The same plan (deskew SRAMs 50 ps early at SS), built
-                   afresh, with the input setup path of each SRAM added.
-=================  ============================================================
-
-In the shift view SDC, the path from ``scan_en`` to the SE pins of the
-register bridge's clk_reg registers misses hold at FF by 61.5 ps when
-``scan_en`` is left free, as the read-back leaves it (3.1 ps of slack in
-release 1.2). The reference register of the tester's inputs is a clk_core
+In the shift view SDC of R33, the path from ``scan_en`` to the SE pins of
+the register bridge's clk_reg registers misses hold at FF by 83.6 ps (and
+at SS by 150.8 ps) when ``scan_en`` is left free, as the read-back leaves it
+(3.1 ps of slack in release 1.2). The reference register of the tester's inputs is a clk_core
 register, and in shift mode the bridge's registers are clocked about
 90 ps after it. Sign-off holds ``scan_en`` at 1 in shift mode and does not
 time this path. A top that times ``scan_en`` as it switches between shift
@@ -595,8 +615,8 @@ reset value and its rule (more than 28 + S cycles) are the same in both
 grades. Software that sets the timeout from a time in ns must therefore
 convert it with the grade's period of 0.833 ns.
 
-The static drop of the grade in sign-off is at most 2.16% (VSS, 1.93% on VDD) per rail (run R27),
-which leaves 0.84% of the 3% to the top.
+The static drop of the grade in sign-off is at most 2.51% (VDD, 2.23% on
+VSS) per rail (run R33), which leaves 0.49% of the 3% to the top.
 
 Known Weaknesses and Open Items
 ===============================

@@ -727,27 +727,29 @@ with OCV) unless another corner is named. Results are entered as runs
 complete.
 
 ====================================  ==========================================  ==================
-Target                                Limit                                       Result, run R16
+Target                                Limit                                       Result, run R34
 ====================================  ==========================================  ==================
 Setup, modes func and shift           Slack at or above 0                         +38.9 ps, met
-Hold, modes func and shift            Slack at or above 0 at SS and at FF         +12.2 ps, met
+Hold, modes func and shift            Slack at or above 0 at SS and at FF         +9.8 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            344.4 ps, met
-Skew outside the schedule             At most 80 ps                               39.5 ps, met
-Scheduled offsets                     At most 150 ps, built within 15 ps          5.9 ps, met
-Hold buffers                          At most 10% of cell area                    2.85%, met
+clk_core insertion delay              At most 350 ps, offsets included            349.8 ps, met
+Skew outside the schedule             At most 80 ps                               34.7 ps, met
+Scheduled offsets                     At most 150 ps, built within 15 ps          10.2 ps, met
+Hold buffers                          At most 10% of cell area                    2.09%, met
 Egress latency                        At most 11 cycles without contention        9 cycles, met
 Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
-SLVT cells                            At most 25% of cells                        1.72%, met
-Static IR drop                        At most 3% per rail                         1.96%, met
+SLVT cells                            At most 25% of cells                        1.89%, met
+Static IR drop                        At most 3% per rail                         2.07%, met
 Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     met
                                       register port 2.0 ns
-Starting utilization                  48%                                         48%, 50.8% final
+Starting utilization                  48%                                         48%, 50.9% final
 ====================================  ==========================================  ==================
 
-The sign-off run of R16 ended in SIGNOFF PASS. The README lists what stays
-open at the release.
+The results are those of revision 3's 1.1 GHz grade, run R34, whose
+sign-off ended in SIGNOFF PASS (``runs/signoff_r33_r34.rst``). Release 1.2
+met the same targets in run R16. The README lists what stays open at the
+release.
 
 Known Risks
 ===========
@@ -958,33 +960,32 @@ run result, and the limit stays at 3% per rail.
 Results
 -------
 
-The grade met its targets in run R27, the release run of release 2.1
-(``runs/signoff_r27.rst``), whose layout is R25's, built in the
-development build at commit 81d57e9, to the byte
-(``runs/fairmont_sar_1200.rst``). The levers that it took are listed below
-in the order of the plan.
+Revision 3 met the grade's targets in run R33, laid out and signed off in
+the development build at commit e8ea5e4 (``runs/fairmont_sar_rev3.rst``).
+The levers that it took are listed below in the order of the plan.
 
-* SLVT cells: 13.85% of the 87,746 cells, the tree's buffers and 68 clock
+* SLVT cells: 13.9% of the 89,952 cells, the tree's buffers and the clock
   gates among them, against the budget of 25%.
 * Buffering and layers: the flow's read bus repeaters and the trunk on M5
-  and above, unchanged from 1.1 GHz.
-* Skew schedule: unchanged. The deskew SRAMs run 50 ps early at SS, and
-  read-to-rebuild keeps +21.1 ps with it while the read issue keeps
-  +98.9 ps on the other side.
+  and above, unchanged from 1.1 GHz, with detoured wires routed again in
+  the ECO.
+* Skew schedule: unchanged. The deskew SRAMs run 50 ps early at SS.
 * Macro positions: unchanged.
 
+The tree takes BUFx8 as its smallest buffer. With BUFx6f it grew to 12
+levels on revision 3's placement and missed the insertion target (R30).
 The main figures are listed below, from sign-off where it measures them and
 from the project's own checks for the rest.
 
 =====================================  ============  ==================
-Figure                                 Limit         R27
+Figure                                 Limit         R33
 =====================================  ============  ==================
-Setup, both modes, SS                  >= 0 ps       +25.0 ps
-Hold, both modes, SS and FF            >= 0 ps       +12.4 ps (FF)
-clk_core insertion, SS                 <= 350 ps     332.4 ps
-Skew outside the schedule, SS          <= 80 ps      31.7 ps
-SRAM offsets against plan              within 15 ps  7.8 ps worst (FF)
-Hold buffers, FF                       <= 10% area   2.65%
-SLVT share                             <= 25% cells  13.85%
-Static IR drop per rail                <= 3%         1.93% VDD, 2.16% VSS
+Setup, both modes, SS                  >= 0 ps       +19.7 ps
+Hold, both modes, SS and FF            >= 0 ps       +6.6 ps (shift, FF)
+clk_core insertion, SS                 <= 350 ps     344.8 ps
+Skew outside the schedule, SS          <= 80 ps      40.2 ps
+SRAM offsets against plan              within 15 ps  13.5 ps worst (FF)
+Hold buffers, FF                       <= 10% area   2.67%
+SLVT share                             <= 25% cells  13.88%
+Static IR drop per rail                <= 3%         2.51% VDD, 2.23% VSS
 =====================================  ============  ==================
