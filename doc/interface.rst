@@ -236,12 +236,12 @@ receiver of each of them is then down. In revisions 0x01 and 0x02 the sequence i
 
 An idle cell has flow 63 and an all-zero payload. Once position 0 of a group
 has been accepted, and no further cell is offered at ``cin`` for 8 cycles in
-which ``cin_ready`` is high, the block
-fills the remaining positions with idle cells on consecutive cycles and sends
-the group. The first beat of a cell leaves 8 cycles after the cell leaves the
-port register, so a group spans at most the group fill time of
-3 x 8 + 4 = 28 cycles on the links, from the first beat of its first cell to
-the last beat of its parity cell.
+which ``cin_ready`` is high, the block fills the remaining positions with idle
+cells on consecutive cycles and sends the group. The first beat of a cell
+leaves 7 cycles after the cell leaves the port register, so 8 cycles after it
+is taken where it does not wait there. A group spans at most the group fill
+time of 3 x 8 + 4 = 28 cycles on the links, from the first beat of its first
+cell to the last beat of its parity cell.
 The receiver discards idle cells after the rebuild.
 
 Link Flow Control
@@ -305,14 +305,14 @@ its later beats arrive. After the link comes up, up to three such beats ahead
 of the first beat with ``_first`` high are taken for the rest of a cell that
 the link's fall cut, and are ignored.
 
-The rule rests on the fabric never adding a beat. A cell that lost later
-beats leaves room for beats of the next cell. When the next cell lost its
-first beat as well, and kept no more beats than the cell before it lost, its
-beats are taken for the rest of that cell, and the two cells count as one
-check error and return one credit. The other credit is lost until the link
-restarts. In revisions 0x01 and 0x02 beats with ``_valid`` high and
-``_first`` low outside a cell are ignored, and no credit is returned for
-them.
+The rule rests on the fabric never adding a beat. A cell that lost later beats
+leaves room for beats of the next cell. When the next cell lost its first beat
+as well, and kept no more beats than the cell before it still lacked (of the
+three beats after a first beat, or of the two after a beat taken as the
+second), its beats are taken for the rest of that cell, and the two cells
+count as one check error and return one credit. The other credit is lost until
+the link restarts. In revisions 0x01 and 0x02 beats with ``_valid`` high and
+``_first`` low outside a cell are ignored, and no credit is returned for them.
 
 Masked and Down Planes
 ----------------------
