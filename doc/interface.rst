@@ -21,13 +21,14 @@ Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
-The document covers revisions 0x01, 0x02 and 0x03 of the block. Revisions
-0x01 and 0x02 differ only in the revision number that ID returns and in the
-next value of an event counter whose count would pass 0xFFFF_FFFF (section
-8.3). Revision 0x03 counts and frees a cell that lost its first beat (section
-5.4) and keeps the expected sequence in step with the far end while no plane
-carries its cells (sections 4.4 and 6.3). Where a rule differs between
-revisions, the text names the revision.
+The document covers revisions 0x01 to 0x04 of the block. Revisions 0x01 and
+0x02 differ only in the revision number that ID returns and in the next value
+of an event counter whose count would pass 0xFFFF_FFFF (section 8.3). Revision
+0x03 counts and frees a cell that lost its first beat (section 5.4) and keeps
+the expected sequence in step with the far end while no plane carries its
+cells (sections 4.4 and 6.3). Revision 0x04 keeps that expected sequence
+behind every head that a live plane holds or is about to receive (section
+6.3). Where a rule differs between revisions, the text names the revision.
 
 Ports
 =====
@@ -439,18 +440,29 @@ for E. When a group is released with at least 3 planes present, the far heads
 of the other planes are dropped with it, so that a plane out of step can't keep
 its slots and hold the far transmitter.
 
-While synchronized, a cell that passes its check on a masked plane and whose
-sequence lies 65 to 959 groups ahead of E sets E to that sequence. The far
-end's sequence moves on with every group that it sends, and while every plane
-that carries its cells is masked here (RX_MASK, alone or with TX_MASK at the
-far end), no group is released and E would stay behind. The rule keeps E
-within 64 groups of the far end. Once the masks are cleared, the first heads
-are present or ahead, the groups up to them are released with every plane
-erased (their data cells count in LOST), and the cells sent after the masks
-were cleared are delivered in order. A masked plane beside live planes that
-carry cells never moves E, since its cells lead E by at most the 32 slots of
-a live plane and the link latency. In revisions 0x01 and 0x02 E stays where
-it was, and fresh heads can then be dropped as stale.
+While synchronized, the far end's sequence moves on with every group that it
+sends, and while every plane that carries its cells is masked here (RX_MASK,
+alone or with TX_MASK at the far end), no group is released and E would stay
+behind. A cell that passes its check on a masked plane and lies 64 to 959
+groups ahead of E therefore moves E forward, to 32 groups before the cell's
+sequence. Where live planes hold far heads, E moves no further than 64 groups
+before the oldest of them, and where those far heads lie more than 64 groups
+apart, E stays. E never moves while a live plane holds a present, ahead or
+stale head.
+
+The rule keeps E within 64 groups of the masked planes' cells, and never moves
+E past a head that a live plane holds or is about to receive. A live plane's
+cell of a group arrives at most 73 cycles (19 groups at full rate) after a
+masked plane's cell of that group, from 48 cycles of latency and the 25 cycles
+over which the cells of a group end. While a live plane carries cells, its 32
+slots keep the far end within 31 groups of that plane's oldest cell. Once the
+masks are cleared, the first heads are present or ahead, or the rule brings E
+to 64 groups before them. The groups from E up to them are released with every
+plane erased (their data cells count in LOST), and the cells sent after the
+masks were cleared are delivered in order. In revisions 0x01 and 0x02 E stays
+where it was, and fresh heads can then be dropped as stale. In revision 0x03
+the cell moves E to its own sequence from 65 groups ahead of E, whatever the
+live planes hold.
 
 Release, Timeout and Down Marks
 -------------------------------
@@ -647,6 +659,7 @@ Revision  ID           Counter whose count would pass 0xFFFF_FFFF
 0x01      0x5341_5201  Wraps (section 8.3)
 0x02      0x5341_5202  Saturates (section 8.3)
 0x03      0x5341_5203  Saturates (section 8.3)
+0x04      0x5341_5204  Saturates (section 8.3)
 ========  ===========  ==========================================
 
 CONFIG gives the flow parameters of the build.
@@ -727,7 +740,7 @@ reset. A read doesn't change it, and software can't tell a saturated counter
 from one that has counted exactly 2^32 - 1 events.
 
 ===========================  ===========================  ===========================
-Case                         Revision 0x01                Revisions 0x02, 0x03
+Case                         Revision 0x01                Revisions 0x02 to 0x04
 ===========================  ===========================  ===========================
 Event                        (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
 Write                        W                            W

@@ -514,8 +514,9 @@ The differences that remain are listed below.
   loses a credit (interface specification, section "Malformed Cells").
 * Each model masks at most one plane at each end, so neither reaches an
   interval in which no plane carries the far end's cells. The rules of
-  revision 0x03 for it, the group sequence that skips groups no plane carries
-  and the expected sequence that follows intact cells of masked planes
+  revisions 0x03 and 0x04 for it, the group sequence that skips groups no
+  plane carries and the expected sequence that follows intact cells of masked
+  planes
   (interface specification, sections "Groups, Parity and Idle Cells" and
   "Synchronization"), are not model-checked.
 * Rule 21 holds in the RTL only while a doubtful plane's cell comes within
