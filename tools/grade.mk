@@ -56,7 +56,7 @@ endef
 define eco_reroute
 	$(ORFS) $(ORFS_MADE) run RUN_SCRIPT=$(abspath flow/reroute.tcl) > $(ECO_DIR)/reroute.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/reroute.log; exit 1; }
-	@grep -E "routed again|Still detoured" $(ECO_DIR)/reroute.log
+	@grep -E "routed again|Still detoured|Violations left" $(ECO_DIR)/reroute.log
 	@grep "Number of violations" $(ECO_DIR)/reroute.log | tail -1
 endef
 
