@@ -501,7 +501,7 @@ REV4_PATCHES := $(REV3_PATCHES) $(sort $(wildcard eco/rev4/*.patch))
 REV4_CONFIG  := signoff/$(TOP)_1100.toml
 REV4_CASES   := case_headless_cells
 PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks case_silent_live_planes \
-                case_crossed_masks_random
+                case_crossed_masks_random case_far_fresh_heads
 
 .PHONY: rev3-source rev4-source function-check-rev4 traces-rev4 cases-rev4 pair-case-rev3
 

@@ -432,13 +432,14 @@ that every other head lies at most 64 groups in front of. A plane that is
 masked only at the far end stays live but delivers nothing, so agreement alone
 could then never come. STATUS bit 15 shows that the aligner is synchronized.
 
-While synchronized, if at least 3 live planes hold far heads with the same
-sequence, E is set to that sequence. This follows a restart of the far end,
-whose sequence begins again at 0, without dropping its groups as stale. A far
-head on fewer than 3 planes is held only while fewer than 3 planes are present
-for E. When a group is released with at least 3 planes present, the far heads
-of the other planes are dropped with it, so that a plane out of step can't keep
-its slots and hold the far transmitter.
+While synchronized, if far heads agree, which takes the same sequence on at
+least 3 live planes or on every live plane where fewer than 3 are live, E is
+set to that sequence. This follows a restart of the far end, whose sequence
+begins again at 0, without dropping its groups as stale. A far head on fewer
+than 3 planes is held only while fewer than 3 planes are present for E. When a
+group is released with at least 3 planes present, the far heads of the other
+planes are dropped with it, so that a plane out of step can't keep its slots
+and hold the far transmitter.
 
 While synchronized, the far end's sequence moves on with every group that it
 sends, and while every plane that carries its cells is masked here (RX_MASK,
@@ -459,10 +460,14 @@ slots keep the far end within 31 groups of that plane's oldest cell. Once the
 masks are cleared, the first heads are present or ahead, or the rule brings E
 to 64 groups before them. The groups from E up to them are released with every
 plane erased (their data cells count in LOST), and the cells sent after the
-masks were cleared are delivered in order. In revisions 0x01 and 0x02 E stays
-where it was, and fresh heads can then be dropped as stale. In revision 0x03
-the cell moves E to its own sequence from 65 groups ahead of E, whatever the
-live planes hold.
+masks were cleared are delivered in order. When the far end clears its mask
+first, the cells on the masked planes' links can leave the first heads more
+than 64 groups ahead of E. Where they agree before a masked plane's cell moves
+E, E is set to them as for far heads above, and the groups that it passes are
+neither released nor counted. In revisions 0x01 and 0x02 E stays where it was,
+and fresh heads can then be dropped as stale. In revision 0x03 the cell moves
+E to its own sequence from 65 groups ahead of E, whatever the live planes
+hold.
 
 Release, Timeout and Down Marks
 -------------------------------

@@ -55,7 +55,7 @@
            catch_next = 0;
          end
        end
-@@ -801,6 +823,149 @@
+@@ -801,6 +823,276 @@
      figure("crossed_masks_lost", lost);
    endtask
  
@@ -202,10 +202,137 @@
 +    figure("crossed_masks_random_lost", lost);
 +  endtask
 +
++  // Planes 0 and 1 masked at the sender and 2 to 4 at the receiver, with
++  // the masked planes on the longest links. The sender clears its mask
++  // first, so its fresh groups reach plane 0 about 46 cycles before the
++  // masked planes' cells of the same groups, and plane 1 about 38 cycles
++  // after plane 0. The expected sequence can then trail the fresh heads by
++  // more than 64 groups. The hold before the clear varies so that the
++  // phase of the fresh heads against the expected sequence varies too.
++  localparam int FAR_ROUNDS          = 16;
++  localparam int FAR_HOLD_BASE       = 200;
++  localparam int FAR_HOLD_STEP       = 13;
++  localparam int FAR_CLEAN           = 100;
++  localparam int FAR_SHORT_LATENCY   = 2;
++  localparam int FAR_LATENCY[PLANES] = '{2, 40, 48, 48, 48};
++
++  // Fresh heads at the receiver
++  bit         watch_fresh   = 0;
++  longint     fresh_at[2]   = '{default: -1};
++  int         fresh_lead[2] = '{default: 0};
++  logic [9:0] masked_newest = '0;
++
++  always @(posedge clk_core) begin
++    if (recv_prx_valid[2] === 1'b1 && recv_prx_first[2] === 1'b1)
++      masked_newest = recv_prx_hdr[2][31:22];
++    for (int k = 0; k < 2; k++)
++      if (watch_fresh && caught_seq >= 0 && fresh_at[k] < 0 && recv_prx_valid[k] === 1'b1 &&
++          recv_prx_first[k] === 1'b1 && int'(recv_prx_hdr[k][31:22]) == caught_seq) begin
++        fresh_at[k]   = sb.cycle;
++        fresh_lead[k] = int'(10'(recv_prx_hdr[k][31:22] - masked_newest));
++      end
++  end
++
++  // Acceptance cycle of the cell that many cells before the newest one
++  function automatic longint accepted_before(int unsigned count);
++    int unsigned id;
++    id = sb.next_id - 1;
++    while (id > 1 && !sb.by_id.exists(id))
++      id--;
++    id = (id > count) ? id - count : 1;
++    return sb.by_id.exists(id) ? sb.by_id[id].accepted_at : 0;
++  endfunction
++
++  task automatic far_fresh_heads(int round, int groups);
++    string       what;
++    bit          sender_cleared;
++    int          waited;
++    logic [31:0] lost_start;
++    logic [31:0] lost_end;
++
++    what = $sformatf("round %0d after %0d groups", round, groups);
++    recv_read(LOST_ADDR, lost_start);
++
++    // Crossed masks
++    lossy = 4'b0011;
++    send_write(TX_MASK_ADDR, 32'h03);
++    hold_groups(100, "sender masks planes 0 and 1");
++
++    // The masked planes discard the cells that they hold. At this skew the
++    // receiver can fill its 32 slots, which take longer than IN_FLIGHT
++    // cycles to drain, so the window is counted in cells instead.
++    relax_since(accepted_before(DATA_PLANES * (RX_SLOTS + 2)), 4'b1100);
++    lossy = '1;
++    recv_write(RX_MASK_ADDR, 32'h1C);
++    hold_sequence(groups, "receiver masks planes 2 to 4");
++
++    // Sender clears first. Its clear waits for a group start, so positions
++    // 0 and 1 are required from the first cell that leaves plane 0.
++    fresh_at       = '{default: -1};
++    watch_fresh    = 1;
++    caught_seq     = -1;
++    catch_plane    = 0;
++    catch_next     = 1;
++    sender_cleared = 0;
++    fork
++      begin
++        send_write(TX_MASK_ADDR, 0);
++        sender_cleared = 1;
++      end
++      begin
++        waited = 0;
++        while (caught_seq < 0 && waited < STALL_LIMIT) begin
++          cycles(1);
++          waited++;
++        end
++        if (caught_seq >= 0) begin
++          lossy = 4'b1100;
++          require_from(caught_id, 4'b0011);
++        end
++      end
++      while (!sender_cleared)
++        expect_synced("sender clears planes 0 and 1");
++    join
++    catch_next  = 0;
++    catch_plane = -1;
++    if (caught_seq < 0) begin
++      sb.fail($sformatf("%s: no cell left the sender's plane 0 after its transmit mask was cleared", what));
++      return;
++    end
++    hold_groups(300, "sender cleared, receiver masks planes 2 to 4");
++    watch_fresh = 0;
++
++    // Arrival of the fresh heads
++    if (fresh_at[0] < 0 || fresh_at[1] < 0) begin
++      sb.fail($sformatf("%s: group %0d did not reach the receiver's planes 0 and 1", what, caught_seq));
++      return;
++    end
++    note($sformatf("%s: first fresh group %0d (cell %0d) at planes 0 and 1 in cycles %0d and %0d, %0d and %0d groups ahead of the masked planes",
++                   what, caught_seq, caught_id, fresh_at[0], fresh_at[1], fresh_lead[0], fresh_lead[1]));
++
++    // Receiver clears
++    recv_write(RX_MASK_ADDR, 0);
++    settle_positions('0);
++    recv_read(LOST_ADDR, lost_end);
++    note($sformatf("%s: both masks cleared, LOST rose by %0d", what, lost_end - lost_start));
++  endtask
++
++  task automatic run_far_fresh_heads();
++    logic [31:0] lost;
++    for (int round = 0; round < FAR_ROUNDS; round++) begin
++      steady(FAR_CLEAN, "before the crossed masks");
++      far_fresh_heads(round, FAR_HOLD_BASE + FAR_HOLD_STEP * round);
++    end
++    steady(FAR_CLEAN, "after the crossed masks");
++    drain("far_fresh_heads");
++    recv_read(LOST_ADDR, lost);
++    figure("far_fresh_heads_lost", lost);
++  endtask
++
    // ==========================================================================
    // Sequence of a run
    // ==========================================================================
-@@ -837,6 +1002,17 @@
+@@ -837,6 +1129,27 @@
        u_backward.return_latency[k]  = $urandom_range(LATENCY_MAX, 1);
      end
  
@@ -220,10 +347,20 @@
 +      u_forward.forward_latency[0] = SLOW_LATENCY;
 +    end
 +
++    // Short plane 0 and long masked planes towards the receiver
++    if (test == "case_far_fresh_heads") begin
++      for (int k = 0; k < PLANES; k++) begin
++        u_forward.forward_latency[k]  = FAR_LATENCY[k];
++        u_forward.return_latency[k]   = FAR_SHORT_LATENCY;
++        u_backward.forward_latency[k] = FAR_SHORT_LATENCY;
++        u_backward.return_latency[k]  = FAR_SHORT_LATENCY;
++      end
++    end
++
      rst_core_n = 0;
      rst_reg_n  = 0;
      cycles(CORE_RESET_MIN + 72);
-@@ -851,10 +1027,12 @@
+@@ -851,10 +1164,13 @@
      recv_write(TIMEOUT_ADDR, TIMEOUT_RESET);
  
      case (test)
@@ -236,6 +373,7 @@
 +      "case_crossed_masks":        run_crossed_masks();
 +      "case_silent_live_planes":   run_silent_live_planes();
 +      "case_crossed_masks_random": run_crossed_masks_random();
++      "case_far_fresh_heads":      run_far_fresh_heads();
 +      default:                     sb.fail({"unknown test ", test});
      endcase
  
