@@ -3,11 +3,13 @@
 # patched_copy.py : copy of the sources with an ECO's patches
 # ----------------------------------------------------------------------------
 import argparse
+import fcntl
 import filecmp
 import json
 import shutil
 import subprocess
 import sys
+import tempfile
 from pathlib import Path
 
 FOLDERS = ["rtl", "model", "tb", "tests"]
@@ -19,12 +21,12 @@ options = parser.parse_args()
 
 # The copy is made beside the old one and replaces it only where it
 # differs, so that a run that reads the old copy meanwhile (a sign-off or a
-# simulation of another step) never finds it missing or half written.
+# simulation of another step) never finds it missing or half written. Each
+# call writes a folder of its own and takes a lock to compare and replace,
+# because both grades' steps make the copy side by side.
 final = Path(options.out)
-out = final.with_name(final.name + ".new")
-if out.exists():
-    shutil.rmtree(out)
-out.mkdir(parents=True)
+final.parent.mkdir(parents=True, exist_ok=True)
+out = Path(tempfile.mkdtemp(prefix=final.name + ".new.", dir=final.parent))
 
 for folder in FOLDERS:
     shutil.copytree(folder, out / folder)
@@ -71,11 +73,13 @@ def same_tree(first, second):
     return all(same_tree(Path(first) / name, Path(second) / name) for name in compare.common_dirs)
 
 
-if final.exists() and same_tree(out, final):
-    shutil.rmtree(out)
-    print(f"copy in {final}, unchanged")
-else:
-    if final.exists():
-        shutil.rmtree(final)
-    out.rename(final)
-    print(f"copy in {final}")
+with open(final.with_name(final.name + ".lock"), "w") as lock:
+    fcntl.flock(lock, fcntl.LOCK_EX)
+    if final.exists() and same_tree(out, final):
+        shutil.rmtree(out)
+        print(f"copy in {final}, unchanged")
+    else:
+        if final.exists():
+            shutil.rmtree(final)
+        out.rename(final)
+        print(f"copy in {final}")
