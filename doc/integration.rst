@@ -269,8 +269,8 @@ both directions for the credit protocol to stay consistent:
   data, credits and ``_up`` alike,
 * ``_up`` and ``_credit`` of one direction have equal latency,
 * the fabric may lose beats of a cell but never all four, and never adds a
-  beat (revision 3 counts and frees a cell that lost its first beat by this
-  rule),
+  beat (revisions 3 and 4 count and free a cell that lost its first beat by
+  this rule),
 * the far end follows the same link protocol and the reset rule above.
 
 Full rate on the receive side holds while the plane skew S and the credit
@@ -518,31 +518,33 @@ of plan, as on release 1.2. Sign-off's equivalence check leaves two
 registers of the receive CRC of plane 0 undecided on revision 2, outside
 the ECO (``signoff/pending``), so revision 2 is not signed off.
 
-Revision 3
+Revision 4
 ==========
 
-Revision 3 is the block that chip integration takes, in two speed grades.
-It mends two faults of the plane links (interface specification, sections
-"Groups, Parity and Idle Cells", "Malformed Cells" and "Synchronization"),
-and ID reads 0x5341_5203. Nothing else changes at the ports or registers.
-The fabric interface must now also never add a beat to a cell (section
-"Link Rules"). Both grades are laid out afresh from revision 3's RTL in
-release 1.2's outline, with its pins in the same places and order. Their
-views are written by ``make GRADE=1100 views`` into ``build/grade_1100/views``
-and by ``make GRADE=1200 views`` into ``build/grade_1200/views``, with the
-file names of release 1.2's, and a top takes the whole set of one grade.
-The figures of this section come from runs R34 (1.1 GHz) and R33
-(1.2 GHz). The other sections give release 1.2's figures, which a top
-must not take for revision 3's.
+Revision 4 is the block that chip integration takes, in two speed grades.
+Revision 3 mended two faults of the plane links (interface specification,
+sections "Groups, Parity and Idle Cells", "Malformed Cells" and
+"Synchronization"), and revision 4 keeps the aligner's expected sequence
+behind every head that a live plane holds or is about to receive (section
+"Synchronization"). ID reads 0x5341_5204. Nothing else changes at the
+ports or registers. The fabric interface must never add a beat to a cell
+(section "Link Rules"). Both grades are laid out afresh from revision 4's
+RTL in release 1.2's outline, with its pins in the same places and order.
+Their views are written by ``make GRADE=1100 views`` into
+``build/grade_1100/views`` and by ``make GRADE=1200 views`` into
+``build/grade_1200/views``, with the file names of release 1.2's, and a
+top takes the whole set of one grade. The figures of this section come
+from run R35, the release run of both grades. The other sections give
+release 1.2's figures, which a top must not take for revision 4's.
 
 ``make GRADE=... views-compare`` sets each grade's views against release
-1.2's and fails unless the abstract's outline and pins are equal. On R34
-and R33 the abstracts are equal to release 1.2's: outline
-524.07 x 131.76 um, 2,846 pins with the same layers, shapes and places,
-and 15 obstruction shapes. Every other view differs, since each block is
-laid out anew. The timing models change in every arc and in the input
-pins' capacitance (by up to 37.3 fF in R34), so a top must read the
-grade's models and size its drivers to them.
+1.2's and fails unless the abstract's outline and pins are equal. In R35
+both abstracts are equal to release 1.2's: outline 524.07 x 131.76 um,
+2,846 pins with the same layers, shapes and places, and 15 obstruction
+shapes. Every other view differs, since each block is laid out anew. The
+timing models change in every arc and in the input pins' capacitance (by
+up to 37.7 fF in the 1.1 GHz grade), so a top must read the grade's models
+and size its drivers to them.
 
 The clk_core arrivals of the two grades are listed below, from the
 project's clock-tree check on its own extraction, in ps.
@@ -550,46 +552,46 @@ project's clock-tree check on its own extraction, in ps.
 =======  ======  =====  =====  =====  ====================
 Grade    Corner  First  Mean   Last   Latest late arrival
 =======  ======  =====  =====  =====  ====================
-1.1 GHz  SS      289.5  302.6  324.2  349.8
-1.1 GHz  FF      178.9  190.0  216.4  231.6
-1.2 GHz  SS      280.4  300.8  320.6  344.8
-1.2 GHz  FF      181.3  195.5  208.5  223.9
+1.1 GHz  SS      277.8  291.8  320.1  343.4
+1.1 GHz  FF      167.5  180.8  204.6  218.5
+1.2 GHz  SS      269.9  286.7  315.2  339.7
+1.2 GHz  FF      170.3  186.4  202.5  217.3
 =======  ======  =====  =====  =====  ====================
 
-The 1.1 GHz grade's latest register, behind the header clock gate of
-plane 2, meets the 350 ps insertion target by 0.2 ps, so a neighbour that
-balances to the block should take the mean arrival and not the latest.
+A neighbour that balances to the block should take the mean arrival and
+not the latest.
 
-In the shift view SDC of either grade, ``scan_en`` misses hold at FF at
-the SE pins of the register bridge's clk_reg registers when it is left
-free, by 53.6 ps in R34 and by 83.6 ps in R33 (section "Speed Grade
-1.2 GHz"). Sign-off holds ``scan_en`` at 1 in shift mode and does not time
-these paths.
+With ``scan_en`` left free, the shift view SDC misses hold at FF, by
+8.1 ps in the 1.1 GHz grade and by 5.2 ps in the 1.2 GHz grade
+(section "Speed Grade 1.2 GHz"). In R33 and R34 the worst such path ran
+from ``scan_en`` to the SE pins of the register bridge's clk_reg
+registers; R35's paths were not read. Sign-off holds ``scan_en`` at 1 in
+shift mode and does not time these paths.
 
-Sign-off's static drop is at most 2.07% per rail in the 1.1 GHz grade
-(VSS, 1.85% on VDD, run R34) and 2.51% in the 1.2 GHz grade (VDD, 2.23%
-on VSS, run R33), which leaves 0.93% and 0.49% of the 3% to the top. Its
-power on the workload is 175.6 mW and 193.6 mW, each SRAM counted twice as
-in release 1.2 (section on power and IR drop).
+Sign-off's static drop is at most 2.03% per rail in the 1.1 GHz grade
+(VSS, 1.86% on VDD) and 2.08% (VSS, 1.82% on VDD) in the 1.2 GHz grade, which leaves
+0.97% and 0.92% of the 3% to the top. Its power on the workload is
+175.9 mW and 194.6 mW, each SRAM counted twice as in release 1.2 (section
+on power and IR drop).
 
 Speed Grade 1.2 GHz
 ===================
 
-The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 3's RTL
+The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 4's RTL
 with clk_core at 0.833 ns (design specification, section "Speed Grade 1.2
 GHz"). Its views, their comparison with release 1.2's and its clock
-arrivals are given in section "Revision 3". Its constraints differ from the
+arrivals are given in section "Revision 4". Its constraints differ from the
 1.1 GHz grade's in the clk_core period and setup uncertainty, the port
 budgets (333.2 and 374.9 ps) and the crossing bounds (733 ps).
 
-In the shift view SDC of R33, the path from ``scan_en`` to the SE pins of
-the register bridge's clk_reg registers misses hold at FF by 83.6 ps (and
-at SS by 150.8 ps) when ``scan_en`` is left free, as the read-back leaves it
-(3.1 ps of slack in release 1.2). The reference register of the tester's inputs is a clk_core
-register, and in shift mode the bridge's registers are clocked about
-90 ps after it. Sign-off holds ``scan_en`` at 1 in shift mode and does not
-time this path. A top that times ``scan_en`` as it switches between shift
-and capture must allow for it.
+With ``scan_en`` left free, as the read-back leaves it, the shift view SDC
+misses hold at FF by 5.2 ps in R35 (3.1 ps of slack in release 1.2).
+In R33 that path ran from ``scan_en`` to the SE pins of the register
+bridge's clk_reg registers, whose tester reference is a clk_core register,
+and in shift mode the bridge's registers are clocked about 90 ps after it.
+Sign-off holds ``scan_en`` at 1 in shift mode and does not time this path.
+A top that times ``scan_en`` as it switches between shift and capture must
+allow for it.
 
 The grade takes less plane skew in ns than release 1.2, because its deskew
 SRAMs hold the same 128 cycles of a shorter clock. A chip that chooses the
@@ -615,8 +617,8 @@ reset value and its rule (more than 28 + S cycles) are the same in both
 grades. Software that sets the timeout from a time in ns must therefore
 convert it with the grade's period of 0.833 ns.
 
-The static drop of the grade in sign-off is at most 2.51% (VDD, 2.23% on
-VSS) per rail (run R33), which leaves 0.49% of the 3% to the top.
+The static drop of the grade in sign-off is at most 2.08% (VSS, 1.82% on VDD) per rail
+(run R35), which leaves 0.92% of the 3% to the top.
 
 Known Weaknesses and Open Items
 ===============================

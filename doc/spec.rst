@@ -727,27 +727,27 @@ with OCV) unless another corner is named. Results are entered as runs
 complete.
 
 ====================================  ==========================================  ==================
-Target                                Limit                                       Result, run R34
+Target                                Limit                                       Result, run R35
 ====================================  ==========================================  ==================
-Setup, modes func and shift           Slack at or above 0                         +38.9 ps, met
-Hold, modes func and shift            Slack at or above 0 at SS and at FF         +9.8 ps, met
+Setup, modes func and shift           Slack at or above 0                         +38.1 ps, met
+Hold, modes func and shift            Slack at or above 0 at SS and at FF         +9.2 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            349.8 ps, met
-Skew outside the schedule             At most 80 ps                               34.7 ps, met
-Scheduled offsets                     At most 150 ps, built within 15 ps          10.2 ps, met
-Hold buffers                          At most 10% of cell area                    2.09%, met
+clk_core insertion delay              At most 350 ps, offsets included            343.4 ps, met
+Skew outside the schedule             At most 80 ps                               42.4 ps, met
+Scheduled offsets                     At most 150 ps, built within 15 ps          10.6 ps, met
+Hold buffers                          At most 10% of cell area                    2.63%, met
 Egress latency                        At most 11 cycles without contention        9 cycles, met
 Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
-SLVT cells                            At most 25% of cells                        1.89%, met
-Static IR drop                        At most 3% per rail                         2.07%, met
+SLVT cells                            At most 25% of cells                        1.93%, met
+Static IR drop                        At most 3% per rail                         2.03%, met
 Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     met
                                       register port 2.0 ns
-Starting utilization                  48%                                         48%, 50.9% final
+Starting utilization                  48%                                         48%, 51.1% final
 ====================================  ==========================================  ==================
 
-The results are those of revision 3's 1.1 GHz grade, run R34, whose
-sign-off ended in SIGNOFF PASS (``runs/signoff_r33_r34.rst``). Release 1.2
+The results are those of revision 4's 1.1 GHz grade, run R35, whose
+sign-off ended in SIGNOFF PASS (``runs/signoff_r35.rst``). Release 1.2
 met the same targets in run R16. The README lists what stays open at the
 release.
 
@@ -786,11 +786,11 @@ Speed Grade 1.2 GHz
 Grade
 -----
 
-The 1.2 GHz grade is an implementation of revision 3's RTL, the release RTL
-with the patches of ``eco/rev2`` and ``eco/rev3`` applied (ID.REVISION
-0x03), with clk_core at 0.833 ns. It serves chips whose fabric clocks the plane
-links faster, and it takes the place of release 1.2 in the chip floorplan.
-The items below are the same as in release 1.2:
+The 1.2 GHz grade is an implementation of revision 4's RTL, the release RTL
+with the patches of ``eco/rev2``, ``eco/rev3`` and ``eco/rev4`` applied
+(ID.REVISION 0x04), with clk_core at 0.833 ns. It serves chips whose fabric
+clocks the plane links faster, and it takes the place of release 1.2 in the
+chip floorplan. The items below are the same as in release 1.2:
 
 * the outline of 524.07 x 131.76 um,
 * every pin, at the same place and in the same order on its edge,
@@ -960,11 +960,11 @@ run result, and the limit stays at 3% per rail.
 Results
 -------
 
-Revision 3 met the grade's targets in run R33, laid out and signed off in
-the development build at commit e8ea5e4 (``runs/fairmont_sar_rev3.rst``).
-The levers that it took are listed below in the order of the plan.
+Revision 4 met the grade's targets in run R35, laid out and signed off by
+``make signoff`` (``runs/signoff_r35.rst``). The levers that it took are
+listed below in the order of the plan.
 
-* SLVT cells: 13.9% of the 89,952 cells, the tree's buffers and the clock
+* SLVT cells: 17.1% of the 90,979 cells, the tree's buffers and the clock
   gates among them, against the budget of 25%.
 * Buffering and layers: the flow's read bus repeaters and the trunk on M5
   and above, unchanged from 1.1 GHz, with detoured wires routed again in
@@ -978,14 +978,14 @@ The main figures are listed below, from sign-off where it measures them and
 from the project's own checks for the rest.
 
 =====================================  ============  ==================
-Figure                                 Limit         R33
+Figure                                 Limit         R35
 =====================================  ============  ==================
-Setup, both modes, SS                  >= 0 ps       +19.7 ps
-Hold, both modes, SS and FF            >= 0 ps       +6.6 ps (shift, FF)
-clk_core insertion, SS                 <= 350 ps     344.8 ps
-Skew outside the schedule, SS          <= 80 ps      40.2 ps
-SRAM offsets against plan              within 15 ps  13.5 ps worst (FF)
-Hold buffers, FF                       <= 10% area   2.67%
-SLVT share                             <= 25% cells  13.88%
-Static IR drop per rail                <= 3%         2.51% VDD, 2.23% VSS
+Setup, both modes, SS                  >= 0 ps       +14.9 ps
+Hold, both modes, SS and FF            >= 0 ps       +11.8 ps (FF)
+clk_core insertion, SS                 <= 350 ps     339.7 ps
+Skew outside the schedule, SS          <= 80 ps      45.3 ps
+SRAM offsets against plan              within 15 ps  12.0 ps worst (SS)
+Hold buffers, FF                       <= 10% area   3.02%
+SLVT share                             <= 25% cells  17.08%
+Static IR drop per rail                <= 3%         1.82% VDD, 2.08% VSS
 =====================================  ============  ==================

@@ -65,6 +65,8 @@ R31    --        clock tree       --        --         --        --        --   
 R32    --        GDS (1.2 GHz)    -44.2     -464.8     +14.9     0         0      14,569
 R33    e8ea5e4   GDS, sign-off    +6.5      0          +15.0     0         0      14,558
 R34    ee9a462   GDS, sign-off    +9.8      0          +5.4      0         0      14,474
+R35    0027c64   sign-off (1.1)   +34.6     0          +12.2     0         0      14,589
+R35    0027c64   sign-off (1.2)   +1.8      0          +14.1     0         0      14,644
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -115,7 +117,12 @@ new machine on which release 1.2 was first rebuilt to the byte. R29 and
 R30 laid out both grades, and their rows give the worse of the two. R31
 rebuilt the 1.2 GHz tree alone. R33 is the 1.2 GHz grade and R34 the
 1.1 GHz grade of release 3.0, with their final report's figures; their
-sign-off figures are in ``signoff_r33_r34.rst``.
+sign-off figures are in ``signoff_r33_r34.rst``. R35 lays out revision 4
+(``fairmont_sar_rev4.rst``), first in the development build from 40dd001,
+where the 1.2 GHz grade stopped at the ECO's reroute, and then by ``make
+signoff`` on a fresh clone of 0027c64. Its rows give the final report's
+figures of each grade, and its sign-off figures are in
+``signoff_r35.rst``.
 
 2. Records
 ==========
