@@ -16,7 +16,7 @@ BUILD  := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL         := $(if $(GRADE),$(addprefix build/rev4/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
+RTL         := $(if $(GRADE),$(addprefix build/rev5/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
 SDC_LEVEL   := $(if $(filter 1100,$(GRADE)),$(TOP),$(LEVEL))
 SDC_FUNC    := constraints/$(SDC_LEVEL).func.sdc
 SDC_SHIFT   := constraints/$(SDC_LEVEL).shift.sdc
@@ -24,7 +24,7 @@ SDC_SHIFT   := constraints/$(SDC_LEVEL).shift.sdc
 # Layout settings, and the files that every stage's inputs count
 FLOW_CONFIG       := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG) tools/grade.mk)
-SYNTH_AFTER       := $(if $(GRADE),rev4-source)
+SYNTH_AFTER       := $(if $(GRADE),rev5-source)
 
 # The grades' signal pins are copied from release 1.2's placed DEF.
 PIN_SOURCE_DEF := $(if $(GRADE),build/flow/place/$(TOP).def)
@@ -305,10 +305,10 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # What every landing runs: the function checks of the release and of
-# revision 4 with revision 4's own runs, the flow through global placement,
-# equivalence of its netlist, the early sign-off on its DEF and the
+# revision 5 with the own runs of revisions 4 and 5, the flow through
+# global placement, equivalence of its netlist, the early sign-off on its DEF and the
 # floorplan check with its self-test, and the same for both grades.
-ci: function-check function-check-rev4 cases-rev4 place equivalence early floorplan-check \
+ci: function-check function-check-rev5 cases-rev5 place equivalence early floorplan-check \
     floorplan-check-selftest ci-grades
 	@echo "ci: every step passed"
 
@@ -481,15 +481,17 @@ views-compare-selftest: $(STAMPS)/views
 endif
 
 # ==========================================================================
-# Revisions 3 and 4
+# Revisions 3 to 5
 # ==========================================================================
 
-# Revision 3 mends the plane links on revision 2's RTL, and revision 4 the
-# aligner's move of E to the cells of masked planes on revision 3's. Their
-# RTL, model and testbench changes are patches, each set applied after the
-# one before, and both grades lay out revision 4. REV4_CASES and PAIR_CASES
-# are its own runs. case_headless_cells and the first three pair runs fail
-# on revision 2, and case_silent_live_planes fails on revision 3. The pair
+# Revision 3 mends the plane links on revision 2's RTL, revision 4 the
+# aligner's move of E to the cells of masked planes on revision 3's, and
+# revision 5 the aligner's timeout on far heads and its failed heads far
+# from a new E on revision 4's. Their RTL, model and testbench changes are
+# patches, each set applied after the one before, and both grades lay out
+# revision 5. REV4_CASES and PAIR_CASES are the own runs. case_headless_cells
+# and the first three pair runs fail on revision 2, case_silent_live_planes
+# fails on revision 3 and case_failed_masked_cells on revision 4. The pair
 # runs link two copies of the block plane for plane in a bench top of their
 # own.
 REV3_DIR     := build/rev3
@@ -498,12 +500,16 @@ REV3_PATCHES := $(REV2_PATCHES) $(sort $(wildcard eco/rev3/*.patch))
 REV4_DIR     := build/rev4
 REV4_SRC     := $(REV4_DIR)/src
 REV4_PATCHES := $(REV3_PATCHES) $(sort $(wildcard eco/rev4/*.patch))
-REV4_CONFIG  := signoff/$(TOP)_1100.toml
+REV5_DIR     := build/rev5
+REV5_SRC     := $(REV5_DIR)/src
+REV5_PATCHES := $(REV4_PATCHES) $(sort $(wildcard eco/rev5/*.patch))
+REV5_CONFIG  := signoff/$(TOP)_1100.toml
 REV4_CASES   := case_headless_cells
 PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks case_silent_live_planes \
-                case_crossed_masks_random case_far_fresh_heads
+                case_crossed_masks_random case_far_fresh_heads case_failed_masked_cells
 
-.PHONY: rev3-source rev4-source function-check-rev4 traces-rev4 cases-rev4 pair-case-rev3
+.PHONY: rev3-source rev4-source rev5-source function-check-rev5 traces-rev5 cases-rev5 pair-case-rev3 \
+        pair-case-rev4
 
 rev3-source:
 	python3 scripts/patched_copy.py --out $(REV3_SRC) $(REV3_PATCHES)
@@ -511,18 +517,21 @@ rev3-source:
 rev4-source:
 	python3 scripts/patched_copy.py --out $(REV4_SRC) $(REV4_PATCHES)
 
-function-check-rev4: rev4-source
-	signoff run $(REV4_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev4
+rev5-source:
+	python3 scripts/patched_copy.py --out $(REV5_SRC) $(REV5_PATCHES)
 
-traces-rev4: rev4-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV4_DIR)/bench BENCH_FILES=$(REV4_SRC)/tb/files.f \
+function-check-rev5: rev5-source
+	signoff run $(REV5_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev5
+
+traces-rev5: rev5-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/bench BENCH_FILES=$(REV5_SRC)/tb/files.f \
 	  BENCH_TESTS="$(TRACE_TESTS)"
 
-cases-rev4: rev4-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV4_DIR)/bench BENCH_FILES=$(REV4_SRC)/tb/files.f \
+cases-rev5: rev5-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/bench BENCH_FILES=$(REV5_SRC)/tb/files.f \
 	  BENCH_TESTS="$(REV4_CASES)"
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV4_DIR)/pair BENCH_FILES=$(REV4_SRC)/tb/files.f \
-	  BENCH_EXTRA=$(REV4_SRC)/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb BENCH_TESTS="$(PAIR_CASES)"
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/pair BENCH_FILES=$(REV5_SRC)/tb/files.f \
+	  BENCH_EXTRA=$(REV5_SRC)/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb BENCH_TESTS="$(PAIR_CASES)"
 
 # Revision 4's pair bench on revision 3's RTL, where case_silent_live_planes
 # must fail with cells of the live planes not delivered
@@ -534,6 +543,17 @@ pair-case-rev3:
 	  --no-print-directory bench BENCH_DIR=$(REV4_ON_REV3)/pair BENCH_FILES=$(REV4_ON_REV3)/src/tb/files.f \
 	  BENCH_EXTRA=$(REV4_ON_REV3)/src/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb \
 	  BENCH_TESTS=case_silent_live_planes,position [02]. missing)
+
+# Revision 5's pair bench on revision 4's RTL, where case_failed_masked_cells
+# must fail with cells of the carrying planes not delivered
+REV5_ON_REV4 := $(REV5_DIR)/on_rev4
+
+pair-case-rev4:
+	@python3 scripts/patched_copy.py --out $(REV5_ON_REV4)/src $(REV4_PATCHES) eco/rev5/bench.patch
+	@$(call expect_failure,case_failed_masked_cells on revision 4,$(REV5_ON_REV4)/bench.log,$(MAKE) \
+	  --no-print-directory bench BENCH_DIR=$(REV5_ON_REV4)/pair BENCH_FILES=$(REV5_ON_REV4)/src/tb/files.f \
+	  BENCH_EXTRA=$(REV5_ON_REV4)/src/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb \
+	  BENCH_TESTS=case_failed_masked_cells,position [0-3]. missing)
 
 # ==========================================================================
 # Project checks of the routed block
@@ -760,13 +780,14 @@ include model/model.mk
 # its own, then side by side the sign-off command on each with its figures
 # recorded in runs/signoff.csv, its views, their read-back and comparison
 # with release 1.2's, the read paths and the project's own checks. Then
-# revision 4's trace runs and own runs, and its new pair run on revision 3,
-# where it must fail. Every step runs even after one has failed. Revision 2's ECO is no longer part of it.
+# revision 5's trace runs and own runs, and the new pair runs of revisions 4
+# and 5 on the revision before, where they must fail. Every step runs even
+# after one has failed. Revision 2's ECO is no longer part of it.
 GRADE_STEPS    := views signoff-layout views-readback views-compare views-compare-selftest read-paths \
                   signoff-scripts
 OPTIONS_1100   := GRADE=1100 FLOW_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=4 CHECK_CPUS=0-3
 OPTIONS_1200   := GRADE=1200 FLOW_CPUS=7-14 SIGNOFF_CPUS=7-14 SIGNOFF_JOBS=4 CHECK_CPUS=8-11
-REVISION_STEPS := traces-rev4 cases-rev4 pair-case-rev3
+REVISION_STEPS := traces-rev5 cases-rev5 pair-case-rev3 pair-case-rev4
 
 # $(1) name, $(2) steps, $(3) options. Every step runs even after one has
 # failed.
