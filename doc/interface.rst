@@ -21,14 +21,17 @@ Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
-The document covers revisions 0x01 to 0x04 of the block. Revisions 0x01 and
+The document covers revisions 0x01 to 0x05 of the block. Revisions 0x01 and
 0x02 differ only in the revision number that ID returns and in the next value
 of an event counter whose count would pass 0xFFFF_FFFF (section 8.3). Revision
 0x03 counts and frees a cell that lost its first beat (section 5.4) and keeps
 the expected sequence in step with the far end while no plane carries its
 cells (sections 4.4 and 6.3). Revision 0x04 keeps that expected sequence
 behind every head that a live plane holds or is about to receive (section
-6.3). Where a rule differs between revisions, the text names the revision.
+6.3). Revision 0x05 takes the expected sequence from the oldest far head at
+the alignment timeout, and drops a failed head that lies far from it
+(sections 6.2 to 6.4). Where a rule differs between revisions, the text
+names the revision.
 
 Ports
 =====
@@ -416,6 +419,12 @@ d             Class    Action
 no head       empty    The aligner waits
 ============  =======  ========================================================
 
+A failed head with d from 65 to 959 is stale as well. Its sequence was taken
+from the queue or from E (section 6.1), so that far from E it tells nothing,
+as for a guess stored before E was set to another group and the failed
+cells stored after it. In revisions 0x01 to 0x04 a failed head is classed by
+d like any other head.
+
 Synchronization
 ---------------
 
@@ -458,16 +467,24 @@ masked plane's cell of that group, from 48 cycles of latency and the 25 cycles
 over which the cells of a group end. While a live plane carries cells, its 32
 slots keep the far end within 31 groups of that plane's oldest cell. Once the
 masks are cleared, the first heads are present or ahead, or the rule brings E
-to 64 groups before them. The groups from E up to them are released with every
-plane erased (their data cells count in LOST), and the cells sent after the
-masks were cleared are delivered in order. When the far end clears its mask
-first, the cells on the masked planes' links can leave the first heads more
+to 64 groups before them, and the groups from E up to them are released with
+every plane erased (their data cells count in LOST). A cell that fails its
+check on a masked plane does not move E, so a run of failed cells can leave
+the first heads far. Far heads that agree then set E as above. Far heads that
+do not agree set E to the oldest of them when the alignment timeout expires
+(section 6.4). A failed cell stored with the old E, or after such a cell, is
+then dropped as stale (section 6.2). The groups that such a new E passes are
+neither released nor counted. Either way the cells that live planes carry
+after the masks are cleared are delivered in order. When the far end clears
+its mask first, the cells on the masked planes' links can leave the first heads more
 than 64 groups ahead of E. Where they agree before a masked plane's cell moves
 E, E is set to them as for far heads above, and the groups that it passes are
 neither released nor counted. In revisions 0x01 and 0x02 E stays where it was,
 and fresh heads can then be dropped as stale. In revision 0x03 the cell moves
 E to its own sequence from 65 groups ahead of E, whatever the live planes
-hold.
+hold. In revisions 0x01 to 0x04 far heads that do not agree are dropped at the
+timeout (section 6.4), and a failed cell left behind by a new E is a far head,
+which erases its plane for the group and is dropped with it.
 
 Release, Timeout and Down Marks
 -------------------------------
@@ -518,13 +535,17 @@ after a core reset and while the plane's link is down, and never more than
 The timeout counter runs while any live plane holds a head. Once it has run
 for ALIGN_TIMEOUT cycles, the planes without a head are erased at the next
 decision and marked down. If at that point no plane is present or ahead for E
-and only far heads are held, the far heads are dropped and the aligner becomes
-unsynchronized, so that a skip of the far end's sequence can't hold every
-buffer. A head arriving on the plane clears the mark. A plane whose link is
-down is marked as well, until its first head arrives after the link comes up.
-When the aligner synchronizes, it clears the marks of the live planes, so that
-the first groups wait for every live plane and no cell still on its way is
-lost at start-up. A group whose cell is lost on one plane right after
+and only far heads are held, E is set to the oldest of them, the one that every
+other head lies at most 64 groups in front of. This follows a far end that
+moved on while no live plane carried its cells, or a skip of its sequence.
+Where the far heads lie more than 64 groups apart, so that none is the
+oldest, they are dropped and the aligner becomes unsynchronized, so that they
+can't hold every buffer. In revisions 0x01 to 0x04 the far heads are always
+dropped at this point and the aligner becomes unsynchronized. A head arriving
+on the plane clears the mark. A plane whose link is down is marked as well,
+until its first head arrives after the link comes up. When the aligner
+synchronizes, it clears the marks of the live planes, so that the first groups
+wait for every live plane and no cell still on its way is lost at start-up. A group whose cell is lost on one plane right after
 synchronization therefore leaves after one timeout. STATUS bits 14:10 show the
 marks.
 
@@ -665,6 +686,7 @@ Revision  ID           Counter whose count would pass 0xFFFF_FFFF
 0x02      0x5341_5202  Saturates (section 8.3)
 0x03      0x5341_5203  Saturates (section 8.3)
 0x04      0x5341_5204  Saturates (section 8.3)
+0x05      0x5341_5205  Saturates (section 8.3)
 ========  ===========  ==========================================
 
 CONFIG gives the flow parameters of the build.
@@ -745,7 +767,7 @@ reset. A read doesn't change it, and software can't tell a saturated counter
 from one that has counted exactly 2^32 - 1 events.
 
 ===========================  ===========================  ===========================
-Case                         Revision 0x01                Revisions 0x02 to 0x04
+Case                         Revision 0x01                Revisions 0x02 to 0x05
 ===========================  ===========================  ===========================
 Event                        (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
 Write                        W                            W
