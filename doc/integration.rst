@@ -522,6 +522,11 @@ Revision 4
 ==========
 
 Revision 4 is the block that chip integration takes, in two speed grades.
+Revision 5 (ID 0x5341_5205) changes two rules of the aligner (interface
+specification, sections "Sequence Windows" and "Release, Timeout and Down
+Marks") and nothing at the ports or registers. Its 1.2 GHz grade is signed
+off in run R36 and its 1.1 GHz grade is not, so the figures of this
+section stay revision 4's (README and ``runs/signoff_r36.rst``).
 Revision 3 mended two faults of the plane links (interface specification,
 sections "Groups, Parity and Idle Cells", "Malformed Cells" and
 "Synchronization"), and revision 4 keeps the aligner's expected sequence

@@ -961,7 +961,8 @@ Results
 -------
 
 Revision 4 met the grade's targets in run R35, laid out and signed off by
-``make signoff`` (``runs/signoff_r35.rst``). The levers that it took are
+``make signoff`` (``runs/signoff_r35.rst``), and revision 5 met them in run
+R36 (``runs/signoff_r36.rst``), whose figures are in the README. The levers that it took are
 listed below in the order of the plan.
 
 * SLVT cells: 17.1% of the 90,979 cells, the tree's buffers and the clock

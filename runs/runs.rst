@@ -67,6 +67,8 @@ R33    e8ea5e4   GDS, sign-off    +6.5      0          +15.0     0         0    
 R34    ee9a462   GDS, sign-off    +9.8      0          +5.4      0         0      14,474
 R35    0027c64   sign-off (1.1)   +34.6     0          +12.2     0         0      14,589
 R35    0027c64   sign-off (1.2)   +1.8      0          +14.1     0         0      14,644
+R36    86e641f   sign-off (1.1)   +10.7     0          +5.7      0         0      14,528
+R36    86e641f   sign-off (1.2)   +7.4      0          +4.1      0         0      14,516
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
