@@ -16,3 +16,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export FOOTPRINT_TCL        = $(FLOW_DIR)/pins_frozen.tcl
 export PRE_IO_PLACEMENT_TCL =
 
+
+# ==========================================================================
+# Clock tree
+# ==========================================================================
+
+# Clock gates in SLVT, as in the 1.2 GHz grade. R36's latest register sat
+# behind an LVT gate of the rebuild at 351.3 ps against the 350 ps insertion
+# target. The SLVT gates come from their sequential library, read at both
+# corners, in which every flop stays barred.
+export SLVT_GATE_SS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+export SLVT_GATE_FF = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_BUFFER_SS) $(SLVT_GATE_SS) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLVT_BUFFER_FF) $(SLVT_GATE_FF) $(ADDITIONAL_LIBS)
+
+override export DONT_USE_CELLS += DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL
+export CLOCK_GATE_VT = SL
