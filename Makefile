@@ -5,7 +5,7 @@
 TOP := fairmont_sar
 
 # The speed grades (make GRADE=1100 ... and make GRADE=1200 ...) lay out
-# revision 4's RTL, each in a build folder of its own. The 1.1 GHz grade
+# revision 6's RTL, each in a build folder of its own. The 1.1 GHz grade
 # keeps release 1.2's constraints and layout settings, and the 1.2 GHz grade
 # has its own. Without GRADE, make builds release 1.2 and revision 2.
 GRADE ?=
@@ -16,7 +16,7 @@ BUILD  := $(OUT)/flow
 STAMPS := $(BUILD)/stamps
 
 RTL_SOURCES := rtl/sar_pkg.sv $(filter-out rtl/sar_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-RTL         := $(if $(GRADE),$(addprefix build/rev5/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
+RTL         := $(if $(GRADE),$(addprefix build/rev6/src/,$(RTL_SOURCES)),$(RTL_SOURCES))
 SDC_LEVEL   := $(if $(filter 1100,$(GRADE)),$(TOP),$(LEVEL))
 SDC_FUNC    := constraints/$(SDC_LEVEL).func.sdc
 SDC_SHIFT   := constraints/$(SDC_LEVEL).shift.sdc
@@ -24,7 +24,7 @@ SDC_SHIFT   := constraints/$(SDC_LEVEL).shift.sdc
 # Layout settings, and the files that every stage's inputs count
 FLOW_CONFIG       := flow/config$(if $(GRADE),_$(GRADE)).mk
 FLOW_CONFIG_FILES := flow/config.mk $(if $(GRADE),$(FLOW_CONFIG) tools/grade.mk)
-SYNTH_AFTER       := $(if $(GRADE),rev5-source)
+SYNTH_AFTER       := $(if $(GRADE),rev6-source)
 
 # The grades' signal pins are copied from release 1.2's placed DEF.
 PIN_SOURCE_DEF := $(if $(GRADE),build/flow/place/$(TOP).def)
@@ -305,10 +305,10 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # What every landing runs: the function checks of the release and of
-# revision 5 with the own runs of revisions 4 and 5, the flow through
+# revision 6 with the own runs of revisions 4 to 6, the flow through
 # global placement, equivalence of its netlist, the early sign-off on its DEF and the
 # floorplan check with its self-test, and the same for both grades.
-ci: function-check function-check-rev5 cases-rev5 place equivalence early floorplan-check \
+ci: function-check function-check-rev6 cases-rev6 place equivalence early floorplan-check \
     floorplan-check-selftest ci-grades
 	@echo "ci: every step passed"
 
@@ -481,19 +481,24 @@ views-compare-selftest: $(STAMPS)/views
 endif
 
 # ==========================================================================
-# Revisions 3 to 5
+# Revisions 3 to 6
 # ==========================================================================
 
 # Revision 3 mends the plane links on revision 2's RTL, revision 4 the
-# aligner's move of E to the cells of masked planes on revision 3's, and
+# aligner's move of E to the cells of masked planes on revision 3's,
 # revision 5 the aligner's timeout on far heads and its failed heads far
-# from a new E on revision 4's. Their RTL, model and testbench changes are
+# from a new E on revision 4's, and revision 6 its move of E to far heads
+# that agree on revision 5's. Their RTL, model and testbench changes are
 # patches, each set applied after the one before, and both grades lay out
-# revision 5. REV4_CASES and PAIR_CASES are the own runs. case_headless_cells
-# and the first three pair runs fail on revision 2, case_silent_live_planes
-# fails on revision 3 and case_failed_masked_cells on revision 4. The pair
-# runs link two copies of the block plane for plane in a bench top of their
-# own.
+# revision 6. REV4_CASES, REV6_BENCH and PAIR_CASES are the own runs.
+# case_headless_cells and the first three pair runs fail on revision 2,
+# case_silent_live_planes fails on revision 3, case_failed_masked_cells on
+# revision 4, and case_receiver_clears_first and case_sender_clears_early on
+# revision 5. case_masked_beside_far_heads, which the sign-off bench's resync
+# run also calls, checks the counts of the move of E by masked planes' cells
+# beside far heads, which revisions 5 and 6 share.
+# The pair runs link two copies of the block plane for plane in a bench top
+# of their own.
 REV3_DIR     := build/rev3
 REV3_SRC     := $(REV3_DIR)/src
 REV3_PATCHES := $(REV2_PATCHES) $(sort $(wildcard eco/rev3/*.patch))
@@ -503,13 +508,18 @@ REV4_PATCHES := $(REV3_PATCHES) $(sort $(wildcard eco/rev4/*.patch))
 REV5_DIR     := build/rev5
 REV5_SRC     := $(REV5_DIR)/src
 REV5_PATCHES := $(REV4_PATCHES) $(sort $(wildcard eco/rev5/*.patch))
-REV5_CONFIG  := signoff/$(TOP)_1100.toml
+REV6_DIR     := build/rev6
+REV6_SRC     := $(REV6_DIR)/src
+REV6_PATCHES := $(REV5_PATCHES) $(sort $(wildcard eco/rev6/*.patch))
+REV6_CONFIG  := signoff/$(TOP)_1100.toml
 REV4_CASES   := case_headless_cells
+REV6_CASES   := case_receiver_clears_first case_sender_clears_early
+REV6_BENCH   := case_masked_beside_far_heads
 PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks case_silent_live_planes \
-                case_crossed_masks_random case_far_fresh_heads case_failed_masked_cells
+                case_crossed_masks_random case_far_fresh_heads case_failed_masked_cells $(REV6_CASES)
 
-.PHONY: rev3-source rev4-source rev5-source function-check-rev5 traces-rev5 cases-rev5 pair-case-rev3 \
-        pair-case-rev4
+.PHONY: rev3-source rev4-source rev5-source rev6-source function-check-rev6 traces-rev6 cases-rev6 \
+        pair-case-rev3 pair-case-rev4 pair-case-rev5
 
 rev3-source:
 	python3 scripts/patched_copy.py --out $(REV3_SRC) $(REV3_PATCHES)
@@ -520,18 +530,21 @@ rev4-source:
 rev5-source:
 	python3 scripts/patched_copy.py --out $(REV5_SRC) $(REV5_PATCHES)
 
-function-check-rev5: rev5-source
-	signoff run $(REV5_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev5
+rev6-source:
+	python3 scripts/patched_copy.py --out $(REV6_SRC) $(REV6_PATCHES)
 
-traces-rev5: rev5-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/bench BENCH_FILES=$(REV5_SRC)/tb/files.f \
+function-check-rev6: rev6-source
+	signoff run $(REV6_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function_rev6
+
+traces-rev6: rev6-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV6_DIR)/bench BENCH_FILES=$(REV6_SRC)/tb/files.f \
 	  BENCH_TESTS="$(TRACE_TESTS)"
 
-cases-rev5: rev5-source
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/bench BENCH_FILES=$(REV5_SRC)/tb/files.f \
-	  BENCH_TESTS="$(REV4_CASES)"
-	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV5_DIR)/pair BENCH_FILES=$(REV5_SRC)/tb/files.f \
-	  BENCH_EXTRA=$(REV5_SRC)/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb BENCH_TESTS="$(PAIR_CASES)"
+cases-rev6: rev6-source
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV6_DIR)/bench BENCH_FILES=$(REV6_SRC)/tb/files.f \
+	  BENCH_TESTS="$(REV4_CASES) $(REV6_BENCH)"
+	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV6_DIR)/pair BENCH_FILES=$(REV6_SRC)/tb/files.f \
+	  BENCH_EXTRA=$(REV6_SRC)/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb BENCH_TESTS="$(PAIR_CASES)"
 
 # Revision 4's pair bench on revision 3's RTL, where case_silent_live_planes
 # must fail with cells of the live planes not delivered
@@ -554,6 +567,21 @@ pair-case-rev4:
 	  --no-print-directory bench BENCH_DIR=$(REV5_ON_REV4)/pair BENCH_FILES=$(REV5_ON_REV4)/src/tb/files.f \
 	  BENCH_EXTRA=$(REV5_ON_REV4)/src/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb \
 	  BENCH_TESTS=case_failed_masked_cells,position [0-3]. missing)
+
+# Revision 6's pair bench on revision 5's RTL, where both new runs must fail
+# with cells of the live planes not delivered
+REV6_ON_REV5 := $(REV6_DIR)/on_rev5
+
+pair-case-rev5:
+	@python3 scripts/patched_copy.py --out $(REV6_ON_REV5)/src $(REV5_PATCHES) eco/rev6/bench.patch
+	@status=0; \
+	for test in $(REV6_CASES); do \
+	  $(call expect_failure,$$test on revision 5,$(REV6_ON_REV5)/$$test.log,$(MAKE) \
+	    --no-print-directory bench BENCH_DIR=$(REV6_ON_REV5)/pair BENCH_FILES=$(REV6_ON_REV5)/src/tb/files.f \
+	    BENCH_EXTRA=$(REV6_ON_REV5)/src/tb/fairmont_sar_pair_tb.sv BENCH_TOP=fairmont_sar_pair_tb \
+	    BENCH_TESTS=$$test,position [0-3]. missing) || status=1; \
+	done; \
+	exit $$status
 
 # ==========================================================================
 # Project checks of the routed block
@@ -776,18 +804,18 @@ pin-table: $(STAMPS)/views
 include model/model.mk
 
 # Release 1.2 to GDS and its views, which the grades' pins, frozen check and
-# view comparison read. Both grades of revision 4 to GDS, each on CPUs of
+# view comparison read. Both grades of revision 6 to GDS, each on CPUs of
 # its own, then side by side the sign-off command on each with its figures
 # recorded in runs/signoff.csv, its views, their read-back and comparison
 # with release 1.2's, the read paths and the project's own checks. Then
-# revision 5's trace runs and own runs, and the new pair runs of revisions 4
-# and 5 on the revision before, where they must fail. Every step runs even
+# revision 6's trace runs and own runs, and the new pair runs of revisions 4
+# to 6 on the revision before, where they must fail. Every step runs even
 # after one has failed. Revision 2's ECO is no longer part of it.
 GRADE_STEPS    := views signoff-layout views-readback views-compare views-compare-selftest read-paths \
                   signoff-scripts
 OPTIONS_1100   := GRADE=1100 FLOW_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=4 CHECK_CPUS=0-3
 OPTIONS_1200   := GRADE=1200 FLOW_CPUS=7-14 SIGNOFF_CPUS=7-14 SIGNOFF_JOBS=4 CHECK_CPUS=8-11
-REVISION_STEPS := traces-rev5 cases-rev5 pair-case-rev3 pair-case-rev4
+REVISION_STEPS := traces-rev6 cases-rev6 pair-case-rev3 pair-case-rev4 pair-case-rev5
 
 # $(1) name, $(2) steps, $(3) options. Every step runs even after one has
 # failed.

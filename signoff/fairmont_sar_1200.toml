@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = "signoff/fairmont_sar_1200.limits.toml"
-design  = "build/rev5/src/design.json"
+design  = "build/rev6/src/design.json"
 
 # As for the 1.1 GHz block: the timing audit alone takes 65 to 180 minutes.
 patience = 4.5
