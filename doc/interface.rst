@@ -21,7 +21,7 @@ Times are given in clk_core cycles of 0.909 ns where no unit is stated. A
 transfer on a valid/ready interface takes place at a rising clock edge at which
 both signals are high.
 
-The document covers revisions 0x01 to 0x05 of the block. Revisions 0x01 and
+The document covers revisions 0x01 to 0x06 of the block. Revisions 0x01 and
 0x02 differ only in the revision number that ID returns and in the next value
 of an event counter whose count would pass 0xFFFF_FFFF (section 8.3). Revision
 0x03 counts and frees a cell that lost its first beat (section 5.4) and keeps
@@ -30,8 +30,10 @@ cells (sections 4.4 and 6.3). Revision 0x04 keeps that expected sequence
 behind every head that a live plane holds or is about to receive (section
 6.3). Revision 0x05 takes the expected sequence from the oldest far head at
 the alignment timeout, and drops a failed head that lies far from it
-(sections 6.2 to 6.4). Where a rule differs between revisions, the text
-names the revision.
+(sections 6.2 to 6.4). Revision 0x06 moves the expected sequence to far
+heads that agree only once every live plane holds a head and none is
+present or ahead, and then to the oldest head (section 6.3). Where a rule
+differs between revisions, the text names the revision.
 
 Ports
 =====
@@ -441,10 +443,19 @@ that every other head lies at most 64 groups in front of. A plane that is
 masked only at the far end stays live but delivers nothing, so agreement alone
 could then never come. STATUS bit 15 shows that the aligner is synchronized.
 
-While synchronized, if far heads agree, which takes the same sequence on at
-least 3 live planes or on every live plane where fewer than 3 are live, E is
-set to that sequence. This follows a restart of the far end, whose sequence
-begins again at 0, without dropping its groups as stale. A far head on fewer
+While synchronized, far heads agree when they carry the same sequence on at
+least 3 live planes, or on every live plane where fewer than 3 are live.
+Agreeing far heads move E once every live plane holds a head and no head is
+present or ahead. E is then set to the oldest head, the one that every other
+head lies at most 64 groups in front of, or to the agreed sequence where no
+head is the oldest. A live plane without a head may still receive a cell of
+an earlier group, so the move waits for it, at most until the alignment
+timeout (section 6.4). While a head is present or ahead, far heads never move
+E, and the groups up to them are released with their planes erased. The move
+follows a restart of the far end, whose sequence begins again at 0, without
+dropping its groups as stale. In revisions 0x01 to 0x05 agreeing far heads
+set E to their own sequence at once, and the heads that other live planes
+hold before it are then dropped as stale. A far head on fewer
 than 3 planes is held only while fewer than 3 planes are present for E. When a
 group is released with at least 3 planes present, the far heads of the other
 planes are dropped with it, so that a plane out of step can't keep its slots
@@ -470,16 +481,19 @@ masks are cleared, the first heads are present or ahead, or the rule brings E
 to 64 groups before them, and the groups from E up to them are released with
 every plane erased (their data cells count in LOST). A cell that fails its
 check on a masked plane does not move E, so a run of failed cells can leave
-the first heads far. Far heads that agree then set E as above. Far heads that
-do not agree set E to the oldest of them when the alignment timeout expires
-(section 6.4). A failed cell stored with the old E, or after such a cell, is
-then dropped as stale (section 6.2). The groups that such a new E passes are
-neither released nor counted. Either way the cells that live planes carry
-after the masks are cleared are delivered in order. When the far end clears
-its mask first, the cells on the masked planes' links can leave the first heads more
-than 64 groups ahead of E. Where they agree before a masked plane's cell moves
-E, E is set to them as for far heads above, and the groups that it passes are
-neither released nor counted. In revisions 0x01 and 0x02 E stays where it was,
+the first heads far. So can the cells on the masked planes' links when the
+far end clears its mask first, and the far end's first cells on its
+unmasked planes when this block clears RX_MASK first. After the masks are
+cleared, such far heads set E to the oldest head when every live plane
+holds one and they agree as above, or else when the alignment timeout
+expires (section 6.4). A failed
+cell stored with the old E, or after such a cell, is then dropped as stale
+(section 6.2). The groups that such a new E passes are neither released nor
+counted. Groups from E up to a plane's first fresh head are released with
+the planes that hold no head for them erased. Either way the cells that live
+planes carry after the masks are cleared are delivered in order, in
+whichever order and at whichever distance in time the two ends clear their
+masks. In revisions 0x01 and 0x02 E stays where it was,
 and fresh heads can then be dropped as stale. In revision 0x03 the cell moves
 E to its own sequence from 65 groups ahead of E, whatever the live planes
 hold. In revisions 0x01 to 0x04 far heads that do not agree are dropped at the
@@ -687,6 +701,7 @@ Revision  ID           Counter whose count would pass 0xFFFF_FFFF
 0x03      0x5341_5203  Saturates (section 8.3)
 0x04      0x5341_5204  Saturates (section 8.3)
 0x05      0x5341_5205  Saturates (section 8.3)
+0x06      0x5341_5206  Saturates (section 8.3)
 ========  ===========  ==========================================
 
 CONFIG gives the flow parameters of the build.
@@ -767,7 +782,7 @@ reset. A read doesn't change it, and software can't tell a saturated counter
 from one that has counted exactly 2^32 - 1 events.
 
 ===========================  ===========================  ===========================
-Case                         Revision 0x01                Revisions 0x02 to 0x05
+Case                         Revision 0x01                Revisions 0x02 to 0x06
 ===========================  ===========================  ===========================
 Event                        (C + n) mod 2^32             min(C + n, 0xFFFF_FFFF)
 Write                        W                            W

@@ -514,14 +514,17 @@ The differences that remain are listed below.
   loses a credit (interface specification, section "Malformed Cells").
 * Each model masks at most one plane at each end, so neither reaches an
   interval in which no plane carries the far end's cells. The rules of
-  revisions 0x03 to 0x05 for it, the group sequence that skips groups no
+  revisions 0x03 to 0x06 for it, the group sequence that skips groups no
   plane carries, the expected sequence that follows intact cells of masked
-  planes, and the oldest far head that sets it at the timeout (interface
-  specification, sections "Groups, Parity and Idle Cells", "Synchronization"
-  and "Release, Timeout and Down Marks"), are not model-checked. From
-  revision 0x05 the RTL drops far heads at the timeout only where none is the
-  oldest (rule 11), and drops a failed head 65 to 959 groups ahead of the
-  expected sequence as stale.
+  planes, the oldest far head that sets it at the timeout, and agreeing far
+  heads that set it to the oldest head once every live plane holds one
+  (interface specification, sections "Groups, Parity and Idle Cells",
+  "Synchronization" and "Release, Timeout and Down Marks"), are not
+  model-checked. From revision 0x05 the RTL drops far heads at the timeout
+  only where none is the oldest (rule 11), and drops a failed head 65 to 959
+  groups ahead of the expected sequence as stale. From revision 0x06 agreeing
+  far heads move the expected sequence only where no head is present or
+  ahead and every live plane holds a head, or at the timeout.
 * Rule 21 holds in the RTL only while a doubtful plane's cell comes within
   its lag bound. A plane whose skew has grown by more than the spread its
   measured group lacked, or that was never measured on a lone group, can be

@@ -786,9 +786,9 @@ Speed Grade 1.2 GHz
 Grade
 -----
 
-The 1.2 GHz grade is an implementation of revision 5's RTL, the release RTL
-with the patches of ``eco/rev2`` to ``eco/rev5`` applied (ID.REVISION
-0x05), with clk_core at 0.833 ns. It serves chips whose fabric
+The 1.2 GHz grade is an implementation of revision 6's RTL, the release RTL
+with the patches of ``eco/rev2`` to ``eco/rev6`` applied (ID.REVISION
+0x06), with clk_core at 0.833 ns. It serves chips whose fabric
 clocks the plane links faster, and it takes the place of release 1.2 in the
 chip floorplan. The items below are the same as in release 1.2:
 

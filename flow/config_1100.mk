@@ -21,10 +21,10 @@ export PRE_IO_PLACEMENT_TCL =
 # Clock tree
 # ==========================================================================
 
-# Clock gates in SLVT, as in the 1.2 GHz grade. R36's latest register sat
-# behind an LVT gate of the rebuild at 351.3 ps against the 350 ps insertion
-# target. The SLVT gates come from their sequential library, read at both
-# corners, in which every flop stays barred.
+# Clock gates in SLVT, as in the 1.2 GHz grade, since an LVT gate's delay
+# puts the registers behind it over the insertion target. The gates come
+# from the SLVT sequential library, read at both corners, whose flops are
+# barred so that only the gates are taken from it.
 export SLVT_GATE_SS = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 export SLVT_GATE_FF = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLVT_BUFFER_SS) $(SLVT_GATE_SS) $(ADDITIONAL_LIBS)

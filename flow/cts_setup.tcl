@@ -20,10 +20,10 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 # The RTL's clock gates are RVT cells, and most registers sit behind one.
 # Their LVT twins, of the same footprint, take about 10 ps off each gated
 # branch at SS (R9's latest branch: 370.4 to 360.2 ps on the flow's
-# extraction), so the tree is built with those. The 1.2 GHz grade takes the
-# SLVT twins (CLOCK_GATE_VT), because its latest register sat behind a gate
-# at 350.2 ps against the 350 ps target (R21, u_hold_gate of reassembly
-# quarter 3).
+# extraction), so the tree is built with those. Both speed grades take the
+# SLVT twins (CLOCK_GATE_VT), because their latest registers sat behind LVT
+# gates over the 350 ps target (350.2 ps at 1.2 GHz in R21, 351.3 ps at
+# 1.1 GHz in R36).
 set gate_vt [expr {[info exists ::env(CLOCK_GATE_VT)] ? $::env(CLOCK_GATE_VT) : "L"}]
 set swapped 0
 foreach inst [$block getInsts] {

@@ -1,0 +1,164 @@
+..
+   ----------------------------------------------------------------------------
+   fairmont_sar_rev6.rst : revision 6, agreeing far heads after crossed masks
+   ----------------------------------------------------------------------------
+
+=========================================================
+Revision 6: agreeing far heads after crossed masks
+=========================================================
+
+1. Defect and repair
+====================
+
+While synchronized, revisions 1 to 5 set E to the sequence of far heads as
+soon as they agree, and no decision releases a group meanwhile. Neither
+step looks at the heads that other live planes hold before that sequence.
+After an interval in which no plane carried the far end's cells, E trails
+the far end by up to 63 groups (the move by masked planes' cells), or by
+more where cells of the masked planes failed their check. The group at E
+then waits up to one timeout for live planes that the far end still masks,
+and the far end's agreeing heads can arrive in that wait while the
+carriers' fresh heads are held. After the jump those heads lie 1 to 64
+groups behind E, so they are stale and dropped, and the cells in them never
+reach ``cout``.
+
+Two inputs show it. In the first, the far end writes TX_MASK 0x16 on links
+of 44 to 48 cycles for planes 1, 2 and 4 and up to 4 cycles for planes 0
+and 3, and this block writes RX_MASK 0x09 8 groups later. When this block
+clears RX_MASK 135 groups later, planes 0 and 3 hold fresh heads about 50
+groups ahead of E, and the group at E waits for planes 1, 2 and 4. The far
+end clears its mask about 24 groups later, its first cells on planes 1, 2
+and 4 agree about 72 groups ahead of E before the timeout, E is set to
+them, and planes 0 and 3 drop 22 groups of fresh cells. This input loses
+cells on revisions 4 and 5, so also in release 4.0. In the second, plane 0
+alone carries (TX_MASK 0x1E, RX_MASK 0x01), its cells of 38 groups fail
+their check, and the far end clears its mask 25 groups after this block
+cleared RX_MASK. Plane 0's fresh heads lie 85 groups ahead of E, and the
+agreeing heads of planes 1 to 4 arrive before the timeout, at which
+revision 5 would take E from plane 0's oldest far head. E is set to the
+agreeing heads and plane 0 drops its 25 groups of fresh cells.
+
+Revision 6 (``eco/rev6``, on revision 5's patches) changes the one rule
+in ``sar_align.sv`` and adds no register. Agreeing far heads move E only
+once every live plane holds a head and none is present or ahead, and E is
+then set to the oldest head, the one that every other head lies at most
+64 groups in front of, or to the agreed sequence where no head is the
+oldest. A live plane without a head, which may still receive a cell of an
+earlier group, keeps the move back until the timeout, where revision 5's
+rule takes E from the oldest far head. While a head is present or ahead,
+the groups up to the far heads are released with their planes erased, as
+for any far head. The move of E by masked planes' cells already stops at
+a present, ahead or stale head and stays 64 groups behind the oldest far
+head, and the timeout's move takes the oldest head, so neither passes a
+held head. ID reads 0x5341_5206, and the interface specification states
+the rule in section "Synchronization".
+
+2. Tests
+========
+
+Two runs were added to the two-block bench (``eco/rev6/bench.patch``),
+each with ALIGN_TIMEOUT 192 and the receiver synchronized throughout.
+``case_receiver_clears_first`` puts the planes that the sender masks on
+links of 44 to 48 cycles and the others on links of 1 to 4 cycles (the
+link model takes no less than one). The sender masks its planes, the
+receiver masks the others 8 groups later, and after the given interval the
+receiver clears RX_MASK first and the sender clears TX_MASK some groups
+later. ``case_sender_clears_early`` follows ``case_failed_masked_cells`` on
+links of 2 to 6 cycles: the carrying planes' cells fail their check for 33
+to 80 groups while the receiver masks them, the receiver clears RX_MASK in
+a pause of the sender, and the sender clears TX_MASK 5 to 30 groups after
+it resumes. Every cell that a carrying plane sends after the receiver's
+clear must leave ``cout`` in order, every position from the sender's first
+cell on its masked planes, and LOST must rise by at least the masked data
+positions of the fresh groups. The rounds are listed below.
+
+=====  ==========================  =======  =======  ==========================
+Round  Run                         TX_MASK  RX_MASK  Clear distance, interval
+=====  ==========================  =======  =======  ==========================
+0      case_receiver_clears_first  0x16     0x09     24 groups, 135 groups
+1      case_receiver_clears_first  0x0D     0x12     24 groups, 135 groups
+2-5    case_receiver_clears_first  random   random   8-30 groups, 64-200 groups
+6      case_receiver_clears_first  random   random   1-2 groups, 64-200 groups
+0      case_sender_clears_early    0x1E     0x01     25 groups, 38 failed
+1      case_sender_clears_early    0x0F     0x10     25 groups, 38 failed
+2-5    case_sender_clears_early    random   random   5-30 groups, 33-80 failed
+=====  ==========================  =======  =======  ==========================
+
+In the random rounds of the first run the sender masks three or four
+planes, and in those of the second one or two planes carry. Round 1 of the
+second run carries on the parity plane alone, so it delivers no cell and
+is checked by LOST only.
+
+With ``+seed=1`` both runs stop in round 0 on a copy with revision 6's
+testbench patch and revision 5's RTL (``make pair-case-rev5``, which
+expects the failure)::
+
+    case_receiver_clears_first FAIL  BENCH FAIL cycle 1648: flow 10: cell 1157 (group 289, position 0) missing, cell 1165 came after it
+    case_sender_clears_early FAIL    BENCH FAIL cycle 1808: flow 29: cell 1261 (group 315, position 0) missing, cell 1347 came after it
+
+Seeds 2 and 3 fail in round 0 of both runs as well, at position 0 or 3.
+A copy with revision 4's RTL and the testbench patches of revisions 5 and 6,
+made by hand and not kept, failed with the same two lines, so release 4.0
+loses these cells as well.
+On revision 6 both runs pass with seeds 1 to 3. In round 0 of
+``case_receiver_clears_first`` the carrying planes' first fresh group
+reached the receiver 50 groups ahead of E, and the sender's first group on
+its masked planes 78 groups ahead of E, 158 cycles later and so before the
+timeout. LOST rose by 259: about 200 from the groups up to the fresh heads,
+released with every plane erased, and 56 from the 28 fresh groups with
+positions 1 and 2 erased. In ``case_sender_clears_early`` LOST rose by
+exactly the masked data positions of the fresh groups in rounds 0 to 3,
+as it must when the new E passes the failed groups uncounted. The figures
+of seed 1 are listed below.
+
+=====  ====================================  ====================================
+Round  case_receiver_clears_first            case_sender_clears_early
+=====  ====================================  ====================================
+0      LOST 259 (at least 56), 28 groups     LOST 90 (at least 90), 30 groups
+1      LOST 289 (at least 87), 29 groups     LOST 124 (at least 124), 31 groups
+2      LOST 303 (at least 84), 28 groups     LOST 60 (at least 60), 20 groups
+3      LOST 261 (at least 78), 26 groups     LOST 48 (at least 48), 24 groups
+4      LOST 316 (at least 56), 28 groups     LOST 90 (at least 87), 29 groups
+5      LOST 323 (at least 90), 30 groups     LOST 70 (at least 62), 31 groups
+6      LOST 249 (at least 18), 6 groups      --
+Total  LOST 2,000, 17,710 cycles             LOST 482, 13,882 cycles
+=====  ====================================  ====================================
+
+The groups column counts the fresh groups, which only the carrying planes
+carried. The runs have these weaknesses:
+
+* Round 0 of each run is what catches revision 5. A random round reaches
+  the fault only where the far heads lie more than 64 groups ahead of E
+  and arrive before the timeout. Run alone (``+round=``), rounds 2, 3 and
+  6 of the first run with seed 1 and rounds 2, 4 and 5 of the second with
+  seed 2 pass on revision 5, and the run stops at its first failure, so
+  no later round runs on revision 5. A round run alone draws other random
+  values than in the whole run.
+* LOST is checked as a lower bound over the fresh groups. The number of
+  groups from the old E up to the fresh heads, and REBUILT and ERASED, are
+  not checked, and nor is how far E moved.
+* A cell whose first beat leaves the sender in the cycle in which RX_MASK
+  changes is not required.
+* The link latencies change between rounds, after the bench has drained,
+  which no earlier run did.
+
+The move of E by masked planes' cells had one more gap in its tests.
+Sign-off's mutant check on revisions 5 and 6 left one survivor, the
+term that lets that move go ahead beside live planes' far heads inverted
+in ``u_align.follow_due`` (29 of 30 caught). No run reached a live plane
+with far heads while masked planes' intact cells moved E. Revision 6's
+testbench adds ``case_masked_beside_far_heads``
+(``eco/rev6/align_bench.patch``), which the sign-off bench's ``resync``
+run calls at its end. Planes 0 and 1 are masked here and plane 4 at the
+far end, planes 2 and 3 lose their links for 100 groups while every cell of
+the masked planes fails its check, and when the links are back the first
+heads of planes 2 and 3 are far. The next intact masked cell must move E
+to 64 groups before them, so that the 64 groups up to them leave with
+every plane erased. The run requires LOST to rise by exactly 384, ERASED2
+and ERASED3 by 64 and RX_CELLS by 128. It passes on revisions 5 and 6, and
+on a copy of revision 6 with the mutation (not kept) it read LOST up by
+128 and ERASED2 and ERASED3 unchanged, and failed. With it the check
+caught 30 of 30 on revision 6, coverage rose to every line (817) and
+99.37% of branches, and the ``resync`` run grew from 72,643 to 80,333
+cycles. The run covers one mask layout only, with the links of 8 to 16
+cycles that ``resync`` uses.
