@@ -158,7 +158,57 @@ every plane erased. The run requires LOST to rise by exactly 384, ERASED2
 and ERASED3 by 64 and RX_CELLS by 128. It passes on revisions 5 and 6, and
 on a copy of revision 6 with the mutation (not kept) it read LOST up by
 128 and ERASED2 and ERASED3 unchanged, and failed. With it the check
-caught 30 of 30 on revision 6, coverage rose to every line (817) and
-99.37% of branches, and the ``resync`` run grew from 72,643 to 80,333
-cycles. The run covers one mask layout only, with the links of 8 to 16
-cycles that ``resync`` uses.
+caught 30 of 30 on revision 6 in a development run of the function
+checks. With ``+seed=1`` the ``resync`` run takes 72,626 cycles on
+revision 5, 72,643 on revision 6 without the new case and 80,333 with it.
+The case covers one mask layout only, with the links of 8 to 16 cycles
+that ``resync`` uses.
+
+3. Other runs
+=============
+
+The table below lists the own runs with ``+seed=1`` on revision 5 and on
+revision 6 (``make cases-rev6``).
+
+============================  =============  =============
+Run                           Revision 5     Revision 6
+============================  =============  =============
+case_headless_cells           pass           pass
+case_masked_beside_far_heads  pass           pass
+case_tx_mask_interval         LOST 0         LOST 0
+case_rx_mask_interval         LOST 360       LOST 360
+case_crossed_masks            LOST 2,955     LOST 2,955
+case_silent_live_planes       LOST 882       LOST 882
+case_crossed_masks_random     LOST 3,924     LOST 3,924
+case_far_fresh_heads          LOST 15,280    LOST 15,280
+case_failed_masked_cells      LOST 2,803     LOST 2,817
+case_receiver_clears_first    fails          LOST 2,000
+case_sender_clears_early      fails          LOST 482
+============================  =============  =============
+
+Only ``case_failed_masked_cells`` moves, in rounds 3 to 5 (LOST 312, 12
+and 9 on revision 5, 318, 16 and 13 on revision 6), and it passes on both.
+In its rounds 3 and 4 the fresh heads agree on three or four planes while
+the planes that the sender still masks hold none, so revision 5 moved E at
+once and revision 6 waits for the timeout before it takes E from the
+oldest head. A trace of both revisions with ``+trace`` showed the first
+fresh cell of round 3 (cell 10097) leaving ``cout`` at cycle 12077 on
+revision 6 against 11887 on revision 5, 190 cycles later. The run clears
+the sender's mask after a count of groups at the receiver, so the sender's
+plane 3 resumed at group 785 on revision 6 against 779 on revision 5, and
+six more groups were released with position 3 erased. From there the
+traffic of the two revisions differs, so the later rounds were not
+compared cell by cell.
+
+The wait comes from a rule that revision 6 leaves as it is. When the
+timeout sets E to the oldest far head, the planes without a head are not
+marked down, although section "Release, Timeout and Down Marks" says that
+they are, so the first group at the new E waits one more timeout for them.
+No cell is lost by it, and the sender waits on its credits meanwhile.
+
+The twenty trace runs (``make traces-rev6``) pass with the same figures
+as on revision 5. The sign-off bench's function checks passed on revision
+6 in development runs, before and after the new case. With ``+seed=8`` the
+``resync`` run fails on revisions 5 and 6 alike, at cycle 9660 with "64
+cells delivered before the aligner was synchronized", in the simulator and
+in a second four-state run. That failure was not traced and stays open.
