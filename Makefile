@@ -305,11 +305,12 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # What every landing runs: the function checks of the release and of
-# revision 6 with the own runs of revisions 4 to 6, the flow through
-# global placement, equivalence of its netlist, the early sign-off on its DEF and the
-# floorplan check with its self-test, and the same for both grades.
-ci: function-check function-check-rev6 cases-rev6 place equivalence early floorplan-check \
-    floorplan-check-selftest ci-grades
+# revision 6 with the own runs of revisions 4 to 6, the register reset
+# check with its self-test, the flow through global placement, equivalence
+# of its netlist, the early sign-off on its DEF and the floorplan check
+# with its self-test, and the same for both grades.
+ci: function-check function-check-rev6 cases-rev6 register-reset-check register-reset-selftest \
+    place equivalence early floorplan-check floorplan-check-selftest ci-grades
 	@echo "ci: every step passed"
 
 # Both grades through placement, with equivalence, the early sign-off and
@@ -739,6 +740,36 @@ scan-shift-selftest: $(CELL_COPIES)/copied
 	  simulate_netlist,$(CHECK_DIR)/scan_swapped.v tests/scan_shift_tb.sv,scan_shift_tb,+chains=$(SCAN_RECORD)),^FAIL scan shift: 1 of 16 chains wrong)
 
 # ==========================================================================
+# Register reset
+# ==========================================================================
+
+# Every register after a core reset, after a register reset alone and after
+# both, on the release RTL and on revision 6's copy. The runs are four-state,
+# and each first writes values other than the reset values.
+REGISTER_RESET_BAD := $(CHECK_DIR)/rx_mask_unreset
+
+.PHONY: register-reset-check register-reset-selftest
+
+register_reset_run = $(call simulate,$(patsubst rtl/%,$(1)/rtl/%,$(RTL_SOURCES)) $(RTL_MODELS) \
+  tests/register_reset_tb.sv,register_reset_tb,+block_id=$(2))
+
+register-reset-check: rev6-source
+	@mkdir -p $(CHECK_DIR); status=0; \
+	$(call judged,register reset on the release RTL,$(CHECK_DIR)/register_reset.log,$(call \
+	  register_reset_run,.,53415201),$(show_simulation)) || status=1; \
+	$(call judged,register reset on revision 6,$(CHECK_DIR)/register_reset_rev6.log,$(call \
+	  register_reset_run,$(REV6_SRC),53415206),$(show_simulation)) || status=1; \
+	exit $$status
+
+# The bad case is a copy of the release RTL whose RX_MASK keeps its value
+# through a core reset.
+register-reset-selftest:
+	@mkdir -p $(CHECK_DIR)
+	@python3 scripts/patched_copy.py --out $(REGISTER_RESET_BAD) tests/cases/rx_mask_unreset.patch
+	@$(call expect_failure,register reset,$(CHECK_DIR)/register_reset_selftest.log,$(call \
+	  register_reset_run,$(REGISTER_RESET_BAD),53415201),^FAIL register reset: RX_MASK reads 0000000a after the core reset)
+
+# ==========================================================================
 # Hand-off views read back
 # ==========================================================================
 
@@ -815,7 +846,8 @@ GRADE_STEPS    := views signoff-layout views-readback views-compare views-compar
                   signoff-scripts
 OPTIONS_1100   := GRADE=1100 FLOW_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=4 CHECK_CPUS=0-3
 OPTIONS_1200   := GRADE=1200 FLOW_CPUS=7-14 SIGNOFF_CPUS=7-14 SIGNOFF_JOBS=4 CHECK_CPUS=8-11
-REVISION_STEPS := traces-rev6 cases-rev6 pair-case-rev3 pair-case-rev4 pair-case-rev5
+REVISION_STEPS := traces-rev6 cases-rev6 pair-case-rev3 pair-case-rev4 pair-case-rev5 \
+                  register-reset-check register-reset-selftest
 
 # $(1) name, $(2) steps, $(3) options. Every step runs even after one has
 # failed.
