@@ -25,7 +25,7 @@ POPPY_LOGS     = $(BENCH_DIR)/poppy
 # Verilator, as the sign-off bench check runs it
 # ============================================================================
 
-$(VERILATOR_SIM): $(BENCH_FILES) $(filter-out +%,$(shell cat $(BENCH_FILES) 2>/dev/null)) $(wildcard tb/*.svh) $(BENCH_EXTRA)
+$(VERILATOR_SIM): $(BENCH_FILES) $(filter-out +%,$(shell cat $(BENCH_FILES) 2>/dev/null)) $(sort $(wildcard tb/*.svh $(dir $(BENCH_FILES))*.svh)) $(BENCH_EXTRA)
 	mkdir -p $(VERILATOR_DIR)
 	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -f $(BENCH_FILES) $(BENCH_EXTRA) \
