@@ -305,11 +305,13 @@ function-check:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # What every landing runs: the function checks of the release and of
-# revision 6 with the own runs of revisions 4 to 6, the register reset
-# check with its self-test, the flow through global placement, equivalence
-# of its netlist, the early sign-off on its DEF and the floorplan check
-# with its self-test, and the same for both grades.
-ci: function-check function-check-rev6 cases-rev6 register-reset-check register-reset-selftest \
+# revision 6 with the own runs of revisions 4 to 6, the self-test of the
+# down marks run, the register reset check with its self-test, the flow
+# through global placement, equivalence of its netlist, the early sign-off
+# on its DEF and the floorplan check with its self-test, and the same for
+# both grades.
+ci: function-check function-check-rev6 cases-rev6 timeout-marks-selftest register-reset-check \
+    register-reset-selftest \
     place equivalence early floorplan-check floorplan-check-selftest ci-grades
 	@echo "ci: every step passed"
 
@@ -489,7 +491,8 @@ endif
 # aligner's move of E to the cells of masked planes on revision 3's,
 # revision 5 the aligner's timeout on far heads and its failed heads far
 # from a new E on revision 4's, and revision 6 its move of E to far heads
-# that agree on revision 5's. Their RTL, model and testbench changes are
+# that agree, and the down marks of every decision of its timeout, on
+# revision 5's. Their RTL, model and testbench changes are
 # patches, each set applied after the one before, and both grades lay out
 # revision 6. REV4_CASES, REV6_BENCH and PAIR_CASES are the own runs.
 # case_headless_cells and the first three pair runs fail on revision 2,
@@ -497,7 +500,9 @@ endif
 # revision 4, and case_receiver_clears_first and case_sender_clears_early on
 # revision 5. case_masked_beside_far_heads, which the sign-off bench's resync
 # run also calls, checks the counts of the move of E by masked planes' cells
-# beside far heads, which revisions 5 and 6 share.
+# beside far heads, which revisions 5 and 6 share. case_timeout_marks_far_heads,
+# also called by the resync run, checks the down marks set when the timeout
+# moves E to a far head, and fails on a copy without them.
 # The pair runs link two copies of the block plane for plane in a bench top
 # of their own.
 REV3_DIR     := build/rev3
@@ -515,7 +520,7 @@ REV6_PATCHES := $(REV5_PATCHES) $(sort $(wildcard eco/rev6/*.patch))
 REV6_CONFIG  := signoff/$(TOP)_1100.toml
 REV4_CASES   := case_headless_cells
 REV6_CASES   := case_receiver_clears_first case_sender_clears_early
-REV6_BENCH   := case_masked_beside_far_heads
+REV6_BENCH   := case_masked_beside_far_heads case_timeout_marks_far_heads
 PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks case_silent_live_planes \
                 case_crossed_masks_random case_far_fresh_heads case_failed_masked_cells $(REV6_CASES)
 
@@ -583,6 +588,20 @@ pair-case-rev5:
 	    BENCH_TESTS=$$test,position [0-3]. missing) || status=1; \
 	done; \
 	exit $$status
+
+# ==========================================================================
+# Revision 6's bench on a copy whose timeout marks the planes without a head
+# only when it releases a group, where case_timeout_marks_far_heads must fail
+REV6_UNMARKED := $(REV6_DIR)/unmarked
+
+timeout-marks-selftest:
+	@python3 scripts/patched_copy.py --out $(REV6_UNMARKED)/src $(REV6_PATCHES) \
+	  tests/cases/timeout_marks_release_only.patch
+	@$(call expect_failure,case_timeout_marks_far_heads,$(REV6_UNMARKED)/bench.log,$(MAKE) \
+	  --no-print-directory bench BENCH_DIR=$(REV6_UNMARKED)/bench BENCH_FILES=$(REV6_UNMARKED)/src/tb/files.f \
+	  BENCH_TESTS=case_timeout_marks_far_heads,STATUS 000083ff: timeout took the far head)
+
+.PHONY: timeout-marks-selftest
 
 # ==========================================================================
 # Project checks of the routed block
@@ -846,8 +865,8 @@ GRADE_STEPS    := views signoff-layout views-readback views-compare views-compar
                   signoff-scripts
 OPTIONS_1100   := GRADE=1100 FLOW_CPUS=0-6 SIGNOFF_CPUS=0-6 SIGNOFF_JOBS=4 CHECK_CPUS=0-3
 OPTIONS_1200   := GRADE=1200 FLOW_CPUS=7-14 SIGNOFF_CPUS=7-14 SIGNOFF_JOBS=4 CHECK_CPUS=8-11
-REVISION_STEPS := traces-rev6 cases-rev6 pair-case-rev3 pair-case-rev4 pair-case-rev5 \
-                  register-reset-check register-reset-selftest
+REVISION_STEPS := traces-rev6 cases-rev6 timeout-marks-selftest pair-case-rev3 pair-case-rev4 \
+                  pair-case-rev5 register-reset-check register-reset-selftest
 
 # $(1) name, $(2) steps, $(3) options. Every step runs even after one has
 # failed.

@@ -35,6 +35,26 @@
        else if (follow)
          expected <= follow_seq;
  
+@@ -414,7 +419,9 @@
+ 
+   // A plane that is not up stays marked until its first head arrives. The
+   // marks of live planes are cleared on synchronisation, so that planes still
+-  // on their way are waited for.
++  // on their way are waited for. Every decision of the timeout marks the
++  // planes that it finds without a head, the move of E to a far head and the
++  // give-up as well as a release, or the next group waits a timeout again.
+   always_ff @(posedge clk) begin
+     if (rst_q)
+       plane_down <= '0;
+@@ -423,7 +430,7 @@
+     else
+       plane_down <= ~plane_up
+                   | (plane_down & ~head_valid)
+-                  | (lapsed & {PLANES{release_group}});
++                  | (lapsed & {PLANES{release_group | take_far | give_up}});
+   end
+ 
+   // A failed cell on a marked plane is kept only while the group waits for it
 --- a/rtl/sar_regs.sv
 +++ b/rtl/sar_regs.sv
 @@ -38,7 +38,7 @@
