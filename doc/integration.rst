@@ -527,8 +527,9 @@ specification, sections "Sequence Windows" and "Release, Timeout and Down
 Marks") and nothing at the ports or registers. Its 1.2 GHz grade is signed
 off in run R36 and its 1.1 GHz grade is not, so the figures of this
 section stay revision 4's (README and ``runs/signoff_r36.rst``). Revision 6
-(ID 0x5341_5206) changes one more rule of the aligner (section
-"Synchronization") and nothing at the ports or registers.
+(ID 0x5341_5206) changes two more rules of the aligner (sections
+"Synchronization" and "Release, Timeout and Down Marks") and nothing at the
+ports or registers.
 Revision 3 mended two faults of the plane links (interface specification,
 sections "Groups, Parity and Idle Cells", "Malformed Cells" and
 "Synchronization"), and revision 4 keeps the aligner's expected sequence

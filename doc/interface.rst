@@ -32,8 +32,10 @@ behind every head that a live plane holds or is about to receive (section
 the alignment timeout, and drops a failed head that lies far from it
 (sections 6.2 to 6.4). Revision 0x06 moves the expected sequence to far
 heads that agree only once every live plane holds a head and none is
-present or ahead, and then to the oldest head (section 6.3). Where a rule
-differs between revisions, the text names the revision.
+present or ahead, and then to the oldest head (section 6.3), and marks the
+planes without a head down at every decision of the alignment timeout
+(section 6.4). Where a rule differs between revisions, the text names the
+revision.
 
 Ports
 =====
@@ -561,7 +563,9 @@ until its first head arrives after the link comes up. When the aligner
 synchronizes, it clears the marks of the live planes, so that the first groups
 wait for every live plane and no cell still on its way is lost at start-up. A group whose cell is lost on one plane right after
 synchronization therefore leaves after one timeout. STATUS bits 14:10 show the
-marks.
+marks. Revision 0x05 marks the planes without a head only when the timeout
+releases a group, so after it sets E to a far head the first group at the
+new E waits a second timeout for them.
 
 A plane that falls silent costs one timeout. After it the plane is the only
 doubtful plane of each group and is erased at once. Beside a lasting erasure

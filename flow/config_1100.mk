@@ -2,8 +2,8 @@
 # config_1100.mk : layout settings of the 1.1 GHz grade
 # ----------------------------------------------------------------------------
 
-# Revision 3 at 1.1 GHz is laid out with release 1.2's settings. Only its
-# pins are copied.
+# The 1.1 GHz grade is laid out with release 1.2's settings, but for its
+# SLVT clock buffers and gates. Its pins are copied.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # ==========================================================================

@@ -1,11 +1,11 @@
 ..
    ----------------------------------------------------------------------------
-   fairmont_sar_rev6.rst : revision 6, agreeing far heads after crossed masks
+   fairmont_sar_rev6.rst : revision 6, far heads and timeout marks
    ----------------------------------------------------------------------------
 
-=========================================================
-Revision 6: agreeing far heads after crossed masks
-=========================================================
+=============================================================
+Revision 6: agreeing far heads and the timeout's down marks
+=============================================================
 
 1. Defect and repair
 ====================
@@ -167,24 +167,26 @@ that ``resync`` uses.
 3. Other runs
 =============
 
-The table below lists the own runs with ``+seed=1`` on revision 5 and on
-revision 6 (``make cases-rev6``).
+The table below lists the own runs with ``+seed=1`` on revision 5, on
+revision 6 as first written, and on revision 6 with the down marks of
+section 4 (``make cases-rev6``).
 
-============================  =============  =============
-Run                           Revision 5     Revision 6
-============================  =============  =============
-case_headless_cells           pass           pass
-case_masked_beside_far_heads  pass           pass
-case_tx_mask_interval         LOST 0         LOST 0
-case_rx_mask_interval         LOST 360       LOST 360
-case_crossed_masks            LOST 2,955     LOST 2,955
-case_silent_live_planes       LOST 882       LOST 882
-case_crossed_masks_random     LOST 3,924     LOST 3,924
-case_far_fresh_heads          LOST 15,280    LOST 15,280
-case_failed_masked_cells      LOST 2,803     LOST 2,817
-case_receiver_clears_first    fails          LOST 2,000
-case_sender_clears_early      fails          LOST 482
-============================  =============  =============
+============================  =============  =============  =============
+Run                           Revision 5     Revision 6     With marks
+============================  =============  =============  =============
+case_headless_cells           pass           pass           pass
+case_masked_beside_far_heads  pass           pass           pass
+case_timeout_marks_far_heads  --             --             pass
+case_tx_mask_interval         LOST 0         LOST 0         LOST 0
+case_rx_mask_interval         LOST 360       LOST 360       LOST 360
+case_crossed_masks            LOST 2,955     LOST 2,955     LOST 2,955
+case_silent_live_planes       LOST 882       LOST 882       LOST 882
+case_crossed_masks_random     LOST 3,924     LOST 3,924     LOST 3,924
+case_far_fresh_heads          LOST 15,280    LOST 15,280    LOST 15,280
+case_failed_masked_cells      LOST 2,803     LOST 2,817     LOST 2,775
+case_receiver_clears_first    fails          LOST 2,000     LOST 2,000
+case_sender_clears_early      fails          LOST 482       LOST 482
+============================  =============  =============  =============
 
 Only ``case_failed_masked_cells`` moves, in rounds 3 to 5 (LOST 312, 12
 and 9 on revision 5, 318, 16 and 13 on revision 6), and it passes on both.
@@ -200,11 +202,11 @@ six more groups were released with position 3 erased. From there the
 traffic of the two revisions differs, so the later rounds were not
 compared cell by cell.
 
-The wait comes from a rule that revision 6 leaves as it is. When the
-timeout sets E to the oldest far head, the planes without a head are not
-marked down, although section "Release, Timeout and Down Marks" says that
-they are, so the first group at the new E waits one more timeout for them.
-No cell is lost by it, and the sender waits on its credits meanwhile.
+The wait came from the down marks. When the timeout set E to the oldest
+far head, the planes without a head were not marked down, although section
+"Release, Timeout and Down Marks" says that they are, so the first group at
+the new E waited one more timeout for them. Section 4 mends it, and the
+last column of the table gives the runs after that mend.
 
 The twenty trace runs (``make traces-rev6``) pass with the same figures
 as on revision 5. The sign-off bench's function checks passed on revision
@@ -212,3 +214,78 @@ as on revision 5. The sign-off bench's function checks passed on revision
 ``resync`` run fails on revisions 5 and 6 alike, at cycle 9660 with "64
 cells delivered before the aligner was synchronized", in the simulator and
 in a second four-state run. That failure was not traced and stays open.
+
+4. Down marks at every decision of the timeout
+==============================================
+
+The alignment timeout decides in three ways: it releases the group at E
+with the planes that hold no head erased, it sets E to the oldest far head
+when only far heads are held, or it drops far heads that lie more than 64
+groups apart and gives up the sequence. Revisions 5 and 6 as first written
+marked the planes without a head down at the release only::
+
+    plane_down <= ~plane_up | (plane_down & ~head_valid) | (lapsed & {PLANES{release_group}});
+
+After a move of E to the oldest far head, the live planes without a head
+were therefore neither doubtful nor erased at the new E, and its group
+waited a whole new timeout for them. With one block receiving from the
+testbench's far end, ALIGN_TIMEOUT 1000, RX_MASK 0x01, the far end's
+TX_MASK 0x1E and plane 0's cells of 60 groups failing their check, STATUS
+read 0x0000_83FF after the move (no marks), and the first cell of the
+group at the new E left ``cout`` 2,015 cycles after its head on plane 0,
+two timeouts. No cell was lost, and the far end waited on its credits
+meanwhile.
+
+The mend widens the term to every decision of the timeout
+(``release_group | take_far | give_up``) in ``eco/rev6/rtl.patch``, so
+revision 6 keeps its ID. At the move the empty live planes are marked and
+doubtful, they settle at their lag bound beside each other, and the group
+leaves within 124 cycles of the decision.
+
+``case_timeout_marks_far_heads`` (``eco/rev6/align_bench.patch``, also
+called at the end of the sign-off bench's ``resync`` run) runs that input
+and a second round in which planes 0 and 1 carry and the far end masks
+0x1C, on links of 2 to 6 cycles. It requires STATUS to read 0x0000_83FF in
+the pause before the receive mask is cleared, STATUS to read the empty
+planes as marked once the first cell of the new E has left or at the latest
+1,156 cycles after the head (ALIGN_TIMEOUT, the 124-cycle lag bound and 32
+cycles of pipeline), that first cell to belong to the group of the held
+far head and to leave within those 1,156 cycles, and then full rate and
+the counters' changes equal to the reference model's. The figures with
+``+seed=1`` are listed below.
+
+=====  ========  =======  ===========  ====================  ====================
+Round  Carrying  TX_MASK  STATUS       Head to first cell,   Head to first cell,
+                                       with marks            without marks
+=====  ========  =======  ===========  ====================  ====================
+1      0x01      0x1E     0x0000_FBFF  1,015 cycles          2,015 cycles, fails
+2      0x03      0x1C     0x0000_F3FF  1,014 cycles          not reached
+=====  ========  =======  ===========  ====================  ====================
+
+``make timeout-marks-selftest`` runs the case on a copy with the old term
+(``tests/cases/timeout_marks_release_only.patch``), where it must fail,
+and it stops in round 1 with::
+
+    BENCH FAIL cycle 5210: STATUS 000083ff: timeout took the far head of group 483 with planes 11110 live and empty, down marks 11110 expected (0000fbff)
+
+Seeds 2 to 7 gave 1,014 or 1,015 cycles with the marks and 2,014 or 2,015
+without, with the same failure. The case takes 19,849 cycles, and the
+``resync`` run grows to 99,911 cycles (seeds 2 to 4: 99,831 to 99,949),
+against its watchdog of 120,000. Sign-off's function checks on revision 6
+then passed, with 30 of 30 drawn mutants caught (development run). Of the
+own runs only ``case_failed_masked_cells`` moves (table in section 3): its
+rounds 3 to 5 lose 312, 12 and 13 cells, against 318, 16 and 13 before the
+mend and 312, 12 and 9 on revision 5. The twenty trace runs pass.
+
+The case has these weaknesses:
+
+* The give-up, the third decision, is not reached by any run, so its marks
+  are mended in the RTL but not checked.
+* E is not seen at the ports. That the first fresh head lies 93 to 124
+  groups ahead of E follows from the rule for masked planes' cells, not
+  from a measurement.
+* The bound of 1,156 cycles separates one timeout from two, but a release
+  slower than the lag bound by less than about 140 cycles would pass.
+* Round 2 is never reached on the copy without the marks, since the run
+  stops at its first failure.
+

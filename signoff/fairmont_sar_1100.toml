@@ -13,12 +13,12 @@ synth = "build/grade_1100/flow/synth/fairmont_sar.v"
 def   = "build/grade_1100/flow/final/fairmont_sar.def"
 gds   = "build/grade_1100/flow/final/fairmont_sar.gds"
 
-# The grade is laid out afresh from revision 3's RTL, so only the boundary
+# The grade is laid out afresh from revision 6's RTL, so only the boundary
 # is held to release 1.2's routed block.
 [frozen]
 start  = "build/flow/final/fairmont_sar.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "revision 3 replaces release 1.2 in the chip floorplan, so its outline, ports, pin shapes and places and pin order must be release 1.2's"
+reason = "the grade replaces release 1.2 in the chip floorplan, so its outline, ports, pin shapes and places and pin order must be release 1.2's"
 
 # ============================================================================
 # Macros
