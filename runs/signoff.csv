@@ -44,19 +44,19 @@ fairmont_sar_1100,bench_skew_full_rate_rx_cells_per_kcycle,1000
 fairmont_sar_1100,bench_sparse_worst_transit_cycles,71
 fairmont_sar_1100,bench_tx_cells_per_kcycle,1000
 fairmont_sar_1100,bench_tx_planes_peer_down_tx_cells_per_kcycle,1000
-fairmont_sar_1100,cell_area_um2,14527.6
+fairmont_sar_1100,cell_area_um2,14665.8
 fairmont_sar_1100,core_area_um2,66236.9
 fairmont_sar_1100,die_area_um2,69051.5
 fairmont_sar_1100,excepted_endpoints,168
 fairmont_sar_1100,exceptions,15
-fairmont_sar_1100,hold_slack_ns,0.002686
+fairmont_sar_1100,hold_slack_ns,0.009163
 fairmont_sar_1100,max_delays_ns,0.8
 fairmont_sar_1100,period_ns,0.909
-fairmont_sar_1100,power_mw,176.084
-fairmont_sar_1100,setup_slack_ns,0.02805
-fairmont_sar_1100,synth_cells,70194
+fairmont_sar_1100,power_mw,176.683
+fairmont_sar_1100,setup_slack_ns,0.025857
+fairmont_sar_1100,synth_cells,69961
 fairmont_sar_1100,timed_endpoints,90021
-fairmont_sar_1100,wire_length_um,1.45573e+06
+fairmont_sar_1100,wire_length_um,1.50479e+06
 fairmont_sar_1200,bench_broken_cell_beside_mask_latency_cycles,9
 fairmont_sar_1200,bench_cycles,23022
 fairmont_sar_1200,bench_egress_latency_cycles,9
@@ -73,19 +73,19 @@ fairmont_sar_1200,bench_skew_full_rate_rx_cells_per_kcycle,1000
 fairmont_sar_1200,bench_sparse_worst_transit_cycles,71
 fairmont_sar_1200,bench_tx_cells_per_kcycle,1000
 fairmont_sar_1200,bench_tx_planes_peer_down_tx_cells_per_kcycle,1000
-fairmont_sar_1200,cell_area_um2,14516
+fairmont_sar_1200,cell_area_um2,14447.7
 fairmont_sar_1200,core_area_um2,66236.9
 fairmont_sar_1200,die_area_um2,69051.5
 fairmont_sar_1200,excepted_endpoints,168
 fairmont_sar_1200,exceptions,15
-fairmont_sar_1200,hold_slack_ns,0.001748
+fairmont_sar_1200,hold_slack_ns,0.001962
 fairmont_sar_1200,max_delays_ns,0.733
 fairmont_sar_1200,period_ns,0.833
-fairmont_sar_1200,power_mw,193.49
-fairmont_sar_1200,setup_slack_ns,0.018189
-fairmont_sar_1200,synth_cells,70265
+fairmont_sar_1200,power_mw,193.31
+fairmont_sar_1200,setup_slack_ns,0.029177
+fairmont_sar_1200,synth_cells,70365
 fairmont_sar_1200,timed_endpoints,90021
-fairmont_sar_1200,wire_length_um,1.46198e+06
+fairmont_sar_1200,wire_length_um,1.45513e+06
 fairmont_sar_rev2,bench_broken_cell_beside_mask_latency_cycles,9
 fairmont_sar_rev2,bench_cycles,23022
 fairmont_sar_rev2,bench_egress_latency_cycles,9
