@@ -518,41 +518,33 @@ of plan, as on release 1.2. Sign-off's equivalence check leaves two
 registers of the receive CRC of plane 0 undecided on revision 2, outside
 the ECO (``signoff/pending``), so revision 2 is not signed off.
 
-Revision 4
+Revision 6
 ==========
 
-Revision 4 is the block that chip integration takes, in two speed grades.
-Revision 5 (ID 0x5341_5205) changes two rules of the aligner (interface
-specification, sections "Sequence Windows" and "Release, Timeout and Down
-Marks") and nothing at the ports or registers. Its 1.2 GHz grade is signed
-off in run R36 and its 1.1 GHz grade is not, so the figures of this
-section stay revision 4's (README and ``runs/signoff_r36.rst``). Revision 6
-(ID 0x5341_5206) changes two more rules of the aligner (sections
-"Synchronization" and "Release, Timeout and Down Marks") and nothing at the
-ports or registers.
-Revision 3 mended two faults of the plane links (interface specification,
-sections "Groups, Parity and Idle Cells", "Malformed Cells" and
-"Synchronization"), and revision 4 keeps the aligner's expected sequence
-behind every head that a live plane holds or is about to receive (section
-"Synchronization"). ID reads 0x5341_5204. Nothing else changes at the
-ports or registers. The fabric interface must never add a beat to a cell
-(section "Link Rules"). Both grades are laid out afresh from revision 4's
-RTL in release 1.2's outline, with its pins in the same places and order.
+Revision 6 (release 6.0, ID 0x5341_5206) is the block that chip
+integration takes, in two speed grades. Revision 3 mended two faults of
+the plane links (interface specification, sections "Groups, Parity and
+Idle Cells", "Malformed Cells" and "Synchronization"). Revisions 4 to 6
+change rules of the aligner (sections "Synchronization", "Sequence
+Windows" and "Release, Timeout and Down Marks"). Nothing else changes at
+the ports or registers. The fabric interface must never add a beat to a
+cell (section "Link Rules"). Both grades are laid out afresh from
+revision 6's RTL in release 1.2's outline, with its pins in the same
+places and order.
 Their views are written by ``make GRADE=1100 views`` into
 ``build/grade_1100/views`` and by ``make GRADE=1200 views`` into
 ``build/grade_1200/views``, with the file names of release 1.2's, and a
 top takes the whole set of one grade. The figures of this section come
-from run R35, the release run of both grades. The other sections give
-release 1.2's figures, which a top must not take for revision 4's.
+from run R38, the release run of both grades. The other sections give
+release 1.2's figures, which a top must not take for revision 6's.
 
 ``make GRADE=... views-compare`` sets each grade's views against release
-1.2's and fails unless the abstract's outline and pins are equal. In R35
+1.2's and fails unless the abstract's outline and pins are equal. In R38
 both abstracts are equal to release 1.2's: outline 524.07 x 131.76 um,
 2,846 pins with the same layers, shapes and places, and 15 obstruction
 shapes. Every other view differs, since each block is laid out anew. The
-timing models change in every arc and in the input pins' capacitance (by
-up to 37.7 fF in the 1.1 GHz grade), so a top must read the grade's models
-and size its drivers to them.
+timing models change in every arc and in the input pins' capacitance, so
+a top must read the grade's models and size its drivers to them.
 
 The clk_core arrivals of the two grades are listed below, from the
 project's clock-tree check on its own extraction, in ps.
@@ -560,40 +552,40 @@ project's clock-tree check on its own extraction, in ps.
 =======  ======  =====  =====  =====  ====================
 Grade    Corner  First  Mean   Last   Latest late arrival
 =======  ======  =====  =====  =====  ====================
-1.1 GHz  SS      277.8  291.8  320.1  343.4
-1.1 GHz  FF      167.5  180.8  204.6  218.5
-1.2 GHz  SS      269.9  286.7  315.2  339.7
-1.2 GHz  FF      170.3  186.4  202.5  217.3
+1.1 GHz  SS      283.0  298.4  322.1  346.1
+1.1 GHz  FF      176.6  188.5  204.4  219.1
+1.2 GHz  SS      270.9  287.7  311.5  335.1
+1.2 GHz  FF      175.2  187.0  203.1  217.7
 =======  ======  =====  =====  =====  ====================
 
 A neighbour that balances to the block should take the mean arrival and
 not the latest.
 
 With ``scan_en`` left free, the shift view SDC misses hold at FF, by
-8.1 ps in the 1.1 GHz grade and by 5.2 ps in the 1.2 GHz grade
-(section "Speed Grade 1.2 GHz"). In R33 and R34 the worst such path ran
-from ``scan_en`` to the SE pins of the register bridge's clk_reg
-registers; R35's paths were not read. Sign-off holds ``scan_en`` at 1 in
+20.0 ps in the 1.1 GHz grade and by 51.1 ps in the 1.2 GHz grade, and at
+SS by 11.9 and 70.8 ps (section "Speed Grade 1.2 GHz"). In R33 and R34
+the worst such path ran from ``scan_en`` to the SE pins of the register
+bridge's clk_reg registers. R38's paths were not read. Sign-off holds ``scan_en`` at 1 in
 shift mode and does not time these paths.
 
-Sign-off's static drop is at most 2.03% per rail in the 1.1 GHz grade
-(VSS, 1.86% on VDD) and 2.08% (VSS, 1.82% on VDD) in the 1.2 GHz grade, which leaves
-0.97% and 0.92% of the 3% to the top. Its power on the workload is
-175.9 mW and 194.6 mW, each SRAM counted twice as in release 1.2 (section
+Sign-off's static drop is at most 2.22% per rail in the 1.1 GHz grade
+(VDD, 2.21% on VSS) and 2.16% (VSS, 1.98% on VDD) in the 1.2 GHz grade,
+which leaves 0.78% and 0.84% of the 3% to the top. Its power on the
+workload is 176.7 mW and 193.3 mW, each SRAM counted twice as in release 1.2 (section
 on power and IR drop).
 
 Speed Grade 1.2 GHz
 ===================
 
-The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 4's RTL
+The 1.2 GHz grade, ``fairmont_sar_1200``, lays out revision 6's RTL
 with clk_core at 0.833 ns (design specification, section "Speed Grade 1.2
 GHz"). Its views, their comparison with release 1.2's and its clock
-arrivals are given in section "Revision 4". Its constraints differ from the
+arrivals are given in section "Revision 6". Its constraints differ from the
 1.1 GHz grade's in the clk_core period and setup uncertainty, the port
 budgets (333.2 and 374.9 ps) and the crossing bounds (733 ps).
 
 With ``scan_en`` left free, as the read-back leaves it, the shift view SDC
-misses hold at FF by 5.2 ps in R35 (3.1 ps of slack in release 1.2).
+misses hold at FF by 51.1 ps in R38 (3.1 ps of slack in release 1.2).
 In R33 that path ran from ``scan_en`` to the SE pins of the register
 bridge's clk_reg registers, whose tester reference is a clk_core register,
 and in shift mode the bridge's registers are clocked about 90 ps after it.

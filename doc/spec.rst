@@ -727,27 +727,27 @@ with OCV) unless another corner is named. Results are entered as runs
 complete.
 
 ====================================  ==========================================  ==================
-Target                                Limit                                       Result, run R35
+Target                                Limit                                       Result, run R38
 ====================================  ==========================================  ==================
-Setup, modes func and shift           Slack at or above 0                         +38.1 ps, met
+Setup, modes func and shift           Slack at or above 0                         +25.9 ps, met
 Hold, modes func and shift            Slack at or above 0 at SS and at FF         +9.2 ps, met
                                       (0.77 V, 0 C)
-clk_core insertion delay              At most 350 ps, offsets included            343.4 ps, met
-Skew outside the schedule             At most 80 ps                               42.4 ps, met
-Scheduled offsets                     At most 150 ps, built within 15 ps          10.6 ps, met
-Hold buffers                          At most 10% of cell area                    2.63%, met
+clk_core insertion delay              At most 350 ps, offsets included            346.1 ps, met
+Skew outside the schedule             At most 80 ps                               39.1 ps, met
+Scheduled offsets                     At most 150 ps, built within 15 ps          7.1 ps, met
+Hold buffers                          At most 10% of cell area                    2.52%, met
 Egress latency                        At most 11 cycles without contention        9 cycles, met
 Throughput                            1 cell per cycle each way (1,000 cells in   1,000, met
                                       1,000 cycles)
-SLVT cells                            At most 25% of cells                        1.93%, met
-Static IR drop                        At most 3% per rail                         2.03%, met
+SLVT cells                            At most 25% of cells                        1.92%, met
+Static IR drop                        At most 3% per rail                         2.22%, met
 Port budgets                          ``cin``/``cout`` 364 ps, planes 410 ps,     met
                                       register port 2.0 ns
-Starting utilization                  48%                                         48%, 51.1% final
+Starting utilization                  48%                                         48%, 51.2% final
 ====================================  ==========================================  ==================
 
-The results are those of revision 4's 1.1 GHz grade, run R35, whose
-sign-off ended in SIGNOFF PASS (``runs/signoff_r35.rst``). Release 1.2
+The results are those of revision 6's 1.1 GHz grade, run R38, whose
+sign-off ended in SIGNOFF PASS (``runs/signoff_r38.rst``). Release 1.2
 met the same targets in run R16. The README lists what stays open at the
 release.
 
@@ -960,12 +960,12 @@ run result, and the limit stays at 3% per rail.
 Results
 -------
 
-Revision 4 met the grade's targets in run R35, laid out and signed off by
-``make signoff`` (``runs/signoff_r35.rst``), and revision 5 met them in run
-R36 (``runs/signoff_r36.rst``), whose figures are in the README. The levers that it took are
-listed below in the order of the plan.
+Revision 6 met the grade's targets in run R38, laid out and signed off by
+``make signoff`` (``runs/signoff_r38.rst``), as revisions 4 and 5 did in
+runs R35 and R36. The levers that it took are listed below in the order
+of the plan.
 
-* SLVT cells: 17.1% of the 90,979 cells, the tree's buffers and the clock
+* SLVT cells: 14.3% of the 88,629 cells, the tree's buffers and the clock
   gates among them, against the budget of 25%.
 * Buffering and layers: the flow's read bus repeaters and the trunk on M5
   and above, unchanged from 1.1 GHz, with detoured wires routed again in
@@ -979,14 +979,14 @@ The main figures are listed below, from sign-off where it measures them and
 from the project's own checks for the rest.
 
 =====================================  ============  ==================
-Figure                                 Limit         R35
+Figure                                 Limit         R38
 =====================================  ============  ==================
-Setup, both modes, SS                  >= 0 ps       +14.9 ps
-Hold, both modes, SS and FF            >= 0 ps       +11.8 ps (FF)
-clk_core insertion, SS                 <= 350 ps     339.7 ps
-Skew outside the schedule, SS          <= 80 ps      45.3 ps
-SRAM offsets against plan              within 15 ps  12.0 ps worst (SS)
-Hold buffers, FF                       <= 10% area   3.02%
-SLVT share                             <= 25% cells  17.08%
-Static IR drop per rail                <= 3%         1.82% VDD, 2.08% VSS
+Setup, both modes, SS                  >= 0 ps       +29.2 ps
+Hold, both modes, SS and FF            >= 0 ps       +2.0 ps (shift, FF)
+clk_core insertion, SS                 <= 350 ps     335.1 ps
+Skew outside the schedule, SS          <= 80 ps      40.5 ps
+SRAM offsets against plan              within 15 ps  11.3 ps worst (FF)
+Hold buffers, FF                       <= 10% area   2.10%
+SLVT share                             <= 25% cells  14.29%
+Static IR drop per rail                <= 3%         1.98% VDD, 2.16% VSS
 =====================================  ============  ==================

@@ -69,6 +69,9 @@ R35    0027c64   sign-off (1.1)   +34.6     0          +12.2     0         0    
 R35    0027c64   sign-off (1.2)   +1.8      0          +14.1     0         0      14,644
 R36    86e641f   sign-off (1.1)   +10.7     0          +5.7      0         0      14,528
 R36    86e641f   sign-off (1.2)   +7.4      0          +4.1      0         0      14,516
+R37    1d6230a   cut off          --        --         --        --        --     --
+R38    1b05dc5   sign-off (1.1)   +13.1     0          +9.2      0         0      14,666
+R38    1b05dc5   sign-off (1.2)   +23.3     0          +10.9     0         0      14,448
 =====  ========  ===============  ========  =========  ========  ========  =====  ==========
 
 P1 ran on the RTL just before e8f49e7, with one erasure-mask register in
@@ -124,7 +127,11 @@ sign-off figures are in ``signoff_r33_r34.rst``. R35 lays out revision 4
 where the 1.2 GHz grade stopped at the ECO's reroute, and then by ``make
 signoff`` on a fresh clone of 0027c64. Its rows give the final report's
 figures of each grade, and its sign-off figures are in
-``signoff_r35.rst``.
+``signoff_r35.rst``. R36 is the release run of revision 5 and R38 that of
+revision 6, each ``make signoff`` on a fresh clone, with the final
+report's figures in their rows and sign-off's in ``signoff_r36.rst`` and
+``signoff_r38.rst``. R37, the same run on 1d6230a, was cut off when its
+machine was replaced, and left no figures.
 
 2. Records
 ==========

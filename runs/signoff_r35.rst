@@ -148,3 +148,36 @@ from an earlier session's development build (``signoff run
 signoff/fairmont_sar_rev2.toml --only equiv``). Sign-off 1.6d left the same
 two registers of plane 0's receive CRC undecided, and the row stays in
 ``signoff/pending``.
+
+Targets against R35's figures
+=============================
+
+The table below lists each target of the specification against its
+figure in R35 for both grades, as release 4.0's README gave it. The last
+two rows came from ``make traces-rev4`` and ``make cases-rev4`` of commit
+0fad0ed. Figures that rest on the typical-only SRAM views are estimates.
+
+=================================  =============  ======================  ======================  ============
+Target                             Limit          1.1 GHz grade, R35      1.2 GHz grade, R35      Source
+=================================  =============  ======================  ======================  ============
+Setup, both modes, SS              >= 0 ps        +38.1 ps                +14.9 ps                sign-off
+Hold, both modes, SS and FF        >= 0 ps        +9.2 ps (shift, FF)     +11.8 ps (FF)           sign-off
+Slew, every pin                    <= 320 ps      279.6 ps worst          311.2 ps worst          sign-off
+clk_core insertion with offsets    <= 350 ps      343.4 ps (SS)           339.7 ps (SS)           own check
+Skew outside the schedule          <= 80 ps       42.4 ps (SS)            45.3 ps (SS)            own check
+SRAM offsets against plan          <= 15 ps       10.6 ps worst (FF)      12.0 ps worst (SS)      own check
+Hold buffers, FF                   <= 10% area    2.63%                   3.02%                   own check
+SLVT share                         <= 25% cells   1.93%                   17.08%                  own check
+Egress latency                     <= 11 cycles   9 cycles                9 cycles                sign-off
+Throughput each way                1000 / kcycle  1000 and 1000           1000 and 1000           sign-off
+Static IR drop per rail            <= 3%          1.86% VDD, 2.03% VSS    1.82% VDD, 2.08% VSS    sign-off
+DRC, LVS, routing                  clean          pass                    pass                    sign-off
+Antennas                           clean          n/a, no kit rules       n/a, no kit rules       sign-off
+Equivalence                        proved         pass                    pass                    sign-off
+Frozen pins and outline            unchanged      pass                    pass                    sign-off
+Power, workload at TT              none           175.9 mW                194.6 mW                sign-off
+Die area (outline)                 fixed          69,051.46 um2           69,051.46 um2           sign-off
+Cells (estimate 50,000)            32..48 flows   69,556 at 32 flows      70,324 at 32 flows      sign-off
+Protocol model traces              20 runs pass   20 pass                 20 pass                 trace runs
+Revision 4's own runs              8 runs pass    8 pass                  8 pass                  own runs
+=================================  =============  ======================  ======================  ============
