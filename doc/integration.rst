@@ -563,16 +563,16 @@ not the latest.
 
 With ``scan_en`` left free, the shift view SDC misses hold at FF, by
 20.0 ps in the 1.1 GHz grade and by 51.1 ps in the 1.2 GHz grade, and at
-SS by 11.9 and 70.8 ps (section "Speed Grade 1.2 GHz"). In R33 and R34
-the worst such path ran from ``scan_en`` to the SE pins of the register
-bridge's clk_reg registers. R38's paths were not read. Sign-off holds ``scan_en`` at 1 in
-shift mode and does not time these paths.
+SS by 11.9 and 70.8 ps. In R33 and R34 the worst such path ran from
+``scan_en`` to the SE pins of the register bridge's clk_reg registers.
+R38's paths were not read. Sign-off holds ``scan_en`` at 1 in shift mode
+and does not time these paths.
 
 Sign-off's static drop is at most 2.22% per rail in the 1.1 GHz grade
 (VDD, 2.21% on VSS) and 2.16% (VSS, 1.98% on VDD) in the 1.2 GHz grade,
 which leaves 0.78% and 0.84% of the 3% to the top. Its power on the
-workload is 176.7 mW and 193.3 mW, each SRAM counted twice as in release 1.2 (section
-on power and IR drop).
+workload is 176.7 mW and 193.3 mW, each SRAM counted twice as in release
+1.2 (section on power and IR drop).
 
 Speed Grade 1.2 GHz
 ===================
@@ -585,10 +585,10 @@ arrivals are given in section "Revision 6". Its constraints differ from the
 budgets (333.2 and 374.9 ps) and the crossing bounds (733 ps).
 
 With ``scan_en`` left free, as the read-back leaves it, the shift view SDC
-misses hold at FF by 51.1 ps in R38 (3.1 ps of slack in release 1.2).
-In R33 that path ran from ``scan_en`` to the SE pins of the register
-bridge's clk_reg registers, whose tester reference is a clk_core register,
-and in shift mode the bridge's registers are clocked about 90 ps after it.
+misses hold (figures in section "Revision 6"). In R33 that path ran from
+``scan_en`` to the SE pins of the register bridge's clk_reg registers,
+whose tester reference is a clk_core register, and in shift mode the
+bridge's registers are clocked about 90 ps after it.
 Sign-off holds ``scan_en`` at 1 in shift mode and does not time this path.
 A top that times ``scan_en`` as it switches between shift and capture must
 allow for it.
@@ -617,8 +617,8 @@ reset value and its rule (more than 28 + S cycles) are the same in both
 grades. Software that sets the timeout from a time in ns must therefore
 convert it with the grade's period of 0.833 ns.
 
-The static drop of the grade in sign-off is at most 2.08% (VSS, 1.82% on VDD) per rail
-(run R35), which leaves 0.92% of the 3% to the top.
+The grade's static drop in sign-off, and the share of the 3% per rail that
+it leaves to the top, are given in section "Revision 6".
 
 Known Weaknesses and Open Items
 ===============================
