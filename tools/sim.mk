@@ -19,7 +19,7 @@ VERILATOR_DIR  = $(BENCH_DIR)/verilator
 VERILATOR_SIM  = $(VERILATOR_DIR)/$(BENCH_TOP)
 POPPY_LOGS     = $(BENCH_DIR)/poppy
 
-.PHONY: bench bench-build bench-poppy bench-poppy-random
+.PHONY: bench bench-build bench-seeds bench-poppy bench-poppy-random
 
 # ============================================================================
 # Verilator, as the sign-off bench check runs it
@@ -47,6 +47,24 @@ bench: $(VERILATOR_SIM)
 	  printf '%-14s %-5s %6d ms  %s\n' $$test $$verdict $$ms "$$(grep -h '^FIGURE\|^BENCH FAIL' $$log | tr '\n' ' ')"; \
 	done; \
 	echo "total $$total ms"; exit $$failed
+
+# Every run at each seed of BENCH_SEEDS, with the seeds at which it fails
+BENCH_SEEDS ?= $(shell seq 1 200)
+
+bench-seeds: $(VERILATOR_SIM)
+	@mkdir -p $(VERILATOR_DIR)/seeds; failed=0; \
+	for test in $(BENCH_TESTS); do \
+	  printf '%s\n' $(BENCH_SEEDS) | xargs -P $(BENCH_JOBS) -I{} sh -c \
+	    "$(VERILATOR_SIM) +test=$$test +seed={} +verilator+seed+{} +verilator+quiet \
+	     +period_ns=$(BENCH_PERIOD) > $(VERILATOR_DIR)/seeds/$${test}_{}.log 2>&1"; \
+	  bad=""; \
+	  for seed in $(BENCH_SEEDS); do \
+	    [ "$$(tail -n 1 $(VERILATOR_DIR)/seeds/$${test}_$$seed.log)" = "BENCH PASS" ] || bad="$$bad $$seed"; \
+	  done; \
+	  count=$$(echo $$bad | wc -w); \
+	  printf '%-14s %3d of %d seeds fail%s\n' $$test $$count $(words $(BENCH_SEEDS)) "$${bad:+:$$bad}"; \
+	  [ $$count -eq 0 ] || failed=1; \
+	done; exit $$failed
 
 bench-%: $(VERILATOR_SIM)
 	$(VERILATOR_SIM) +test=$* +seed=$(BENCH_SEED) +verilator+seed+$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
