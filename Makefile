@@ -524,7 +524,7 @@ REV6_BENCH   := case_masked_beside_far_heads case_timeout_marks_far_heads
 PAIR_CASES   := case_tx_mask_interval case_rx_mask_interval case_crossed_masks case_silent_live_planes \
                 case_crossed_masks_random case_far_fresh_heads case_failed_masked_cells $(REV6_CASES)
 
-.PHONY: rev3-source rev4-source rev5-source rev6-source function-check-rev6 traces-rev6 cases-rev6 \
+.PHONY: rev3-source rev4-source rev5-source rev6-source function-check-rev6 traces-rev6 bench-seeds-rev6 cases-rev6 \
         pair-case-rev3 pair-case-rev4 pair-case-rev5
 
 rev3-source:
@@ -545,6 +545,9 @@ function-check-rev6: rev6-source
 traces-rev6: rev6-source
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV6_DIR)/bench BENCH_FILES=$(REV6_SRC)/tb/files.f \
 	  BENCH_TESTS="$(TRACE_TESTS)"
+
+bench-seeds-rev6: rev6-source
+	$(MAKE) --no-print-directory bench-seeds BENCH_DIR=$(REV6_DIR)/bench BENCH_FILES=$(REV6_SRC)/tb/files.f
 
 cases-rev6: rev6-source
 	$(MAKE) --no-print-directory bench BENCH_DIR=$(REV6_DIR)/bench BENCH_FILES=$(REV6_SRC)/tb/files.f \
