@@ -213,7 +213,8 @@ as on revision 5. The sign-off bench's function checks passed on revision
 6 in development runs, before and after the new case. With ``+seed=8`` the
 ``resync`` run fails on revisions 5 and 6 alike, at cycle 9660 with "64
 cells delivered before the aligner was synchronized", in the simulator and
-in a second four-state run. That failure was not traced and stays open.
+in a second four-state run. Its cause is given in
+``runs/function_bench_seeds.rst``.
 
 4. Down marks at every decision of the timeout
 ==============================================
